@@ -1,0 +1,18 @@
+# synthesis, place and route, simulation and equivalence, with their fixed options
+
+THREADS ?= 4
+
+# gatesyn, driven by the project's synthesis script
+SYNTH = gatesyn tools/synth.tcl -threads $(THREADS)
+
+# laypnr takes OpenROAD's commands; the checked form stops where a name in the constraints
+# matches nothing, or where anything else is dropped or guessed
+PNR = laypnr -threads $(THREADS) -exit
+PNR_CHECKED = laypnr --no-guess -threads $(THREADS) -exit
+
+# poppy runs testbenches in four states
+SIM = poppy sim
+
+# eqcheck, behind a script that writes the reference and the job
+EQUIV = tclsh tools/eqcheck/equiv.tcl -threads $(THREADS)
+EQUIV_FILES = tools/eqcheck/equiv.tcl tools/eqcheck/job.yaml.in
