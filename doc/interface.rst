@@ -355,8 +355,9 @@ Request handshake
 Good frames wait in a two-entry request buffer. The partition drives ``req_valid`` and the request fields from registers
 and holds them stable until the request is taken. A request is taken at a ``core_clk`` edge at which ``req_valid`` and
 ``req_ready`` are both high at the partition's pins. Each side registers the other's signal and pairs it with its own
-signal of the same cycle, so a ``req_ready`` that meets a cycle without ``req_valid`` takes nothing. When both buffer
-entries are full, the assembler stops reading the FIFO. For a read, ``req_wdata`` carries flits 1 and 2 as received and is
+signal of the same cycle, so a ``req_ready`` that meets a cycle without ``req_valid`` takes nothing. While both buffer
+entries are full, the assembler reads flits 0 to 2 of the next frame but holds back the flit that would complete it, and
+the FIFO fills behind it. For a read, ``req_wdata`` carries flits 1 and 2 as received and is
 ignored by the top.
 
 Return handshake and transmit path
@@ -391,13 +392,14 @@ synchronized into the other clock of each FIFO that it touches, so that both poi
      - 10 ``tx_clk`` cycles and 10 ``core_clk`` cycles
      - transmit FIFO (both sides), framer, output register
      - ``ret_ready`` low from at least one core cycle before the core-side part enters reset until it leaves it;
-       ``tx_valid`` low; frames taken but not yet sent are lost
+       ``tx_valid`` low from the first ``tx_clk`` edge of the reset, so a frame that is leaving is cut short; frames
+       taken but not yet sent are lost
    * - ``core_rst_n``
      - 10 ``core_clk`` cycles
      - every core-side register, and both FIFOs through their other sides
      - ``req_valid``, ``ret_ready`` and the event outputs low; flits dropped; ``tx_valid`` low
 
-A port's ready falls at least one cycle before the logic behind it enters reset, so a transfer at that port completes
+A reset counts as a frame boundary for the stray-flit rule. A port's ready falls at least one cycle before the logic behind it enters reset, so a transfer at that port completes
 either before the reset or not at all. After ``rx_rst_n`` (and ``core_rst_n``) rise, a flit sampled at the third rising
 ``rx_clk`` edge after the rise, or later, is accepted. Earlier flits are dropped.
 

@@ -1,5 +1,5 @@
 module mbr_chan #(
-  parameter int RX_FIFO_DEPTH = 12
+  parameter int RX_FIFO_DEPTH = 14
 ) (
   // phy receive
   input  logic         rx_clk,
@@ -44,5 +44,218 @@ module mbr_chan #(
   input  logic [3:0]   scan_in,
   output logic [3:0]   scan_out
 );
+
+  // clock roots, scan_clk in scan mode
+  logic rx_root_clk;
+  logic core_root_clk;
+  logic tx_root_clk;
+
+  mbr_clock_mux u_rx_clock_mux (
+    .functional_clk (rx_clk),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .clk_out        (rx_root_clk)
+  );
+
+  mbr_clock_mux u_core_clock_mux (
+    .functional_clk (core_clk),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .clk_out        (core_root_clk)
+  );
+
+  mbr_clock_mux u_tx_clock_mux (
+    .functional_clk (tx_clk),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .clk_out        (tx_root_clk)
+  );
+
+  // resets, with each fifo side also held while the other side's reset is low
+  logic rx_any_rst_n;
+  logic tx_any_rst_n;
+  logic rx_side_rst_n;
+  logic rx_core_rst_n;
+  logic core_side_rst_n;
+  logic tx_core_rst_n;
+  logic ret_ready_rst_n;
+  logic framer_rst_n;
+  logic tx_side_rst_n;
+
+  assign rx_any_rst_n = rx_rst_n & core_rst_n;
+  assign tx_any_rst_n = tx_rst_n & core_rst_n;
+
+  mbr_reset_sync u_rx_side_reset (
+    .clk       (rx_root_clk),
+    .rst_n_in  (rx_any_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (rx_side_rst_n)
+  );
+
+  mbr_reset_sync u_rx_core_reset (
+    .clk       (core_root_clk),
+    .rst_n_in  (rx_any_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (rx_core_rst_n)
+  );
+
+  mbr_reset_sync u_core_reset (
+    .clk       (core_root_clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_side_rst_n)
+  );
+
+  mbr_reset_sync u_tx_core_reset (
+    .clk       (core_root_clk),
+    .rst_n_in  (tx_any_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (tx_core_rst_n)
+  );
+
+  mbr_reset_sync u_tx_side_reset (
+    .clk       (tx_root_clk),
+    .rst_n_in  (tx_any_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (tx_side_rst_n)
+  );
+
+  // ret_ready falls on a resynchronized copy of the transmit reset, and the framer and the
+  // transmit fifo's core side take the reset one cycle after it
+  mbr_sync u_ret_ready_reset (
+    .clk (core_root_clk),
+    .d   (tx_core_rst_n),
+    .q   (ret_ready_rst_n)
+  );
+
+  always_ff @(posedge core_root_clk) begin
+    framer_rst_n <= ret_ready_rst_n;
+  end
+
+  // no return is taken into a framer that is in reset
+  assert property (@(posedge core_root_clk) disable iff (scan_mode) ret_valid && ret_ready |-> framer_rst_n);
+
+  // receive
+  logic         flit_valid;
+  logic         flit_sof;
+  logic         flit_mark;
+  logic [127:0] flit_data;
+  logic         read_hold;
+
+  mbr_rx_fifo #(
+    .DEPTH (RX_FIFO_DEPTH)
+  ) u_rx_fifo (
+    .rx_clk     (rx_root_clk),
+    .rx_rst_n   (rx_side_rst_n),
+    .rx_valid   (rx_valid),
+    .rx_sof     (rx_sof),
+    .rx_data    (rx_data),
+    .core_clk   (core_root_clk),
+    .core_rst_n (rx_core_rst_n),
+    .read_hold  (read_hold),
+    .flit_valid (flit_valid),
+    .flit_sof   (flit_sof),
+    .flit_mark  (flit_mark),
+    .flit_data  (flit_data),
+    .scan_en    (scan_en)
+  );
+
+  // frame assembly and checks
+  logic         buffer_full;
+  logic         push;
+  logic         push_write;
+  logic [4:0]   push_tag;
+  logic [3:0]   push_bank;
+  logic [23:0]  push_addr;
+  logic [255:0] push_wdata;
+
+  mbr_rx_assembler u_assembler (
+    .clk             (core_root_clk),
+    .rst_n           (rx_core_rst_n),
+    .scan_en         (scan_en),
+    .flit_valid      (flit_valid),
+    .flit_sof        (flit_sof),
+    .flit_mark       (flit_mark),
+    .flit_data       (flit_data),
+    .read_hold       (read_hold),
+    .buffer_full     (buffer_full),
+    .push            (push),
+    .push_write      (push_write),
+    .push_tag        (push_tag),
+    .push_bank       (push_bank),
+    .push_addr       (push_addr),
+    .push_wdata      (push_wdata),
+    .evt_crc_error   (evt_crc_error),
+    .evt_frame_error (evt_frame_error),
+    .evt_overflow    (evt_overflow)
+  );
+
+  // request buffer and handshake
+  mbr_req_buffer u_req_buffer (
+    .clk        (core_root_clk),
+    .rst_n      (core_side_rst_n),
+    .scan_en    (scan_en),
+    .push       (push),
+    .push_write (push_write),
+    .push_tag   (push_tag),
+    .push_bank  (push_bank),
+    .push_addr  (push_addr),
+    .push_wdata (push_wdata),
+    .full       (buffer_full),
+    .req_valid  (req_valid),
+    .req_ready  (req_ready),
+    .req_write  (req_write),
+    .req_tag    (req_tag),
+    .req_bank   (req_bank),
+    .req_addr   (req_addr),
+    .req_wdata  (req_wdata)
+  );
+
+  // return framing
+  logic         tx_room;
+  logic         ret_take;
+  logic         flit_write;
+  logic [1:0]   flit_index;
+  logic [127:0] frame_flit;
+
+  mbr_tx_framer u_framer (
+    .clk         (core_root_clk),
+    .ready_rst_n (ret_ready_rst_n),
+    .rst_n       (framer_rst_n),
+    .scan_en     (scan_en),
+    .ret_valid   (ret_valid),
+    .ret_ready   (ret_ready),
+    .ret_status  (ret_status),
+    .ret_tag     (ret_tag),
+    .ret_rdata   (ret_rdata),
+    .room        (tx_room),
+    .take        (ret_take),
+    .flit_write  (flit_write),
+    .flit_index  (flit_index),
+    .flit_data   (frame_flit)
+  );
+
+  // transmit
+  mbr_tx_fifo u_tx_fifo (
+    .core_clk   (core_root_clk),
+    .core_rst_n (framer_rst_n),
+    .take       (ret_take),
+    .flit_write (flit_write),
+    .flit_index (flit_index),
+    .flit_data  (frame_flit),
+    .room       (tx_room),
+    .tx_clk     (tx_root_clk),
+    .tx_rst_n   (tx_side_rst_n),
+    .tx_valid   (tx_valid),
+    .tx_sof     (tx_sof),
+    .tx_data    (tx_data),
+    .scan_en    (scan_en)
+  );
+
+  // scan chains are stitched after synthesis
+  logic [3:0] unused_scan_in;
+
+  assign unused_scan_in = scan_in;
+  assign scan_out = '0;
 
 endmodule

@@ -1,0 +1,170 @@
+module mbr_tx_framer (
+  input  logic         clk,
+  input  logic         ready_rst_n,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // top
+  input  logic         ret_valid,
+  output logic         ret_ready,
+  input  logic [1:0]   ret_status,
+  input  logic [4:0]   ret_tag,
+  input  logic [255:0] ret_rdata,
+
+  // transmit fifo
+  input  logic         room,
+  output logic         take,
+  output logic         flit_write,
+  output logic [1:0]   flit_index,
+  output logic [127:0] flit_data
+);
+
+  import mbr_pkg::*;
+
+  // handshake, both sides seen one cycle late
+  logic valid_seen;
+  logic ready_shown;
+
+  assign take = valid_seen && ready_shown;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_seen <= 1'b0;
+      ready_shown <= 1'b0;
+    end else begin
+      valid_seen <= ret_valid;
+      ready_shown <= ret_ready;
+    end
+  end
+
+  // ret_ready has its own reset, which asserts one cycle ahead of the framer's, so that a return
+  // is taken either before the framer enters reset or not at all
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n) begin
+      ret_ready <= 1'b0;
+    end else begin
+      ret_ready <= rst_n && room;
+    end
+  end
+
+  // return register; the low half takes the high half after flit 1 is written, so that both data
+  // flits and their crc steps come from one register and no wide select sits before the crc
+  logic         capture;
+  logic         shift;
+  logic         capture_clk;
+  logic         low_clk;
+  logic [1:0]   status;
+  logic [4:0]   tag;
+  logic         word_ok;
+  logic [127:0] word_high;
+  logic [127:0] word_low;
+
+  assign capture = ret_valid && ret_ready;
+
+  mbr_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  mbr_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (capture || shift),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    status <= ret_status;
+    tag <= ret_tag;
+    word_ok <= ret_status == STATUS_OK;
+    word_high <= ret_rdata[255:128];
+  end
+
+  always_ff @(posedge low_clk) begin
+    if (shift) begin
+      word_low <= word_high;
+    end else begin
+      word_low <= ret_rdata[127:0];
+    end
+  end
+
+  // flit sequence: header in the cycle after the take, then the two halves and the crc
+  logic         active;
+  logic [1:0]   phase;
+  logic [127:0] header;
+  logic [15:0]  crc;
+
+  // a take finds the framer idle, so the flit select needs only active and phase
+  assign flit_write = take || active;
+  assign flit_index = active ? phase : 2'd0;
+  assign shift = active && phase == 2'd1;
+
+  always_comb begin
+    header = '0;
+    header[OPCODE_LSB +: 8] = OP_RETURN;
+    header[TAG_LSB +: 5] = tag;
+    header[STATUS_LSB +: 2] = status;
+  end
+
+  always_comb begin
+    flit_data = '0;
+    if (!active) begin
+      flit_data = header;
+    end else if (phase == 2'd3) begin
+      flit_data[15:0] = crc;
+    end else if (word_ok) begin
+      flit_data = word_low;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      phase <= 2'd0;
+    end else if (take) begin
+      active <= 1'b1;
+      phase <= 2'd1;
+    end else if (active) begin
+      active <= phase != 2'd3;
+      phase <= phase + 2'd1;
+    end
+  end
+
+  // crc; the header has few variable bits, so its step is small and kept apart from the halves,
+  // and a word that is not sent is dropped after the wide tree rather than before it
+  logic [15:0] header_crc;
+  logic [15:0] half_part;
+  logic [15:0] state_part;
+
+  mbr_crc16 u_header_crc (
+    .crc_in  (CRC_INIT),
+    .data    (header),
+    .crc_out (header_crc)
+  );
+
+  mbr_crc16 u_half_crc (
+    .crc_in  (16'h0000),
+    .data    (word_low),
+    .crc_out (half_part)
+  );
+
+  mbr_crc16 u_state_crc (
+    .crc_in  (crc),
+    .data    (128'd0),
+    .crc_out (state_part)
+  );
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      crc <= header_crc;
+    end else if (active && phase != 2'd3) begin
+      crc <= state_part ^ (word_ok ? half_part : 16'h0000);
+    end
+  end
+
+  // returns come at most once every four cycles, the length of one frame
+  assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> !(take && active));
+
+endmodule
