@@ -1,0 +1,432 @@
+Architecture
+============
+
+jhelum-mbr sits between the four die-to-die PHY channels of the packet-buffer chiplet and the sequencer of its DRAM
+array. Each channel is served by one instance of a hardened channel partition, ``mbr_chan``, which crosses the channel's
+flits into ``core_clk``, assembles and checks request frames, and frames read returns for the channel's transmit clock.
+The top, ``mbr_top``, takes the four partitions' requests in turn, issues at most one array command per core cycle,
+stages write words and aligns read words in SRAM, and holds the register file behind AXI4-Lite. The block is built in
+ASAP7, and every core-side path runs at 1.0 GHz. Frame formats, ports, handshakes and registers are specified in the
+Interface chapter and are only referred to here.
+
+Levels and instances
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+   * - Top
+     - ``mbr_top``
+     - one
+     - 15,000 and eight SRAM macros
+   * - Channel partition
+     - ``mbr_chan``
+     - ``u_chan0`` to ``u_chan3``
+     - 24,000 each
+
+The bridge is planned at about 111,000 cells. The partition's first synthesis, at ``RX_FIFO_DEPTH`` = 12, gave 10,347
+cells, of which 5,266 are registers, and the Floorplan chapter derives its outline from that run. The partition is
+hardened once and placed four times. Its RTL stays in the top's file list and is instantiated without a parameter
+override, so that simulation, equivalence and layout see one design.
+
+Clock gates, clock multiplexers, synchronizers and SRAMs are instantiated only through wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Contents
+   * - ``mbr_sync``
+     - two-flop synchronizer without reset, for Gray pointers and slow levels
+   * - ``mbr_reset_sync``
+     - two-flop reset synchronizer with asynchronous clear, held inactive in scan mode
+   * - ``mbr_clock_gate``
+     - ICG cell with its test enable on ``scan_en``
+   * - ``mbr_clock_mux``
+     - inverter and AO22 that select ``scan_clk`` while ``scan_mode`` is 1
+   * - ``mbr_sram_128x256``
+     - four ``fakeregfile_128x64`` macros side by side as 128 words of 256 bits
+
+Channel partition
+-----------------
+
+The partition has a receive path from ``rx_clk`` to ``core_clk`` and a transmit path from ``core_clk`` to ``tx_clk``.
+Every port is registered at the boundary. On the floorplan, data flows from the PHY pins on the west edge to the
+core-side pins on the east edge, and the transmit path runs back along the other half.
+
+.. list-table:: Receive path
+   :header-rows: 1
+
+   * - Stage
+     - Clock
+     - Function
+   * - Input register
+     - ``rx_clk``
+     - takes ``rx_valid``, ``rx_sof`` and ``rx_data`` at every edge
+   * - FIFO write
+     - ``rx_clk``
+     - writes flit, sof and the lost-flit mark into one of ``RX_FIFO_DEPTH`` entries, each clocked through its own clock
+       gate, and advances the Gray write pointer
+   * - Pointer crossing
+     - both
+     - the write pointer passes an ``mbr_sync`` into ``core_clk``, the read pointer one into ``rx_clk``
+   * - FIFO read register
+     - ``core_clk``
+     - reads one flit per cycle while the request buffer has room
+   * - Assembler
+     - ``core_clk``
+     - holds flits 0 to 2, updates the CRC as each flit arrives, and at flit 3 applies the checks in the order that the
+       Interface chapter gives (the CRC check is a single comparison)
+   * - Request buffer
+     - ``core_clk``
+     - two entries, the head driving ``req_*`` from registers until the top takes it
+
+.. list-table:: Transmit path
+   :header-rows: 1
+
+   * - Stage
+     - Clock
+     - Function
+   * - Return register
+     - ``core_clk``
+     - takes ``ret_*`` when ``ret_valid`` and ``ret_ready`` are both high at the boundary
+   * - Framer
+     - ``core_clk``
+     - writes the header flit, two data flits and the CRC flit into the transmit FIFO
+   * - Transmit FIFO
+     - both
+     - at least 14 flits, with Gray pointers crossing through ``mbr_sync``
+   * - Frame start
+     - ``tx_clk``
+     - starts a frame only when all four of its flits are visible
+   * - Output register
+     - ``tx_clk``
+     - drives ``tx_valid``, ``tx_sof`` and ``tx_data``
+
+The transmit FIFO depth covers one frame being sent, one being written, and the pointer round trip of about 7 cycles, so
+``ret_ready`` never falls at one return every four cycles. Because the ``tx_clk`` side waits for a whole frame, a
+pointer sample that resolves one cycle late delays the frame but never opens a gap inside it.
+
+The event outputs ``evt_crc_error``, ``evt_frame_error`` and ``evt_overflow`` come from registers and pulse for one core
+cycle per event.
+
+Top
+---
+
+The top's pipeline is timed from the accept slot. A two-bit slot counter gives channel *k* the slot *s* with *s* mod 4 =
+*k*, and the top raises that channel's ``req_ready`` in its slot alone, so one 256-bit write port serves all four
+channels. The array command appears at cycle *t* = *s* + 2.
+
+.. list-table:: Top pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - *s*
+     - ``req_ready`` of channel *k* is high. At the end of the cycle the accept register takes the channel's ``req_*``
+       together with the top's own ``req_ready`` of that cycle.
+   * - *s* + 1
+     - Tag check and bank check. At the end of the cycle the array command register, the bank's busy counter and the
+       tag table are written, and a write that passed the tag check writes its word into WS at {channel, tag}.
+   * - *s* + 2
+     - Command on ``arr_cmd_*``.
+   * - *s* + 4
+     - WS read for a write.
+   * - *s* + 6
+     - ``arr_wvalid`` and ``arr_wdata`` from a register, 4 cycles after the command.
+   * - *s* + 10
+     - ``arr_rvalid`` and ``arr_rdata`` due, 8 cycles after the command, and captured in a register. A missing
+       ``arr_rvalid`` gives status ARRAY_ERROR.
+   * - *s* + 11
+     - RA write at {channel, tag} for status OK.
+   * - return slot
+     - The channel's oldest waiting return is read from RA and loaded into the return register, with the data forced to
+       zero unless the status is OK.
+
+The tag check and the bank check together take exactly one core cycle. Each of the 16 banks has a 4-bit busy counter,
+loaded on issue with READ_BUSY or WRITE_BUSY from the register file and counting down, and a bank is busy while its
+counter is not zero. A conflicting read is not sent to the array but travels down the same stages with status CONFLICT,
+so its return leaves at the time a good read's would. A conflicting write is dropped.
+
+Each channel has a queue of {tag, status} entries. In every one of the channel's return slots the oldest waiting return
+is offered on the single return bus (``ret_tag``, ``ret_status``, ``ret_rdata``), which runs to all four partitions with
+one ``ret_valid`` each, and a new return joins the back of the queue. A return is retired only when the top has seen its
+``ret_valid`` paired with the partition's ``ret_ready`` of the same cycle.
+
+The top synchronizes each ``tx_rst_n``\ *i* into ``core_clk``. From the cycle in which it sees a channel's transmit
+reset until it has seen the release and then sampled that channel's ``ret_ready`` high, it discards the channel's
+returns, queued and new, counts them and frees their tags. Waiting for ``ret_ready`` matters because the partition's
+registered ``ret_ready`` rises two cycles after the release is seen, and a return refused in between would otherwise
+stay queued.
+
+Event counters and sticky bits are kept in ``core_clk`` (``mbr_status``) and read by the register file in ``ctl_clk``
+over timed paths, because a one-cycle event can fall between two ``ctl_clk`` edges. A clear from the register file
+reaches them as a strobe of exactly one core cycle. The register file (``mbr_regfile``) and the ``ctl_clk`` divider
+(``mbr_ctl_clock``) complete the top.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+Four channels that each send one frame every four cycles give one array access per core cycle, and each channel's frame
+arrives in time for its own slot. ``rx_clk``, ``tx_clk`` and ``core_clk`` share a reference, so the FIFOs absorb phase
+but no frequency difference.
+
+Read latency
+~~~~~~~~~~~~
+
+The specification allows 40 core cycles from the last request flit at a partition's PHY pins to the first flit of the
+return frame there. The planned worst case is 33 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Level
+     - Core cycles (planned)
+   * - rx input register, FIFO write
+     - partition
+     - 2
+   * - Gray pointer synchronizer and phase
+     - partition
+     - 3
+   * - FIFO read register, CRC check, request register
+     - partition
+     - 2
+   * - wait for the accept slot, accept register
+     - top
+     - 4
+   * - issue decision to the array command register
+     - top
+     - 1
+   * - array read latency and capture
+     - top
+     - 9
+   * - RA write, return slot, RA read, return register
+     - top
+     - 3
+   * - return bus to the partition, framer writes the header flit
+     - partition
+     - 2
+   * - transmit synchronizer and phase, wait for the whole frame, tx output register
+     - partition
+     - 7
+   * - Total
+     -
+     - 33
+
+The margin of 7 cycles pays for a register stage on each long bus if the floorplan needs one. The testbench's workload
+run prints the measured worst case as ``read_latency_cycles``. It has not been measured yet.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+     - Reset
+   * - ``core_clk``
+     - port, chiplet PLL
+     - 1.0 ns
+     - partition core side, top pipeline, array interface, SRAMs
+     - ``core_rst_n``
+   * - ``ctl_clk``
+     - ``core_clk`` divided by two in the top
+     - 2.0 ns
+     - register file and AXI4-Lite
+     - ``ctl_rst_n``
+   * - ``rx_clk0`` to ``rx_clk3`` (``rx_clk`` in the partition)
+     - port, forwarded by the PHY channel
+     - 1.0 ns
+     - receive input stage and FIFO write side
+     - ``rx_rst_n0`` to ``rx_rst_n3``
+   * - ``tx_clk0`` to ``tx_clk3`` (``tx_clk`` in the partition)
+     - port, PHY transmitter
+     - 1.0 ns
+     - transmit FIFO read side and output stage
+     - ``tx_rst_n0`` to ``tx_rst_n3``
+   * - ``scan_clk``
+     - port
+     - 10 ns
+     - every domain in scan shift
+     - none
+
+The rx, tx and core clocks have the same frequency and unrelated phase, so every crossing between them goes through a
+synchronizer or a Gray-coded FIFO and is treated as asynchronous. ``ctl_clk`` is synchronous to ``core_clk``, with every
+``ctl_clk`` edge on a ``core_clk`` edge, so paths between them are timed single-cycle paths without synchronizers.
+
+The divider register is clocked by the top's ``core_clk`` root. It is cleared in the first core cycle of a core reset,
+which gives it a known state after power-up, and then toggles freely through the rest of the reset. ``ctl_clk``
+therefore keeps running during a core reset, and the register file can take its own synchronous reset at any time. The
+``ctl_clk`` root is a buffer after the divider register, where the generated clock is defined, followed by the domain's
+clock multiplexer. The same root drives ``ctl_clk_out`` through a buffer, so that the manager and the testbench launch
+and sample AXI4-Lite on the forwarded clock. The AXI4-Lite port delays are counted on ``ctl_clk``, never on
+``core_clk``.
+
+Each level multiplexes its own clock roots. The top has one multiplexer on ``core_clk`` (its registers, the SRAMs and
+the divider) and one on ``ctl_clk``. Each partition has one on each of ``core_clk``, ``rx_clk`` and ``tx_clk`` and
+receives the raw ``core_clk`` from the top. ASAP7 has no multiplexer cell, so ``mbr_clock_mux`` is an inverter and an
+AO22 on the static select ``scan_mode``.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks at the roots
+   * - ``func``
+     - 0
+     - 0
+     - functional clocks
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` at every root
+
+Resets
+------
+
+Every reset is asserted asynchronously and released through a two-flop reset synchronizer in its own clock. Functional
+flops have synchronous resets, because no ASAP7 scan flop has an asynchronous one, so every clock of a domain must run
+while its reset is held. A reset that clears one side of a FIFO is also synchronized into the FIFO's other clock, so
+that both pointers restart together. While a domain is in reset its port accepts nothing. A port's ready falls at least
+one cycle before the logic behind it enters reset, so a transfer completes either before the reset or not at all, and
+every reset copy that guards a ready asserts synchronously in that port's clock.
+
+.. list-table:: One reset alone
+   :header-rows: 1
+
+   * - Reset
+     - In the partition
+     - In the top
+   * - ``core_rst_n``
+     - Every core-side register is cleared, and both FIFOs through their other sides. ``req_valid``, ``ret_ready`` and the
+       event outputs are low, flits are dropped and ``tx_valid`` is low.
+     - New array commands stop in the first cycle. The write-data pipeline takes the reset five cycles late, so writes
+       already on the array port still get their word. Read words arriving during the reset are ignored. The slot
+       counter, busy counters, tag table, return queues, counters and sticky bits are cleared. The divider is cleared once
+       and ``ctl_clk`` keeps running. The register file is untouched.
+   * - ``ctl_rst_n``
+     - none
+     - The register file returns to its reset values. The AXI4-Lite ready and valid outputs and ``ctl_irq`` are low, the
+       readies falling one ``ctl_clk`` cycle before the register file enters reset. Counters and sticky bits keep their
+       values, because they live in ``core_clk``.
+   * - ``rx_rst_n``\ *i*
+     - The input register, both sides of the receive FIFO and the frame being assembled are cleared. Flits are dropped
+       without an event. Requests already in the request buffer are kept and still offered.
+     - none
+   * - ``tx_rst_n``\ *i*
+     - Both sides of the transmit FIFO, the framer and the output register are cleared. ``ret_ready`` is low from at least
+       one core cycle before the core-side part enters reset until that part leaves it. Frames taken but not yet sent are
+       lost.
+     - Returns of the channel are discarded and counted until the top has seen the release and sampled ``ret_ready`` high.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The minimum length of each reset is given in the Interface chapter. Each is long enough for the slowest synchronizer,
+pipeline and handshake that the reset must clear.
+
+The core reset must last 10 core cycles. Its longest chain is the write-data pipeline, whose reset copy asserts five
+cycles after the reset and needs one more edge to clear the pipeline, six cycles in all. The core reset also holds the
+FIFOs' sides in ``rx_clk`` and ``tx_clk``, and each side must stay in reset until the other side's cleared pointer has
+passed the two-flop pointer synchronizer, about four cycles of its clock. Ten cycles cover the longest of these with
+margin for the unknown phase between the clocks.
+
+The receive reset must last 10 ``rx_clk`` cycles and 10 ``core_clk`` cycles. It is synchronized into ``core_clk`` to
+clear the FIFO's read side and the assembler. Each side must stay in reset until the other side's cleared pointer has
+passed its two-flop pointer synchronizer, which is about one edge to clear the pointer and three edges to cross, so
+about four cycles of each clock. Ten cycles of each clock leave the same margin as for the core reset.
+
+The transmit reset must last 10 ``tx_clk`` cycles and 10 ``core_clk`` cycles. In ``core_clk`` the guarding copy takes up
+to three edges to pass its synchronizer, ``ret_ready`` falls, the core-side part enters reset one cycle later and needs
+one edge to clear, which makes five cycles. The top's own synchronizer of ``tx_rst_n``\ *i* takes up to three edges, and
+the top must see the reset for at least one cycle to start discarding. In ``tx_clk`` the FIFO's read side must stay in
+reset until the cleared write pointer has crossed, as for the receive reset.
+
+The ``ctl_clk`` reset must last 4 ``ctl_clk`` cycles. The guarding copy passes the two-flop synchronizer in two edges,
+the ready outputs fall, and the register file enters reset one edge later and is cleared at the next.
+
+Memories
+--------
+
+The top has eight ``fakeregfile_128x64`` macros. Each is a 1R1W register file of 128 words of 64 bits with separate
+``rclk`` and ``wclk``, and both are driven from the top's ``core_clk`` root. Four macros side by side behind one
+``mbr_sram_128x256`` form each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Instance
+     - Written
+     - Read
+   * - Write staging (WS)
+     - ``u_ws``
+     - at the end of the tag check, with the write word taken at accept
+     - 4 cycles after the accept, into the ``arr_wdata`` register
+   * - Read alignment (RA)
+     - ``u_ra``
+     - the cycle after the read word is captured from ``arr_rdata``
+     - in the channel's return slot, into the return register
+
+Both groups are addressed by {channel, tag}, the channel in address bits 6:5 and the tag in bits 4:0, and the write mask
+is tied to all ones. The tag rule of the Interface chapter keeps each entry owned by one request at a time, and the
+pipeline never writes and reads one entry in the same cycle. Read data is registered in the macro and appears in the
+cycle after the read.
+
+The kit's simulation model of the macro has other ports than its LEF, so the project has its own behavioural model with
+the LEF's pins (``models/fakeregfile_128x64.sv``). A read at the edge that writes the same entry returns the old word.
+
+The macro's Liberty view exists only at the typical corner (0.7 V, 25 C). It gives 218 ps from clock to output and 50 ps
+of setup and hold on every input. It is used at every corner with a 10% derate, so every figure that depends on timing
+through the macros is an estimate. The macro's LEF outline is 8.36 by 33.6 um with all 210 signal pins on one long edge
+on M4, and each macro is counted at 3 mW in the IR-drop analysis.
+
+Test
+----
+
+The design has full scan with clock gating throughout. Flops are swapped to SDFH scan flops by a database script after
+the floorplan and stitched by location after global placement. SDFHx1 has only an inverted output, so every chain
+inverts its data at each flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Ports
+   * - Partition
+     - 4
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - Top
+     - 4 of its own, 16 through the partitions
+     - ``scan_in[19:0]``, ``scan_out[19:0]``, chains 4\ *i* + 4 to 4\ *i* + 7 through ``u_chan``\ *i*
+
+A lockup latch (DLLx1) is inserted wherever a chain passes from one clock tree to another, and no chain ends on the
+first stage of a synchronizer. The only non-scan flops are those of the reset synchronizers, whose outputs are held
+inactive while ``scan_mode`` is 1, so that shift never sees a reset. Every clock gate is an ICG with its test enable on
+``scan_en``, so every flop is clocked in shift. The scan outputs are forced low while ``scan_mode`` is 0.
+
+Capture runs with ``scan_mode`` at 1 and ``scan_en`` at 0 on ``scan_clk``. It is not one of the timed modes.
+
+Sizing parameter
+----------------
+
+``RX_FIFO_DEPTH`` is the partition's only parameter and the one that moves its size most. It is planned at 12 and may be
+set to an even value from 8 to 14, because a cyclic Gray sequence exists only for an even length. It is fixed after the
+first synthesis to the value whose partition comes nearest 24,000 cells. At depth 12 the first synthesis gave 10,347
+cells, so every allowed depth stays well under that estimate.
+
+The depth has no effect on throughput. The assembler reads one flit per core cycle, which is the arrival rate, and 8
+entries already cover the pointer round trip of about 7 cycles. A deeper FIFO only lets the top stop taking a channel's
+requests for longer before flits are dropped. Each entry adds about 130 flops and its share of the read multiplexer,
+roughly 250 cells (estimate), so the allowed range spans about 1,500 cells.

@@ -1,0 +1,145 @@
+Design review
+=============
+
+Before design work the plan was reviewed by engineers who had no part in it and received only the requirements and the
+plan. They worked concrete cases through it, recomputed its budgets and reported each fault with a failing case. The
+plan was changed as each row states. Rows R16 to R18 come from the review of the changed plan.
+
+Bench runs are named by their ``+test`` argument. A covering run marked open does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - critical
+     - Channel 0 sends reads at full rate while ``tx_rst_n0`` is held for 8 to 12 cycles, so three returns queue. The
+       queue drains only in channel 0's slot, which every new return also needs, so it never shrinks and every later read
+       takes 42 cycles (128 after a long PHY reset). A transmit FIFO too small for a frame and the pointer round trip has
+       the same effect in every slot.
+     - Returns of a channel whose transmit side is in reset are discarded, counted, and their RA entries freed. The
+       transmit FIFO holds at least 14 flits, so ``ret_ready`` never falls at full rate.
+     - bench ``tx_reset`` and ``workload`` (open)
+   * - R2
+     - major
+     - The slot period is a multiple of the ``ctl_clk`` period, so a one-cycle conflict pulse from channels 1 and 3 (or 0
+       and 2) always falls between ``ctl_clk`` edges and is never counted. Partition event pulses are lost at random, and
+       a clear strobe of two core cycles clears a bit set between them.
+     - Counters and sticky bits live in ``core_clk`` and are read over timed paths. Strobes from ``ctl_clk`` into
+       ``core_clk`` last one core cycle.
+     - bench ``errors`` (open)
+   * - R3
+     - major
+     - With ``core_rst_n`` and ``ctl_rst_n`` low together, a divider held in reset stops ``ctl_clk``. The ``ctl_clk``
+       flops, whose resets are synchronous, never reset, and the AXI4-Lite valid and ready outputs stay unknown or stuck
+       at 1.
+     - ``ctl_clk`` keeps running through a core reset. The divider is cleared once as the core reset takes effect.
+     - bench ``axil`` and the four-state reset simulation (open)
+   * - R4
+     - major
+     - A write is issued and ``core_rst_n`` falls before its data cycle, 4 cycles later. The cleared data pipeline leaves
+       the array with a write command and no data.
+     - New commands stop at once, and the write-data pipeline takes the reset five cycles late. The core reset lasts at
+       least 10 core cycles.
+     - bench ``write_reset`` (open)
+   * - R5
+     - major
+     - ``ret_valid`` and ``ret_ready`` are high in channel 2's slot when ``tx_rst_n2`` falls. The top retires the return
+       at the next edge, where the partition's return register enters reset, so the return is lost without a record.
+     - A port's ready falls at least one cycle before the logic behind it enters reset. Every reset copy that guards a
+       ready asserts synchronously in that port's clock.
+     - bench ``handshake_reset`` (open)
+   * - R6
+     - major
+     - A conflicting read on channel 2 with tag 7 is queued while ``ret_ready2`` is low. RA{2,7} still holds an older
+       read's word, and the queue keeps only the tag, so that word leaves with status OK.
+     - Queue entries are {tag, status}, and the return data is forced to zero unless the status is OK.
+     - bench ``conflict_reuse`` (open)
+   * - R7
+     - major
+     - With ``core_clk`` and ``tx_clk`` edges nearly aligned, the synchronized write pointer resolves one cycle late on
+       one step. A transmit side that sends whenever its FIFO is not empty then sends header, idle, data, data, CRC.
+     - The ``tx_clk`` side starts a frame only when all four of its flits are visible. The planned read latency becomes
+       33 of 40 cycles.
+     - bench ``phase`` (open)
+   * - R8
+     - major
+     - The partition outline is sized at 58% from a netlist of plain flops. The swap to SDFHx1 adds 0.073 um² a flop and
+       places the partition at about 63% or more.
+     - The outline is sized from the area with scan flops.
+     - partition floorplan stage and the CI placed-design check of utilization (open)
+   * - R9
+     - major
+     - ``ctl_clk`` must stay under 420 ps and is balanced to ``core_clk``'s top registers, so ``core_clk`` cannot be
+       planned at its 595 ps. From a port on the north edge, ``core_clk`` needs 120 to 145 ps of repeated wire to reach
+       ``u_chan0`` alone.
+     - ``core_clk`` enters at the inside corner. Insertion is planned at about 400 ps at every register, with about
+       150 ps to the partition pins and at most 250 ps inside.
+     - clock-tree stage at both levels, the skew and insertion script per domain, and the flat timing script (open)
+   * - R10
+     - major
+     - Meeting the macros' 50 ps hold with an early SRAM clock needs 32 ps at the fast corner, which becomes 50 to 58 ps
+       at the slow corner and uses most of the 80 ps skew budget.
+     - SRAM clock pins are balanced with the registers, and the hold is met with a delay cell on each short SRAM input
+       net (about 300 nets, about 2% of the top's cell area).
+     - hold-buffer share script at the top, and the skew script with the SRAM clock pins among the sinks (open)
+   * - R11
+     - minor
+     - M5 and M7 both run north-south, so the east-west legs around the inside corner cannot use them. Over an SRAM only
+       M6 runs east-west (525 tracks), and the corridor has 728 north-south tracks for 825 nets below the corner.
+     - East-west legs use M4 and M6, with only M6 over the SRAMs. The array data pins are on the notch's north edge under
+       the SRAM groups and the command pins on its west edge. The Floorplan chapter derives the track demand.
+     - global route at the top (overflow and congestion map) and the CI check of routing layers (open)
+   * - R12
+     - minor
+     - ASAP7 has no multiplexer cell, so a clock multiplexer cannot be one kit cell.
+     - ``mbr_clock_mux`` is an inverter and an AO22.
+     - shift-mode timing in sign-off, and the scan shift simulation through every chain (open)
+   * - R13
+     - minor
+     - With boundary registers, the partition sees a registered ``req_ready`` of 1 from a slot in which it offered no
+       frame, and releases the frame it loads next, which the top never took.
+     - A transfer happens at an edge where valid and ready are both high at the boundary, and a side pairs the other
+       side's registered signal with its own signal of the same cycle.
+     - bench ``slot_phase`` (open)
+   * - R14
+     - minor
+     - M6 and M8 both run east-west, so an M8 mesh reaches the partitions' M6 pins only where straps overlap, which
+       differs between the four instances.
+     - M7 strap segments over the partitions, and a stack pitch that is a multiple of the partition's M6 strap pitch.
+     - top power-grid stage, and the grid and IR checks of sign-off at the top (open)
+   * - R15
+     - minor
+     - If WS drives ``arr_wdata`` straight from the macro, its clock-to-output of 218 ps (typical only, with the 10%
+       derate) and the 400 ps output budget leave the macro's clock almost no room.
+     - WS is read 4 cycles after the accept, and every array output comes from a register.
+     - port budgets of sign-off for the ``arr_*`` outputs at the slow corner (open)
+   * - R16
+     - critical
+     - Channel 0 sends a read every four cycles and ``tx_rst_n0`` is released in mid-traffic. The top stops discarding
+       when it sees the release, but the partition's registered ``ret_ready`` rises two cycles later, so a return offered
+       in between is refused and queued. A held return may use only a slot without a new return, so at full rate it is
+       never sent.
+     - After a transmit reset the top keeps discarding until it samples ``ret_ready`` high. In every slot it sends the
+       channel's oldest waiting return, and new returns queue behind it.
+     - bench ``tx_reset`` and the Murphi model of the pipeline (open)
+   * - R17
+     - major
+     - AXI4-Lite is timed from ``ctl_clk`` at the registers, but the manager launches and samples on ``ctl_clk_out``.
+       The offset between ``ctl_clk_out`` at the port and ``ctl_clk`` at the registers enters neither check, so the
+       manager can miss setup or hold while both checks pass.
+     - A second set of AXI4-Lite port checks with the same delays, measured from ``ctl_clk_out`` at the port, and
+       ``ctl_clk_out`` balanced to meet them.
+     - the top's functional constraints and the clock-tree stage (open)
+   * - R18
+     - none
+     - Hold padding on the ``arr_rdata`` inputs was claimed to exceed the 8% buffer limit. The case takes the minimum
+       input delay of 0 ns from the ``core_clk`` edge at the port. Port budgets count from the mean clock arrival at the
+       registers, so the data changes at about the capture clock's own arrival and needs no 400 ps of padding.
+     - No change.
+     - hold-buffer share script at the top after the clock tree (open)

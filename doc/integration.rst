@@ -1,0 +1,218 @@
+Integration
+===========
+
+jhelum-mbr is delivered as one L-shaped hard block, ``mbr_top``, that contains four copies of the hardened channel
+partition ``mbr_chan`` and eight SRAM macros. It abuts the four PHY channels on its west edge and the array sequencer in
+the notch at its southeast corner, and it reaches the chiplet manager across the die on its north edge.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout with the installed tools.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Level
+     - Contents
+   * - Layout (GDS)
+     - ``mbr_chan``, ``mbr_top``
+     - the partition alone, and the signed-off top with the four partitions and the macros merged
+   * - Abstract (LEF)
+     - ``mbr_chan``, ``mbr_top``
+     - outline, signal pins, supply pins and routing obstructions (the partition's supply pins are its M6 straps)
+   * - Timing model (Liberty)
+     - ``mbr_chan``, ``mbr_top``
+     - one file for each of the slow, typical and fast corners, each written in a session with that corner alone and from
+       constraints without driving cells, so that clock-to-output and hold figures belong to the corner
+   * - Netlist and parasitics
+     - ``mbr_chan``, ``mbr_top``
+     - final Verilog netlist, and SPEF for each corner
+   * - Constraints (SDC)
+     - ``mbr_chan``, ``mbr_top``
+     - one file for each mode, ``func`` and ``shift``, in ps and fF
+   * - Pin order
+     - ``mbr_chan``, ``mbr_top``
+     - every pin with its edge, layer and position, as the floorplan placed it
+   * - PHY channel black box
+     - outside
+     - LEF, Liberty and model of one PHY channel's side of the interface as the bridge sees it
+   * - Array sequencer black box
+     - outside
+     - LEF, Liberty and model of the sequencer's side of the array port, with the timing of the Interface chapter
+
+Timing through the SRAMs rests on their typical-only Liberty with a 10% derate, so those figures in the top's views are
+estimates until a characterized memory is available.
+
+Abutment
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour
+     - Edge
+     - Pins
+   * - PHY channel *i*
+     - west, at ``u_chan``\ *i*, with ``u_chan0`` at the south
+     - ``rx_*``\ *i* and ``tx_*``\ *i* on M4 and M6, at the positions of the partition's own pins
+   * - Array sequencer
+     - notch west edge, from the inside corner down
+     - ``arr_cmd_*`` on M4
+   * - Array sequencer
+     - notch north edge
+     - ``core_clk`` at the inside corner, then ``arr_wvalid`` and ``arr_wdata`` under the write-staging SRAMs, then
+       ``arr_rvalid`` and ``arr_rdata`` under the read-alignment SRAMs, all on M5
+   * - Manager, reset and test
+     - north edge, east of the partition stack
+     - ``axil_*``, ``ctl_irq``, ``ctl_clk_out``, ``ctl_rst_n``, ``core_rst_n``, ``scan_*``
+
+The notch is blocked for placement and routing on every layer, so the sequencer may use all of it. The block's signals
+stay on M1 to M7. M8 and M9 carry the power mesh over the whole block, the partitions included.
+
+Port budgets
+------------
+
+Each budget is a limit of the specification. It counts from the mean arrival of the port's clock at the bridge's
+registers behind the port, not from the clock's edge at its pin. An input delay of 350 ps means that the data at the pin
+is valid no later than 350 ps after the edge as the capturing registers see it. A minimum of 0 means that it may change
+as early as that edge and no earlier. Output budgets are read the same way from the launching registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay, min and max
+     - Output delay, min and max
+     - Driver and load
+   * - PHY receive
+     - ``rx_valid``\ *i*, ``rx_sof``\ *i*, ``rx_data``\ *i*
+     - ``rx_clk``\ *i*
+     - 0, 350 ps
+     -
+     - BUFx4, 3 fF
+   * - PHY transmit
+     - ``tx_valid``\ *i*, ``tx_sof``\ *i*, ``tx_data``\ *i*
+     - ``tx_clk``\ *i*
+     -
+     - 0, 350 ps
+     - BUFx4, 3 fF
+   * - Array sequencer
+     - ``arr_*``
+     - ``core_clk``
+     - 0, 400 ps
+     - 0, 400 ps
+     - BUFx4, 3 fF
+   * - Manager
+     - ``axil_*``, ``ctl_irq``
+     - ``ctl_clk``, and ``ctl_clk_out`` at the port
+     - 0, 1,100 ps
+     - 0, 1,100 ps
+     - BUFx4, 10 fF
+   * - Every port in shift
+     - all
+     - ``scan_clk``
+     - 0, 4,000 ps
+     - 0, 4,000 ps
+     - BUFx4, 5 fF
+
+Because the budgets count from the registers' clock, they compose only if the chip's clock tree delivers each clock to
+the neighbour's registers at the same mean arrival as to the bridge's. For ``core_clk`` the sequencer's registers must
+be balanced to the bridge's, which are planned at about 400 ps after the ``core_clk`` pin. The PHY forwards ``rx_clk``\
+*i* with its data, so a PHY that launches on the forwarded edge must hold each flit at the pins for at least the
+bridge's ``rx_clk`` insertion delay, which is at most 350 ps. The same holds in the other direction for ``tx_clk``\ *i*.
+The measured mean arrivals are in the sign-off reports of each level and in the timing models.
+
+AXI4-Lite is checked twice, once against ``ctl_clk`` at the register file and once against ``ctl_clk_out`` at its port,
+with the same delays. The 1.1 ns each way must cover the wire across the die to the manager and back.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source and pin
+   * - ``core_clk``
+     - 1.0 GHz
+     - chiplet PLL, notch north edge at the inside corner
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 1.0 GHz
+     - forwarded by PHY channel *i*, west edge
+   * - ``tx_clk0`` to ``tx_clk3``
+     - 1.0 GHz
+     - PHY transmitter *i*, west edge
+   * - ``scan_clk``
+     - 100 MHz
+     - tester, north edge, used in scan shift and capture only
+
+``core_clk``, the four ``rx_clk`` and the four ``tx_clk`` must come from one reference. Their phases may differ freely,
+but their FIFOs absorb phase only, so a frequency offset between them eventually overflows or starves a FIFO.
+
+``ctl_clk`` is made inside the block by dividing ``core_clk`` by two and is forwarded on ``ctl_clk_out`` (500 MHz) on
+the north edge. The manager launches and samples AXI4-Lite on the rising edge of ``ctl_clk_out``. The forwarded clock
+keeps running through a core reset and stops only when ``core_clk`` stops. Its arrival at the port is balanced to the
+register file's clock.
+
+Resets
+------
+
+Every reset is active low and asynchronous in assertion, and its release is synchronized inside the block. The minimum
+lengths are those of the Interface chapter. Functional flops have synchronous resets, so the clocks named there must run
+for the whole minimum length. A reset applied while its clocks are stopped has no effect until they run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Clocks that must run during it
+   * - ``core_rst_n``
+     - north edge
+     - ``core_clk``
+   * - ``ctl_rst_n``
+     - north edge
+     - ``core_clk``, from which ``ctl_clk`` is divided
+   * - ``rx_rst_n0`` to ``rx_rst_n3``
+     - west edge
+     - ``rx_clk``\ *i* and ``core_clk``
+   * - ``tx_rst_n0`` to ``tx_rst_n3``
+     - west edge
+     - ``tx_clk``\ *i* and ``core_clk``
+
+Each reset may be applied alone. What each does at the ports is given in the Interface chapter and in the Architecture
+chapter's section on resets.
+
+Scan
+----
+
+The block has full scan in 20 chains. Chains 0 to 3 belong to the top, and chains 4\ *i* + 4 to 4\ *i* + 7 run through
+``u_chan``\ *i*. Shift needs ``scan_mode`` and ``scan_en`` at 1, which selects ``scan_clk`` at every clock root, and
+``scan_clk`` at most 100 MHz. The scan outputs are low while ``scan_mode`` is 0.
+
+* Each chain inverts its data at every scan flop, because SDFHx1 has only an inverted output.
+* Lockup latches sit wherever a chain passes from one clock tree to another.
+* The reset synchronizers are not scanned, and their outputs are held inactive while ``scan_mode`` is 1.
+* Capture (``scan_mode`` 1, ``scan_en`` 0) is not a timed mode. Paths between the functional clock domains are timed
+  only as asynchronous crossings, so patterns must not rely on a capture across them.
+
+The chain order and lengths are written by the stitching step of each level's flow.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 0.70 V nominal (0.63 V at the slow corner and 0.77 V at the fast one). It
+is fed on its M9 straps. The chiplet's bump map was not available, so the power grid and its IR-drop analysis assume a
+bump every 50 um for each rail, with the VDD and VSS lattices offset by 25 um in both directions. A bump map with a
+wider pitch needs the analysis repeated. The static drop is held to 2% of the supply, 0.5% inside each partition and
+1.5% at the top, with each SRAM counted at 3 mW.
+
+Status
+------
+
+No level has been signed off yet. The runs table in ``runs/`` records the state of each level.
