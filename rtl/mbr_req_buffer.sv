@@ -88,9 +88,9 @@ module mbr_req_buffer (
   end
 
   // the assembler holds back a closing flit while both entries stay full
-  assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> !(push && full));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 1'b1 |=> !(push && full));
 
   // the request is still shown in the cycle after its take, so req_ready must not be high then
-  assert property (@(posedge clk) disable iff (!rst_n) pop |=> !pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |=> !pop);
 
 endmodule

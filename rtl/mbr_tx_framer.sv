@@ -165,6 +165,6 @@ module mbr_tx_framer (
   end
 
   // returns come at most once every four cycles, the length of one frame
-  assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> !(take && active));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 1'b1 |=> !(take && active));
 
 endmodule
