@@ -1,0 +1,63 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# partitions
+set partitions [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mbr_chan"} continue
+  $inst getName
+}]]
+# u_chan0 at the bottom, PHY pins facing the die's west edge across a strip that carries the
+# transmit resets from their pins to the top's synchronizers through the channels
+set phy_strip 1.08
+set y $stack_y
+foreach name $partitions {
+  place_macro -macro_name $name -location [list $phy_strip $y] -orientation R0 -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  set y [expr {$y + $stack_pitch}]
+}
+
+# sram groups
+# each group is two columns of two macros facing each other across a channel of its own
+# registers; the macros' pins all sit on one edge, so the west column is mirrored to face east
+set srams [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  $inst getName
+}]
+set groups {}
+foreach name [lsort -dictionary $srams] {
+  dict lappend groups [lindex [split $name ./] 0] $name
+}
+
+# the write-staging group is the one whose read data reaches arr_wdata through a register
+set output_registers [get_fanin -to [get_ports arr_wdata*] -startpoints_only -only_cells]
+set staging_sources [get_fanin -to [get_pins -of_objects $output_registers -filter "direction == input"] \
+  -startpoints_only -only_cells]
+set write_staging ""
+foreach cell $staging_sources {
+  set name [[sta::sta_to_db_inst $cell] getName]
+  if {$name in $srams} {
+    set write_staging [lindex [split $name ./] 0]
+  }
+}
+set read_alignment [lsearch -inline -not [dict keys $groups] $write_staging]
+
+set sram_master [[ord::get_db] findMaster fakeregfile_128x64]
+set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+set sram_gap 3.0
+set group_channel [expr {(($width - $notch_x) - 4 * $sram_width - 3 * $sram_gap) / 2}]
+set group_x [expr {$notch_x + $sram_gap}]
+set group_y [expr {$notch_y + $sram_gap}]
+set group_origin {}
+foreach group [list $write_staging $read_alignment] {
+  set macros [dict get $groups $group]
+  set columns [list $group_x [expr {$group_x + $sram_width + $group_channel}]]
+  set rows [list $group_y [expr {$group_y + $sram_height + $sram_gap}]]
+  foreach name $macros x [concat [lrepeat 2 [lindex $columns 0]] [lrepeat 2 [lindex $columns 1]]] \
+      y [concat $rows $rows] orient {MY MY R0 R0} {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    [$block findInst $name] setPlacementStatus FIRM
+  }
+  dict set group_origin $group [list $group_x $group_y]
+  set group_x [expr {$group_x + 2 * $sram_width + $group_channel + $sram_gap}]
+}
