@@ -1,0 +1,211 @@
+Testbench
+=========
+
+The testbench ``mbr_tb`` drives the top (instance ``dut``) at its pins and checks it against a reference model of the
+whole bridge. The partitions are tested where they stand, through the PHY pins of the top. The bench was written from
+the interface chapter alone. It uses no DPI, writes no files, overrides no parameter and never reaches inside ``dut``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/mbr_tb_pkg.sv``
+     - frame layout, CRC-16, register map, failure reporting and the random number generator
+   * - ``tb/mbr_ref_pkg.sv``
+     - the reference model (``mbr_ref_model``)
+   * - ``tb/mbr_tb.sv``
+     - clocks, PHY drivers and monitors, array model, AXI4-Lite manager and its checks
+   * - ``tb/mbr_tb_tests.svh``
+     - the runs, included in the bench program
+   * - ``tb/tb.mk``
+     - ``make bench`` (the simulator, four states) and ``make bench-verilator``
+
+Each run is chosen by ``+test=NAME`` and seeded by ``+seed=N``. ``+period_ns=N`` sets the ``core_clk`` period, and every
+``rx_clk`` and ``tx_clk`` runs at the same period unless a run changes one on purpose. ``scan_clk``, ``scan_mode`` and
+``scan_en`` stay at 0, and ``scan_in`` carries random values that must not reach ``scan_out``. A run ends with the line
+``BENCH PASS``, or prints ``BENCH FAIL`` for each failed check and ends with ``$error``. A watchdog ends a run after
+60,000 core periods.
+
+Stimulus and models
+-------------------
+
+Clock edges fall on even picoseconds and every bench event (reset edges, AXI4-Lite launches) on odd ones, so that no
+reset or input change ever meets a clock edge. Each ``rx_clk`` and ``tx_clk`` gets a random phase from the seed. The
+tasks of the bench program are methods of a class declared in the bench module, and the inputs that they change pass
+through one module-level process. Verilator would otherwise inline every task into one coroutine (minutes of compiling)
+and would not see a driver for those inputs.
+
+Each PHY driver sends queued flits on consecutive ``rx_clk`` cycles. A frame cut by a reset is not resumed, and after a
+reset the driver starts again with the flit that the specification says is the first one taken. When asked, it also
+drives one flit in the cycle before that, which must be dropped. The request address carries the channel in bits 23:22,
+and a generator never repeats an address among a channel's last sixteen requests, so that each array command names its
+frame.
+
+The array model answers a read command in cycle *t* with ``arr_rvalid`` and the word in cycle *t* + 8. The word is the
+last one written to {bank, address}, or a fill pattern for an address never written. A write takes effect in its data
+cycle. The model fails a run when a write command does not get ``arr_wvalid`` exactly 4 cycles later, or ``arr_wvalid``
+comes in any other cycle. For ARRAY_ERROR it withholds ``arr_rvalid`` on reads whose address bit 20 is set, and in some
+runs it drives ``arr_rvalid`` and random data in idle cycles.
+
+The AXI4-Lite manager launches 51 ps after each rising edge of ``ctl_clk_out`` and samples on the edge. It holds each
+valid until its ready, can delay address against data and hold off ``bready`` and ``rready``, and drops its valids when
+``ctl_rst_n`` falls.
+
+Reference model
+---------------
+
+The model runs the frame checks of the specification over the flits that the partition takes, in their order, and so
+predicts every CRC and frame error and every good request. Each array command is matched to the oldest open request of
+its channel with the same kind, bank and address. It must fall in its channel's slot, find its bank idle and its tag
+free, and come at least one rotation after the channel's previous command. Requests skipped over were not issued, and
+the model works out why. From the slot rotation and the neighbouring commands it lists the cycles in which each one
+could have reached the array port. A request whose tag was held in all of them is a tag error, and one whose bank was
+busy in all of them is a conflict. A dropped request with its tag free and its bank idle fails the run. So does a
+stimulus that leaves the outcome open, because every run is built so that the outcome is decided.
+
+Returns are expected per channel in the order their reads were taken, conflicts included, with status and data. The data
+of an OK return is the word the array model drove. A CONFLICT return must reach the transmit pins as many cycles after
+its slot as an OK return after its command, within one cycle. Every read is timed from the ``rx_clk`` edge that samples
+its last request flit to the ``tx_clk`` edge that samples the first return flit, and may take at most 40 core cycles.
+
+Around a reset the specification allows several outcomes, and the model accepts exactly those:
+
+* A frame whose last flit was taken less than 20 cycles before an rx or core reset may be lost without an event.
+  Requests already buffered before an rx reset must still be issued. Nothing taken before a core reset may be issued
+  after it.
+* A read issued before a transmit reset may be sent, discarded or lost in the partition. One issued after the reset
+  began may be sent or discarded. One issued from the reset until 9 cycles before its release must be discarded, and
+  one issued 12 or more cycles after the release must be sent within 40 cycles. DISCARD_COUNT must lie between the
+  missing reads less those the partition may have lost, and all missing reads.
+* A read issued before a core reset may be lost. The counters start again from zero.
+
+Counters and sticky bits are read over AXI4-Lite when the traffic has drained, and must equal the model's figures. The
+exceptions are DISCARD_COUNT, as above, and OVERFLOW_COUNT in an overflow phase, which must lie between 1 and the number
+of frames lost.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - return frames
+     - four consecutive flits, ``tx_sof`` on the first, opcode ``0x81``, CRC, zero reserved bits, and ``tx_data`` and
+       ``tx_sof`` zero while ``tx_valid`` is low. Only a transmit or core reset may cut a frame short.
+   * - transmit reset
+     - ``tx_valid`` low in every cycle after the first ``tx_clk`` edge of a transmit reset
+   * - array port
+     - command fields and ``arr_wdata`` zero while idle, no command in any cycle of a core reset, and the write word 4
+       cycles after its command
+   * - latency
+     - every read within 40 core cycles, except around a transmit reset or while a run holds returns back on purpose
+   * - AXI4-Lite
+     - valid, data and response stable until ready, no response without a request, and the ready and valid outputs and
+       ``ctl_irq`` low in every cycle after the first ``ctl_clk_out`` edge of a ctl reset
+   * - ``ctl_clk_out``
+     - a period of two core periods that never stops, with one irregular period allowed as a core reset begins
+   * - scan and unknowns
+     - ``scan_out`` low, and no control output unknown once the first reset has acted
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 58 20
+
+   * - Run
+     - Seed
+     - What it checks
+     - Rule or review row
+   * - ``workload``
+     - 1
+     - All four channels at full rate with reads and writes, and banks and tags chosen so that nothing conflicts. It
+       prints ``FIGURE access_rate_pct`` over 2,000 cycles of steady state and ``FIGURE read_latency_cycles``.
+     - sustained rate, R1
+   * - ``errors``
+     - 1
+     - CRC errors, bad opcodes, reserved bits in flits 0 and 3, broken sof sequences, gaps inside frames, conflicts on
+       one channel and across all four, the exact end of the busy window, tag reuse, ARRAY_ERROR and ignored
+       ``arr_rvalid``. Every counter and sticky bit is read, a clear is swept across new events, and ``rx_clk1`` then
+       runs 4% fast until its FIFO overflows.
+     - frame checks, bank busy, tag rule, R2
+   * - ``reset_alone``
+     - 2
+     - Each of the ten resets alone in mid-traffic, with an access at the first opportunity after it.
+     - resets
+   * - ``reset_min``
+     - 3
+     - Every reset at its minimum length from power-up, alone and together, swept over the cycles of frames crossing
+       into and out of ``core_clk``.
+     - reset lengths
+   * - ``tx_reset``
+     - 4
+     - A transmit reset of 10 to 40 cycles on each channel at full read rate, released in each phase of the slot
+       counter.
+     - R1, R16
+   * - ``write_reset``
+     - 5
+     - A core reset in each cycle from a write command to its data.
+     - R4
+   * - ``handshake_reset``
+     - 6
+     - Rx, core and transmit resets swept over the request and return transfers, and a ctl reset swept over a counter
+       clear and a read.
+     - R5
+   * - ``conflict_reuse``
+     - 7
+     - A conflicting read on a reused tag while a slow ``tx_clk`` holds returns back, and again while the transmit side
+       is in reset.
+     - R6
+   * - ``phase``
+     - 8
+     - Transmit and receive clocks within a few picoseconds of the core edges, with jitter on every clock.
+     - R7
+   * - ``slot_phase``
+     - 9
+     - A frame after an idle period in each slot phase on each channel, then all channels at random offsets.
+     - R13
+   * - ``axil``
+     - 10
+     - Register access rules, strobes, write-one-to-clear, clearing by any write, SLVERR, a read and a write of one
+       register together, a core reset alone, a ctl reset with the core reset and a ctl reset alone.
+     - registers, R3
+   * - ``model``
+     - 11
+     - A tag reused as soon as the first return flit arrives, a write dropped for a held tag, a conflicting read holding
+       its tag, and the review's transmit reset of 10 to 12 cycles.
+     - tag rule, R1
+
+Decisions where the specification leaves room
+---------------------------------------------
+
+* The latency limit is measured between the sampling edges of the last request flit and the first return flit, in
+  real time divided by the core period, and the figure is rounded up.
+* A write whose address and data handshakes both completed before a ctl reset took effect must still act. A counter
+  clear taken that way must clear the counter, and one not taken must leave it.
+* A read and a write taken in the same cycle return the old value. A read taken after the write response returns the
+  new one, and anything in between may return either.
+* The latency limit does not apply while the receive FIFO overflows or while ``tx_clk`` runs slow, because the
+  specification assumes equal frequencies.
+
+The same-cycle rule for a clear and an event cannot be told from an equally valid clear one cycle later at the pins. The
+sweep therefore checks that the read value steps from 0 through a single 1 to 2 as two back-to-back events move past the
+clear, so that no event is lost or counted twice.
+
+Not checked
+-----------
+
+Counter saturation at 0xFFFF needs 65,535 events of one kind and does not fit the run time. The rule that an event at
+least four cycles before a read's address is included is not checked, because event times are not visible at the pins.
+Scan shift is left to the project's scan simulation.
+
+Running
+-------
+
+``make bench`` runs every entry of ``BENCH_RUNS`` in the simulator, in four states. ``make bench-verilator`` builds the
+bench as the sign-off bench check does and runs the same entries. Both read the kit's models of the cells that the clock
+gate and clock mux wrappers place, where the kit keeps them. Logs are written to ``build/tb``.

@@ -1,0 +1,904 @@
+// clock set-up before the clocks start
+task automatic test_setup();
+  if (test_name == "phase") begin
+    phase_ps[RX + 0] = even_ps(0.004);
+    phase_ps[RX + 1] = even_ps(period_ns - 0.004);
+    phase_ps[RX + 2] = even_ps(0.25 * period_ns);
+    phase_ps[RX + 3] = even_ps(0.75 * period_ns);
+    phase_ps[TX + 0] = even_ps(period_ns + 0.002);
+    phase_ps[TX + 1] = even_ps(2.0 * period_ns - 0.002);
+    phase_ps[TX + 2] = even_ps(period_ns);
+    phase_ps[TX + 3] = even_ps(1.5 * period_ns);
+    for (int c = 0; c < 4; c++) begin
+      jitter_ps[RX + c] = 60;
+      jitter_ps[TX + c] = 60;
+    end
+    jitter_ps[CORE] = 20;
+    ctl_tolerance_ns = 0.045;
+  end
+endtask
+
+task automatic run_test();
+  case (test_name)
+    "workload": test_workload();
+    "errors": test_errors();
+    "reset_alone": test_reset_alone();
+    "reset_min": test_reset_min();
+    "tx_reset": test_tx_reset();
+    "write_reset": test_write_reset();
+    "handshake_reset": test_handshake_reset();
+    "conflict_reuse": test_conflict_reuse();
+    "phase": test_phase();
+    "slot_phase": test_slot_phase();
+    "axil": test_axil();
+    "model": test_model();
+    default: fail($sformatf("unknown test %s", test_name));
+  endcase
+endtask
+
+// helpers for directed frames
+function automatic frame_t directed_frame(int c, bit write, int tag, int bank, int offset);
+  return request_frame(write ? OP_WRITE : OP_READ, 5'(tag), 4'(bank), channel_address(c, offset), random256());
+endfunction
+
+function automatic frame_t recrc(frame_t frame);
+  frame[3][15:0] = frame_crc(frame);
+  return frame;
+endfunction
+
+function automatic void send_crc_error(int c);
+  frame_t frame = directed_frame(c, 1'b1, fresh_tag(c), 4 * c, random_range(0, 63));
+  int     position = random_range(0, 127);
+  frame[1][position] ^= 1'b1;
+  send_frame(c, frame);
+endfunction
+
+task automatic wait_rx_edge(int c);
+  case (c)
+    0: @(posedge rx_clock_0);
+    1: @(posedge rx_clock_1);
+    2: @(posedge rx_clock_2);
+    default: @(posedge rx_clock_3);
+  endcase
+endtask
+
+task automatic wait_tx_edge(int c);
+  case (c)
+    0: @(posedge tx_clock_0);
+    1: @(posedge tx_clock_1);
+    2: @(posedge tx_clock_2);
+    default: @(posedge tx_clock_3);
+  endcase
+endtask
+
+task automatic wait_all_sent();
+  for (int c = 0; c < 4; c++) begin
+    wait_rx_empty(c);
+  end
+endtask
+
+task automatic wait_read_command(int c);
+  int previous = read_command_count[c];
+  int guard = 0;
+  while (read_command_count[c] == previous && guard < 400) begin
+    @(posedge core_clk);
+    #101;
+    guard++;
+  end
+  if (guard >= 400) begin
+    fail($sformatf("bench: no read command of channel %0d appeared", c));
+  end
+endtask
+
+task automatic wait_frame_start(int c);
+  int previous = rx_frames_done[c];
+  int guard = 0;
+  while (rx_frames_done[c] == previous && guard < 400) begin
+    @(posedge core_clk);
+    guard++;
+  end
+endtask
+
+// run 1: all four channels at full rate without conflicts or tag reuse
+task automatic test_workload();
+  int window = 2000;
+  traffic(1, 50);
+  wait_cycles(200);
+  access_from = cycle + 2;
+  access_until = access_from + window;
+  wait_cycles(window + 40);
+  drain();
+  $display("FIGURE access_rate_pct %0d", (100 * access_count) / window);
+endtask
+
+// run 2: frame errors, conflicts, tag reuse, array errors, counters, clears and overflow
+task automatic test_errors();
+  frame_t frame;
+  int     serial [4];
+  int     tag;
+  int     bank;
+  int     opcodes [4] = '{8'h00, 8'h03, 8'h81, 8'hFF};
+  int     flit0_bits [7] = '{13, 15, 20, 31, 56, 100, 127};
+  int     flit3_bits [3] = '{16, 64, 127};
+
+  // frame checks, in the order the specification gives them
+  array_noise = 1;
+  for (int c = 0; c < 4; c++) begin
+    rx_junk[c] = 1;
+    send_request(c, 1'b0, fresh_tag(c), 4 * c + 0, channel_address(c, 1));
+    send_request(c, 1'b1, fresh_tag(c), 4 * c + 1, channel_address(c, 2));
+    send_crc_error(c);
+    frame = directed_frame(c, 1'b0, fresh_tag(c), 4 * c + 2, 3);
+    frame[3][0] ^= 1'b1;
+    send_frame(c, frame);
+    frame = directed_frame(c, 1'b0, fresh_tag(c), 4 * c + 2, 3);
+    frame[0][7:0] = 8'h00;
+    send_frame(c, frame);
+    foreach (opcodes[i]) begin
+      frame = directed_frame(c, 1'b0, fresh_tag(c), 4 * c + 3, 4);
+      frame[0][7:0] = 8'(opcodes[i]);
+      send_frame(c, recrc(frame), i % 2);
+    end
+    foreach (flit0_bits[i]) begin
+      frame = directed_frame(c, 1'b1, fresh_tag(c), 4 * c + 3, 5);
+      frame[0][flit0_bits[i]] = 1'b1;
+      send_frame(c, recrc(frame));
+    end
+    foreach (flit3_bits[i]) begin
+      frame = directed_frame(c, 1'b0, fresh_tag(c), 4 * c + 3, 6);
+      frame[3][flit3_bits[i]] = 1'b1;
+      send_frame(c, frame);
+    end
+    send_request(c, 1'b0, fresh_tag(c), 4 * c + 0, channel_address(c, 2));
+
+    // broken sof sequences
+    send_flit(c, 1'b1, 1'b1, random128());
+    send_flit(c, 1'b1, 1'b0, random128());
+    send_request(c, 1'b1, fresh_tag(c), 4 * c + 1, channel_address(c, 7));
+    send_flit(c, 1'b1, 1'b1, random128());
+    send_flit(c, 1'b1, 1'b1, random128());
+    send_flit(c, 1'b1, 1'b1, random128());
+    send_request(c, 1'b0, fresh_tag(c), 4 * c + 2, channel_address(c, 7));
+    send_flit(c, 1'b1, 1'b0, random128());
+    send_flit(c, 1'b0, 1'b0, random128());
+    send_flit(c, 1'b1, 1'b0, random128());
+    send_flit(c, 1'b1, 1'b0, random128());
+    frame = directed_frame(c, 1'b0, fresh_tag(c), 4 * c + 3, 2);
+    send_flit(c, 1'b1, 1'b1, frame[0]);
+    send_flit(c, 1'b0, 1'b0, '0);
+    send_flit(c, 1'b1, 1'b0, frame[1]);
+    send_flit(c, 1'b0, 1'b0, '0);
+    send_flit(c, 1'b0, 1'b0, '0);
+    send_flit(c, 1'b1, 1'b0, frame[2]);
+    send_flit(c, 1'b1, 1'b0, frame[3]);
+    send_flit(c, 1'b1, 1'b0, random128());
+    send_request(c, 1'b0, fresh_tag(c), 4 * c + 0, channel_address(c, 7));
+    frame = directed_frame(c, 1'b1, fresh_tag(c), 4 * c + 1, 8);
+    send_flit(c, 1'b1, 1'b1, frame[0]);
+    send_flit(c, 1'b1, 1'b0, frame[1]);
+    send_flit(c, 1'b1, 1'b0, frame[2]);
+    send_frame(c, directed_frame(c, 1'b1, fresh_tag(c), 4 * c + 2, 8));
+  end
+  wait_all_sent();
+  wait_cycles(80);
+
+  // conflicts on one channel: read busy 9, write busy 13, and a conflict does not extend the busy time
+  set_busy_time(9, 13);
+  for (int c = 0; c < 4; c++) begin
+    for (int i = 0; i < 4; i++) begin
+      send_request(c, 1'b0, fresh_tag(c), 4 * c, channel_address(c, 1 + i));
+    end
+    send_request(c, 1'b1, fresh_tag(c), 4 * c + 1, channel_address(c, 9));
+    send_request(c, 1'b1, fresh_tag(c), 4 * c + 2, channel_address(c, 10));
+    send_request(c, 1'b0, fresh_tag(c), 4 * c + 2, channel_address(c, 11));
+    send_request(c, 1'b0, fresh_tag(c), 4 * c + 2, channel_address(c, 12));
+    send_request(c, 1'b1, fresh_tag(c), 4 * c + 2, channel_address(c, 13));
+    send_request(c, 1'b0, fresh_tag(c), 4 * c + 2, channel_address(c, 10));
+    send_request(c, 1'b1, fresh_tag(c), 4 * c + 3, channel_address(c, 14));
+  end
+  wait_all_sent();
+  wait_cycles(60);
+
+  // the busy window ends exactly N cycles after the command: a request N cycles later conflicts, N + 1 does not
+  for (int n = 7; n <= 8; n++) begin
+    set_busy_time(n, n + 4);
+    for (int c = 0; c < 4; c++) begin
+      send_request(c, 1'b0, fresh_tag(c), 4 * c, channel_address(c, 20));
+      send_request(c, 1'b1, fresh_tag(c), 4 * c + 1, channel_address(c, 21));
+      send_request(c, 1'b0, fresh_tag(c), 4 * c, channel_address(c, 22));
+      send_request(c, 1'b0, fresh_tag(c), 4 * c + 2, channel_address(c, 23));
+      send_request(c, 1'b0, fresh_tag(c), 4 * c + 1, channel_address(c, 24));
+      send_request(c, 1'b0, fresh_tag(c), 4 * c + 3, channel_address(c, 25));
+    end
+    wait_all_sent();
+    wait_cycles(60);
+  end
+
+  // conflicts between channels: channel g goes first on bank 4g+3, the others follow two frames later
+  set_busy_time(15, 15);
+  for (int g = 0; g < 4; g++) begin
+    for (int c = 0; c < 4; c++) begin
+      if (c == g) begin
+        send_request(c, g % 2 == 1, fresh_tag(c), 4 * g + 3, channel_address(c, 20 + g));
+        send_request(c, 1'b1, fresh_tag(c), 4 * c + 2, channel_address(c, 30));
+      end else begin
+        send_request(c, 1'b1, fresh_tag(c), 4 * c + 0, channel_address(c, 31));
+        send_request(c, 1'b0, fresh_tag(c), 4 * c + 1, channel_address(c, 31));
+        send_request(c, (c + g) % 2 == 1, fresh_tag(c), 4 * g + 3, channel_address(c, 20 + g));
+        send_request(c, 1'b0, fresh_tag(c), 4 * c + 2, channel_address(c, 30));
+      end
+    end
+    wait_all_sent();
+    wait_cycles(40);
+  end
+  set_busy_time(4, 4);
+
+  // tag reuse: a read holds its tag, a write does not, and a held tag wins over a busy bank
+  for (int c = 0; c < 4; c++) begin
+    tag = fresh_tag(c);
+    send_request(c, 1'b0, tag, 4 * c + 0, channel_address(c, 40));
+    send_request(c, 1'b0, tag, 4 * c + 1, channel_address(c, 41));
+    send_request(c, 1'b1, tag, 4 * c + 2, channel_address(c, 40));
+    send_request(c, 1'b0, fresh_tag(c), 4 * c + 3, channel_address(c, 42));
+    tag = fresh_tag(c);
+    send_request(c, 1'b1, tag, 4 * c + 0, channel_address(c, 43));
+    send_request(c, 1'b0, tag, 4 * c + 1, channel_address(c, 43));
+    tag = fresh_tag(c);
+    send_request(c, 1'b1, tag, 4 * c + 2, channel_address(c, 44));
+    send_request(c, 1'b1, tag, 4 * c + 3, channel_address(c, 45));
+    tag = fresh_tag(c);
+    send_request(c, 1'b0, tag, 4 * c + 0, channel_address(c, 46));
+    send_request(c, 1'b0, tag, 4 * c + 0, channel_address(c, 47));
+    send_request(c, 1'b0, fresh_tag(c), 4 * c + 1, channel_address(c, 40));
+  end
+  wait_all_sent();
+  wait_cycles(80);
+  for (int c = 0; c < 4; c++) begin
+    send_request(c, 1'b0, tag_serial[c] - 1, 4 * c + 2, channel_address(c, 40));
+  end
+  wait_all_sent();
+  wait_cycles(60);
+
+  // array errors: reads with address bit 20 get no arr_rvalid
+  array_error_mode = 1;
+  for (int c = 0; c < 4; c++) begin
+    for (int i = 0; i < 6; i++) begin
+      send_request(c, 1'b0, fresh_tag(c), 4 * c + i % 4, channel_address(c, i % 2 == 0 ? 24'h10_0001 + i : 40 + i));
+    end
+  end
+  wait_all_sent();
+  wait_cycles(60);
+  array_error_mode = 0;
+  array_noise = 0;
+  for (int c = 0; c < 4; c++) begin
+    rx_junk[c] = 0;
+  end
+  checkpoint("errors");
+
+  // a clear that meets new events
+  clear_sweep(1'b0, 1);
+  clear_sweep(1'b1, 3);
+
+  // overflow: channel 1 runs 4% fast at full rate, so its reads wait behind a full fifo
+  model.overflow_mode[1] = 1;
+  model.latency_exempt[1] = 1;
+  half_ps[RX + 1] = even_ps(0.48 * period_ns);
+  traffic(1, 50);
+  wait_cycles(1500);
+  traffic(0);
+  wait_rx_empty(1);
+  half_ps[RX + 1] = half_ps[CORE];
+  drain();
+  model.overflow_mode[1] = 0;
+  model.latency_exempt[1] = 0;
+endtask
+
+// event pairs swept across a register clear; the value read must step 0, 1, 2 with a single 1
+task automatic clear_sweep(bit sticky, int c);
+  int          values [$];
+  int          first_two = -1;
+  int          ones = 0;
+  logic [31:0] value;
+  logic [11:0] address = sticky ? REG_CHANNEL_ERROR : counter_address(c, COUNT_FRAME);
+  logic [31:0] clear_data = sticky ? 32'h1 << (8 * c + ERROR_FRAME) : 32'h0;
+  string       register_name = "FRAME_ERROR_COUNT";
+
+  for (int d = 0; d < 24; d++) begin
+    @(posedge ctl_clk_out);
+    fork
+      begin
+        wait_cycles(d);
+        send_flit(c, 1'b1, 1'b1, random128());
+        send_flit(c, 1'b1, 1'b1, random128());
+        send_request(c, 1'b1, fresh_tag(c), 4 * c + d % 4, channel_address(c, d));
+      end
+      begin
+        repeat (6) @(posedge ctl_clk_out);
+        write_register(address, clear_data);
+      end
+    join
+    wait_cycles(40);
+    read_register(address, value);
+    values.push_back(sticky ? int'(value[8 * c + ERROR_FRAME]) : int'(value));
+    write_register(address, clear_data);
+    if (sticky) begin
+      write_register(counter_address(c, COUNT_FRAME), 0);
+    end else begin
+      write_register(REG_CHANNEL_ERROR, 32'h1 << (8 * c + ERROR_FRAME));
+    end
+  end
+  model.clear_counter(c, COUNT_FRAME);
+  model.channel_error[c][ERROR_FRAME] = 0;
+
+  if (sticky) begin
+    register_name = "CHANNEL_ERROR";
+  end
+  $display("clear sweep on channel %0d %s: %p", c, register_name, values);
+  foreach (values[i]) begin
+    if (i > 0 && values[i] < values[i - 1]) begin
+      fail($sformatf("clear sweep on %s: value falls from %0d to %0d as the events move later",
+                     register_name, values[i - 1], values[i]));
+    end
+    if (values[i] == 1) begin
+      ones++;
+    end
+    if (values[i] == (sticky ? 1 : 2) && first_two < 0) begin
+      first_two = i;
+    end
+  end
+  if (values[0] != 0 || first_two < 0) begin
+    fail($sformatf("bench: clear sweep on channel %0d did not cross the clear (%p)", c, values));
+  end else if (!sticky && ones != 1) begin
+    fail($sformatf("clear sweep: %0d trials read 1, so an event next to the clear was lost or counted twice (%p)",
+                   ones, values));
+  end
+endtask
+
+// run 3: each reset alone in mid-traffic, with an access in the first cycle after it
+task automatic test_reset_alone();
+  int order [10];
+  axil_result_t result;
+  for (int i = 0; i < 10; i++) begin
+    order[i] = i;
+  end
+  for (int i = 9; i > 0; i--) begin
+    int j = random_range(0, i);
+    int keep = order[i];
+    order[i] = order[j];
+    order[j] = keep;
+  end
+
+  traffic(1, 60);
+  wait_cycles(100);
+  foreach (order[i]) begin
+    int kind = order[i];
+    int length = random_range(10, 20);
+    if (kind == 0) begin
+      for (int c = 0; c < 4; c++) begin
+        rx_early_flit[c] = 1;
+      end
+      reset_pulse(1, 0, 0, 0, length);
+    end else if (kind == 1) begin
+      write_register(REG_IRQ_ENABLE, 32'h3);
+      irq_enable_value = 32'h3;
+      fork
+        axil_read_op(REG_BUSY_TIME, 2, result);
+        begin
+          repeat (2) @(posedge ctl_clk_out);
+          #301;
+          assert_resets(0, 1, 0, 0);
+          #(2 * random_range(4, 8) * period_ps);
+          release_resets(0, 1, 0, 0);
+        end
+      join
+      expect_register(REG_BUSY_TIME, BUSY_TIME_RESET, "BUSY_TIME read in the first cycle after ctl reset");
+      expect_register(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after ctl reset");
+    end else if (kind < 6) begin
+      rx_early_flit[kind - 2] = 1;
+      reset_pulse(0, 0, 4'(1 << (kind - 2)), 0, length);
+    end else begin
+      reset_pulse(0, 0, 0, 4'(1 << (kind - 6)), length);
+    end
+    wait_cycles(120);
+  end
+endtask
+
+// run 4: every reset at its minimum length, alone and together, swept over a crossing
+task automatic test_reset_min();
+  int c;
+  traffic(1, 60);
+  wait_cycles(60);
+
+  for (int d = 0; d < 8; d++) begin
+    c = d % 4;
+    wait_frame_start(c);
+    wait_cycles(d);
+    rx_early_flit[c] = 1;
+    reset_pulse(0, 0, 4'(1 << c), 0, 10, 151 + 2 * random_range(0, 400));
+    wait_cycles(30);
+  end
+
+  for (int d = 0; d < 12; d++) begin
+    c = d % 4;
+    wait_read_command(c);
+    wait_cycles(d + 2);
+    reset_pulse(0, 0, 0, 4'(1 << c), 10, 151 + 2 * random_range(0, 400));
+    wait_cycles(30);
+  end
+
+  for (int d = 0; d < 8; d++) begin
+    wait_frame_start(d % 4);
+    wait_cycles(d);
+    for (int i = 0; i < 4; i++) begin
+      rx_early_flit[i] = 1;
+    end
+    reset_pulse(1, 0, 0, 0, 10, 151 + 2 * random_range(0, 400));
+    wait_cycles(50);
+  end
+
+  for (int d = 0; d < 4; d++) begin
+    wait_frame_start(d);
+    wait_cycles(d);
+    reset_pulse(1, 1, 4'hF, 4'hF, 10, 151 + 2 * random_range(0, 400));
+    wait_cycles(50);
+    reset_pulse(1, 0, 4'(1 << d), 0, 10, 151 + 2 * random_range(0, 400));
+    wait_cycles(50);
+    wait_read_command(d);
+    wait_cycles(d + 4);
+    reset_pulse(1, 0, 0, 4'(1 << d), 10, 151 + 2 * random_range(0, 400));
+    wait_cycles(50);
+  end
+  expect_register(REG_BUSY_TIME, BUSY_TIME_RESET, "BUSY_TIME after ctl reset at minimum length");
+endtask
+
+// run 5: transmit reset alone at full read rate, released in each phase of the slot counter
+task automatic test_tx_reset();
+  traffic(1, 100);
+  wait_cycles(100);
+  for (int c = 0; c < 4; c++) begin
+    for (int p = 0; p < 4; p++) begin
+      int length = p == 3 ? 40 : 10 + p;
+      wait_cycles(random_range(40, 60));
+      after_core_edge(151 + 2 * random_range(0, 300));
+      assert_resets(0, 0, 0, 4'(1 << c));
+      wait_cycles(length);
+      forever begin
+        @(posedge core_clk);
+        #101;
+        if (model.slot_phase < 0 || model.mod4(cycle - c - model.slot_phase) == p) begin
+          break;
+        end
+      end
+      #(50 + 2 * random_range(0, 300));
+      release_resets(0, 0, 0, 4'(1 << c));
+    end
+  end
+  wait_cycles(100);
+endtask
+
+// run 6: core reset in each cycle between a write command and its data
+task automatic test_write_reset();
+  traffic(1, 50);
+  for (int trial = 0; trial < 10; trial++) begin
+    int c = trial % 4;
+    int offset = trial % 5;
+    int seen;
+    gen_read_percent[c] = 0;
+    wait_cycles(80);
+    seen = write_command_cycle[c];
+    while (write_command_cycle[c] == seen) begin
+      @(posedge core_clk);
+      #101;
+    end
+    seen = write_command_cycle[c];
+    repeat (3 + offset) @(posedge core_clk);
+    #(151 + 2 * random_range(0, 300));
+    assert_resets(1, 0, 0, 0);
+    for (int i = 0; i < 4; i++) begin
+      rx_early_flit[i] = 1;
+    end
+    #(random_range(10, 12) * period_ps);
+    release_resets(1, 0, 0, 0);
+    if (!((seen + 4) inside {write_command_history[c]})) begin
+      fail($sformatf("bench: the write of channel %0d expected at cycle %0d did not appear", c, seen + 4));
+    end
+    gen_read_percent[c] = 50;
+  end
+  wait_cycles(80);
+endtask
+
+// run 7: resets around transfers at the request, return and AXI4-Lite ports
+task automatic test_handshake_reset();
+  axil_result_t result;
+  logic [31:0]  value;
+  int           latency;
+  int           base;
+
+  // request transfer: rx reset on channels 0 and 2, core reset on channels 1 and 3
+  for (int c = 0; c < 4; c++) begin
+    send_request(c, 1'b0, fresh_tag(c), 4 * c, channel_address(c, 1));
+    wait_read_command(c);
+    wait_cycles(40);
+  end
+  for (int trial = 0; trial < 32; trial++) begin
+    int c = trial % 4;
+    int d = trial / 4 - 7;
+    latency = model.min_latency[c];
+    send_request(c, 1'b0, fresh_tag(c), 4 * c + trial % 4, channel_address(c, trial));
+    wait_frame_start(c);
+    base = cycle;
+    while (cycle < base + 3 + latency + d) begin
+      @(posedge core_clk);
+    end
+    if (c % 2 == 0) begin
+      rx_early_flit[c] = 1;
+      reset_pulse(0, 0, 4'(1 << c), 0, 10, 151 + 2 * random_range(0, 400));
+    end else begin
+      reset_pulse(1, 0, 0, 0, 10, 151 + 2 * random_range(0, 400));
+    end
+    wait_cycles(4);
+    send_request(c, 1'b0, fresh_tag(c), 4 * c + (trial + 1) % 4, channel_address(c, 100 + trial));
+    wait_cycles(60);
+  end
+
+  // return transfer: tx reset or core reset around the cycle the partition takes the return
+  for (int trial = 0; trial < 24; trial++) begin
+    int c = trial % 4;
+    int d = 6 + trial / 2;
+    send_request(c, 1'b0, fresh_tag(c), 4 * c + trial % 4, channel_address(c, 200 + trial));
+    wait_read_command(c);
+    wait_cycles(d);
+    if (trial % 2 == 0) begin
+      reset_pulse(0, 0, 0, 4'(1 << c), 10, 151 + 2 * random_range(0, 400));
+    end else begin
+      reset_pulse(1, 0, 0, 0, 10, 151 + 2 * random_range(0, 400));
+    end
+    wait_cycles(60);
+  end
+  drain();
+
+  // AXI4-Lite transfer: a counter clear is taken exactly when its handshakes completed
+  for (int d = 0; d < 6; d++) begin
+    for (int i = 0; i < 3; i++) begin
+      send_crc_error(0);
+    end
+    wait_all_sent();
+    wait_cycles(40);
+    fork
+      axil_write_op(counter_address(0, COUNT_CRC), 0, 4'hF, d % 2, (d + 1) % 2, 0, result);
+      begin
+        @(posedge ctl_clk_out);
+        repeat (d / 2) @(posedge ctl_clk_out);
+        #(301 + 2 * random_range(0, 200));
+        assert_resets(0, 1, 0, 0);
+        #(8 * period_ps);
+        release_resets(0, 1, 0, 0);
+      end
+    join
+    wait_cycles(20);
+    read_register(counter_address(0, COUNT_CRC), value);
+    if (result.address_done && result.data_done) begin
+      if (value != 0) begin
+        fail($sformatf("counter clear taken before ctl reset (trial %0d) did not take effect: %0d", d, value));
+      end
+    end else if (value != model.count[0][COUNT_CRC]) begin
+      fail($sformatf("counter clear not taken before ctl reset (trial %0d) still acted: %0d, expected %0d", d,
+                     value, model.count[0][COUNT_CRC]));
+    end
+    if (value == 0) begin
+      model.clear_counter(0, COUNT_CRC);
+    end
+    fork
+      axil_read_op(REG_ID, d % 3, result);
+      begin
+        @(posedge ctl_clk_out);
+        repeat (d / 2) @(posedge ctl_clk_out);
+        #301;
+        assert_resets(0, 1, 0, 0);
+        #(8 * period_ps);
+        release_resets(0, 1, 0, 0);
+      end
+    join
+    if (!result.aborted && result.data !== ID_VALUE) begin
+      fail($sformatf("read of ID completed around a ctl reset returned 0x%08h", result.data));
+    end
+    expect_register(REG_ID, ID_VALUE, "ID read after ctl reset");
+  end
+endtask
+
+// run 8: a conflicting read on a reused tag while the channel cannot take returns
+task automatic test_conflict_reuse();
+  logic [4:0] reused;
+  set_busy_time(15, 15);
+  for (int c = 0; c < 4; c++) begin
+    reused = 5'(fresh_tag(c));
+    send_request(c, 1'b1, fresh_tag(c), 4 * c, channel_address(c, 5));
+    wait_cycles(20);
+    send_request(c, 1'b0, reused, 4 * c, channel_address(c, 5));
+    wait_cycles(80);
+
+    // a slow transmit clock fills the transmit fifo, so ret_ready falls and the top queues returns
+    model.latency_exempt[c] = 1;
+    half_ps[TX + c] = even_ps(0.9 * period_ns);
+    for (int i = 0; i < 12; i++) begin
+      send_request(c, 1'b0, fresh_tag(c), 4 * c + i % 4, channel_address(c, 5 + i % 3));
+    end
+    send_request(c, 1'b0, fresh_tag(c), 4 * c, channel_address(c, 5));
+    send_request(c, 1'b0, reused, 4 * c, channel_address(c, 5));
+    send_request(c, 1'b0, fresh_tag(c), 4 * c + 1, channel_address(c, 6));
+    wait_rx_empty(c);
+    wait_cycles(60);
+    half_ps[TX + c] = half_ps[CORE];
+    drain();
+    model.latency_exempt[c] = 0;
+
+    // the same case with the transmit side held in reset: returns are discarded and tags freed
+    reused = 5'(fresh_tag(c));
+    send_request(c, 1'b0, reused, 4 * c + 1, channel_address(c, 6));
+    wait_cycles(60);
+    after_core_edge();
+    assert_resets(0, 0, 0, 4'(1 << c));
+    send_request(c, 1'b0, fresh_tag(c), 4 * c + 2, channel_address(c, 5));
+    send_request(c, 1'b0, reused, 4 * c + 2, channel_address(c, 6));
+    send_request(c, 1'b0, fresh_tag(c), 4 * c + 3, channel_address(c, 5));
+    wait_rx_empty(c);
+    wait_cycles(30);
+    release_resets(0, 0, 0, 4'(1 << c));
+    wait_cycles(40);
+    send_request(c, 1'b0, fresh_tag(c), 4 * c, channel_address(c, 6));
+    wait_cycles(60);
+    send_request(c, 1'b0, reused, 4 * c + 1, channel_address(c, 6));
+    wait_cycles(60);
+  end
+  set_busy_time(4, 4);
+endtask
+
+// run 9: transmit and receive clocks near the core edges, with jitter
+task automatic test_phase();
+  traffic(1, 80);
+  wait_cycles(1500);
+  drain();
+  for (int c = 0; c < 4; c++) begin
+    shift_ps[TX + c] = even_ps(period_ns * real'(random_range(0, 999)) / 1000.0);
+    shift_ps[RX + c] = even_ps(period_ns * real'(random_range(0, 999)) / 1000.0);
+    jitter_ps[TX + c] = 100;
+    jitter_ps[RX + c] = 100;
+  end
+  wait_cycles(20);
+  traffic(1, 80);
+  wait_cycles(1000);
+endtask
+
+// run 10: a frame after an idle period, in each of the four slot phases and on each channel
+task automatic test_slot_phase();
+  for (int c = 0; c < 4; c++) begin
+    for (int p = 0; p < 8; p++) begin
+      wait_cycles(24);
+      repeat (p) wait_rx_edge(c);
+      send_request(c, p % 2 == 1, fresh_tag(c), 4 * c + p % 4, channel_address(c, p));
+      wait_cycles(random_range(1, 12));
+      send_request(c, 1'b0, fresh_tag(c), 4 * c + (p + 1) % 4, channel_address(c, p));
+    end
+  end
+  for (int trial = 0; trial < 16; trial++) begin
+    wait_cycles(24);
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < random_range(0, 3); i++) begin
+        send_flit(c, 1'b0, 1'b0, '0);
+      end
+      send_request(c, trial % 2 == 1, fresh_tag(c), 4 * c + trial % 4, channel_address(c, trial));
+    end
+  end
+  wait_cycles(60);
+endtask
+
+// run 11: register rules, and the ctl reset taken with the core reset
+task automatic test_axil();
+  logic [31:0]  value;
+  axil_result_t write_result;
+  axil_result_t read_result;
+  logic [11:0]  unmapped [7] = '{12'h018, 12'h01C, 12'h0FC, 12'h180, 12'h200, 12'h7FC, 12'hFFC};
+
+  // identifier and low address bits
+  for (int i = 0; i < 4; i++) begin
+    expect_register(REG_ID | 12'(i), ID_VALUE, "ID with low address bits set");
+  end
+  write_register(REG_ID, 32'h1234_5678);
+  expect_register(REG_ID, ID_VALUE, "ID after a write");
+
+  // read-write fields and byte strobes
+  write_register(REG_BUSY_TIME, 32'hFFFF_FFFF);
+  expect_register(REG_BUSY_TIME, 32'h0000_0F0F, "BUSY_TIME after writing ones");
+  write_register(REG_BUSY_TIME, 32'h0000_0305, 4'h1);
+  expect_register(REG_BUSY_TIME, 32'h0000_0F05, "BUSY_TIME after a write of byte 0");
+  write_register(REG_BUSY_TIME | 12'h2, 32'h0000_0305, 4'h2);
+  expect_register(REG_BUSY_TIME, 32'h0000_0305, "BUSY_TIME after a write of byte 1");
+  write_register(REG_BUSY_TIME, 32'h0000_0000, 4'hC);
+  write_register(REG_BUSY_TIME, 32'h0000_0000, 4'h0);
+  expect_register(REG_BUSY_TIME, 32'h0000_0305, "BUSY_TIME after writes with no strobe on its fields");
+  set_busy_time(4, 4);
+  write_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 4'h0);
+  expect_register(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after a write with no strobes");
+  write_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+  expect_register(REG_IRQ_ENABLE, 32'h3, "IRQ_ENABLE after writing ones");
+  write_register(REG_IRQ_ENABLE, 0);
+  write_register(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+  expect_register(REG_IRQ_STATUS, 0, "IRQ_STATUS after a write");
+
+  // unmapped addresses
+  foreach (unmapped[i]) begin
+    read_register(unmapped[i], value, RESP_SLVERR);
+    if (value !== 0) begin
+      fail($sformatf("unmapped 0x%03h reads 0x%08h", unmapped[i], value));
+    end
+    write_register(unmapped[i], 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+  end
+  expect_register(REG_BUSY_TIME, BUSY_TIME_RESET, "BUSY_TIME after unmapped writes");
+  expect_register(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after unmapped writes");
+
+  // events for the sticky bits and counters: conflicts on banks 3 and 9, errors on channels 1 and 2
+  send_request(0, 1'b0, fresh_tag(0), 0, channel_address(0, 1));
+  send_request(0, 1'b0, fresh_tag(0), 3, channel_address(0, 1));
+  send_request(0, 1'b0, fresh_tag(0), 3, channel_address(0, 2));
+  send_request(0, 1'b0, fresh_tag(0), 1, channel_address(0, 1));
+  send_request(2, 1'b1, fresh_tag(2), 8, channel_address(2, 1));
+  send_request(2, 1'b1, fresh_tag(2), 9, channel_address(2, 1));
+  send_request(2, 1'b1, fresh_tag(2), 9, channel_address(2, 2));
+  send_request(2, 1'b1, fresh_tag(2), 10, channel_address(2, 1));
+  send_crc_error(2);
+  send_request(1, 1'b0, fresh_tag(1), 4, channel_address(1, 1));
+  send_flit(1, 1'b1, 1'b0, random128());
+  send_request(1, 1'b0, fresh_tag(1), 5, channel_address(1, 1));
+  drain();
+  check_registers("after events");
+
+  // interrupt
+  write_register(REG_IRQ_ENABLE, 32'h1);
+  irq_enable_value = 32'h1;
+  check_registers("interrupt on bank conflicts");
+  write_register(REG_IRQ_ENABLE, 32'h2);
+  irq_enable_value = 32'h2;
+  check_registers("interrupt on channel errors");
+
+  // write-one-to-clear with strobes
+  write_register(REG_BANK_CONFLICT, 32'h0000_0208, 4'h1);
+  model.bank_conflict[3] = 0;
+  check_registers("BANK_CONFLICT after clearing byte 0");
+  write_register(REG_BANK_CONFLICT, 32'h0000_0200, 4'hD);
+  check_registers("BANK_CONFLICT after a write without byte 1");
+  write_register(REG_BANK_CONFLICT, 32'h0000_0200, 4'h2);
+  model.bank_conflict[9] = 0;
+  write_register(REG_CHANNEL_ERROR, 32'hFFFF_FFFF, 4'h2);
+  model.channel_error[1][ERROR_FRAME] = 0;
+  check_registers("CHANNEL_ERROR after clearing byte 1");
+  write_register(REG_CHANNEL_ERROR, 32'h0000_0100 | 32'h0001_0000);
+  model.channel_error[2][ERROR_CRC] = 0;
+  check_registers("CHANNEL_ERROR after clearing byte 2");
+
+  // read-to-clear counters ignore data and strobes, and reads do not clear
+  write_register(counter_address(2, COUNT_CRC), 32'hFFFF_FFFF, 4'h0);
+  model.clear_counter(2, COUNT_CRC);
+  write_register(counter_address(0, COUNT_CONFLICT), 0, 4'h0);
+  model.clear_counter(0, COUNT_CONFLICT);
+  check_registers("counters after writes with no strobes");
+  write_register(REG_IRQ_ENABLE, 0);
+  irq_enable_value = 0;
+
+  // a read and a write of one register in the same cycle
+  for (int i = 0; i < 4; i++) begin
+    logic [31:0] previous;
+    logic [31:0] after;
+    logic [11:0] address = i < 2 ? REG_BUSY_TIME : counter_address(0, COUNT_READ);
+    read_register(address, previous);
+    after = i < 2 ? 32'h0000_0A00 | 32'(i + 1) : 0;
+    fork
+      axil_write_op(address, after, 4'hF, 0, 0, i % 2, write_result);
+      axil_read_op(address, 0, read_result);
+    join
+    if (read_result.address_cycle <= write_result.address_cycle && read_result.address_cycle <= write_result.data_cycle) begin
+      if (read_result.data !== previous) begin
+        fail($sformatf("read taken with the write of 0x%03h returned 0x%08h, not the old 0x%08h", address,
+                       read_result.data, previous));
+      end
+    end else if (read_result.address_cycle > write_result.response_cycle && read_result.data !== after) begin
+      fail($sformatf("read taken after the write of 0x%03h returned 0x%08h", address, read_result.data));
+    end
+    if (i < 2) begin
+      model.read_busy = i + 1;
+      model.write_busy = 10;
+    end else begin
+      model.clear_counter(0, COUNT_READ);
+    end
+  end
+  set_busy_time(4, 4);
+
+  // address before data, data before address, and a slow manager
+  axil_write_op(REG_IRQ_ENABLE, 32'h1, 4'hF, 3, 0, 5, write_result);
+  axil_write_op(REG_IRQ_ENABLE, 32'h2, 4'hF, 0, 3, 0, write_result);
+  axil_read_op(REG_IRQ_ENABLE, 4, read_result);
+  if (read_result.data !== 32'h2) begin
+    fail($sformatf("IRQ_ENABLE reads 0x%08h after writes with address and data apart", read_result.data));
+  end
+  irq_enable_value = 2;
+  set_busy_time(6, 7);
+
+  // core reset alone: counters and sticky bits clear, the ctl registers and ctl_clk_out keep going
+  send_crc_error(3);
+  send_request(1, 1'b0, fresh_tag(1), 5, channel_address(1, 2));
+  send_request(1, 1'b0, fresh_tag(1), 5, channel_address(1, 3));
+  send_request(1, 1'b0, fresh_tag(1), 6, channel_address(1, 4));
+  drain();
+  check_registers("before a core reset");
+  reset_pulse(1, 0, 0, 0, 12);
+  wait_cycles(20);
+  expect_register(REG_BUSY_TIME, 32'h0000_0706, "BUSY_TIME after a core reset");
+  expect_register(REG_IRQ_ENABLE, 32'h2, "IRQ_ENABLE after a core reset");
+  check_registers("after a core reset");
+
+  // ctl reset together with the core reset
+  send_crc_error(3);
+  drain();
+  reset_pulse(1, 1, 0, 0, 12);
+  expect_register(REG_BUSY_TIME, BUSY_TIME_RESET, "BUSY_TIME after ctl and core reset");
+  expect_register(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after ctl and core reset");
+  check_registers("after ctl and core reset");
+
+  // ctl reset alone keeps the counters
+  send_crc_error(3);
+  drain();
+  reset_pulse(0, 1, 0, 0, 8);
+  check_registers("after a ctl reset");
+endtask
+
+// run 12: ordering cases, reads across a transmit reset and tag reuse at the edge of the rule
+task automatic test_model();
+  logic [4:0] tag;
+  int         frames;
+
+  // a tag reused as soon as the first flit of its return arrives
+  for (int c = 0; c < 4; c++) begin
+    tag = 5'(fresh_tag(c));
+    frames = tx_sof_count[c];
+    send_request(c, 1'b0, tag, 4 * c, channel_address(c, 3));
+    while (tx_sof_count[c] == frames) begin
+      wait_tx_edge(c);
+    end
+    send_request(c, 1'b0, tag, 4 * c + 1, channel_address(c, 4));
+    wait_cycles(60);
+  end
+
+  // a write dropped for a held tag leaves the array word as it was
+  for (int c = 0; c < 4; c++) begin
+    tag = 5'(fresh_tag(c));
+    send_request(c, 1'b1, fresh_tag(c), 4 * c + 2, channel_address(c, 9));
+    send_request(c, 1'b0, tag, 4 * c + 3, channel_address(c, 8));
+    send_request(c, 1'b1, tag, 4 * c + 2, channel_address(c, 9));
+    send_request(c, 1'b0, fresh_tag(c), 4 * c + 2, channel_address(c, 9));
+  end
+  wait_all_sent();
+  wait_cycles(60);
+
+  // a conflicting read holds its tag like any read
+  set_busy_time(8, 8);
+  for (int c = 0; c < 4; c++) begin
+    tag = 5'(fresh_tag(c));
+    send_request(c, 1'b0, fresh_tag(c), 4 * c, channel_address(c, 1));
+    send_request(c, 1'b0, tag, 4 * c, channel_address(c, 2));
+    send_request(c, 1'b0, tag, 4 * c + 1, channel_address(c, 3));
+    send_request(c, 1'b0, fresh_tag(c), 4 * c + 2, channel_address(c, 3));
+  end
+  wait_all_sent();
+  wait_cycles(60);
+  set_busy_time(4, 4);
+
+  // R1: channel 0 at full read rate with its transmit reset held 10 to 12 cycles
+  gen_read_percent[0] = 100;
+  gen_on[0] = 1;
+  for (int length = 10; length <= 12; length++) begin
+    wait_cycles(80);
+    reset_pulse(0, 0, 0, 4'h1, length, 151 + 2 * random_range(0, 400));
+  end
+  wait_cycles(150);
+  gen_on[0] = 0;
+  drain();
+endtask
