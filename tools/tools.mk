@@ -13,6 +13,10 @@ PNR_CHECKED = laypnr --no-guess -threads $(THREADS) -exit
 # poppy runs testbenches in four states
 SIM = poppy sim
 
+# a module that starts from random two-state values in place of unknowns, as a free-running
+# register does at power-up
+SIM_POWER_UP = --two-state=random:1 --two-state-module
+
 # eqcheck, behind a script that writes the reference and the job
 EQUIV = tclsh tools/eqcheck/equiv.tcl -threads $(THREADS)
 EQUIV_FILES = tools/eqcheck/equiv.tcl tools/eqcheck/job.yaml.in
