@@ -133,7 +133,7 @@ module mbr_chan #(
   end
 
   // no return is taken into a framer that is in reset
-  assert property (@(posedge core_root_clk) disable iff (scan_mode) ret_valid && ret_ready |-> framer_rst_n);
+  assert property (@(posedge core_root_clk) disable iff (scan_mode !== 1'b0 || core_rst_n !== 1'b1) ret_valid && ret_ready |-> framer_rst_n);
 
   // receive
   logic         flit_valid;

@@ -72,8 +72,12 @@ foreach inst [$block getInsts] {
 set free_area [expr {$core_area - $blocked_area - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set wanted [dict get $target utilization_pct]
-result utilization [expr {abs($utilization - $wanted) <= [dict get $target utilization_tolerance]}] \
-  [format "%.1f%% of %.1f um2 free core area, against %.1f%%" $utilization $free_area $wanted]
+if {$wanted eq ""} {
+  puts [format "NOTE utilization: %.1f%% of %.1f um2 free core area, no target at this level" $utilization $free_area]
+} else {
+  result utilization [expr {abs($utilization - $wanted) <= [dict get $target utilization_tolerance]}] \
+    [format "%.1f%% of %.1f um2 free core area, against %.1f%%" $utilization $free_area $wanted]
+}
 
 # pin sides: a pin lies on a side when its shape touches that side's line
 proc side_line {side} {

@@ -32,7 +32,7 @@ bench: $(BENCH_DIR)/files.f
 	for run in $(BENCH_RUNS); do \
 	  test=$${run%%:*}; seed=$${run##*:}; log=$(BENCH_DIR)/$$test.log; \
 	  start=$$(date +%s.%N); \
-	  $(SIM) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed $$seed +test=$$test +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  $(SIM) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) $(SIM_POWER_UP) mbr_ctl_clock --seed $$seed +test=$$test +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then result=pass; \
 	  else result=FAIL; failed="$$failed $$test"; fi; \
