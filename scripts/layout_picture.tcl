@@ -8,7 +8,7 @@ foreach lef [split [string trim [expr {[info exists ::env(LEFS)] ? $::env(LEFS) 
   read_lef $lef
 }
 read_def $::env(DEF)
-save_image -width 900 \
+save_image -width 640 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/*  false} \

@@ -1,0 +1,34 @@
+include tools/tools.mk
+include flow/mbr_chan.mk
+include flow/mbr_top.mk
+include tb/tb.mk
+
+SIGNOFF ?= signoff
+
+.PHONY: all ci-signoff-mbr_chan ci-signoff-mbr_top ci-early-mbr_chan ci-early-mbr_top ci-check-floorplan pictures
+
+all: mbr_chan-place mbr_top-place
+
+# continuous integration
+ci-signoff-mbr_chan:
+	$(SIGNOFF) run signoff/mbr_chan.toml --only lock,design,bench,mutants
+
+ci-signoff-mbr_top:
+	$(SIGNOFF) run signoff/mbr_top.toml --only lock,design,bench,mutants
+
+ci-early-mbr_chan: build/mbr_chan/3_scan.def
+	$(SIGNOFF) run signoff/mbr_chan.toml --early build/mbr_chan/3_scan.def
+
+ci-early-mbr_top: build/mbr_top/3_place.def
+	$(SIGNOFF) run signoff/mbr_top.toml --early build/mbr_top/3_place.def
+
+ci-check-floorplan: build/mbr_chan/3_scan.odb build/mbr_top/3_place.odb
+	LEVEL=mbr_chan DB=build/mbr_chan/3_scan.odb $(PNR) scripts/check_floorplan.tcl
+	LEVEL=mbr_top DB=build/mbr_top/3_place.odb $(PNR) scripts/check_floorplan.tcl
+
+# layout pictures, committed under doc/images
+pictures: build/mbr_chan/3_place.def build/mbr_top/3_place.def
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=build/mbr_chan/3_place.def PNG=doc/images/mbr_chan_placed.png openroad -exit -no_init scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=build/mbr_top/3_place.def PNG=doc/images/mbr_top_placed.png \
+	  LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef build/mbr_chan_views/mbr_chan.lef" openroad -exit -no_init scripts/layout_picture.tcl
