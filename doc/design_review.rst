@@ -5,7 +5,8 @@ Before design work the plan was reviewed by engineers who had no part in it and 
 plan. They worked concrete cases through it, recomputed its budgets and reported each fault with a failing case. The
 plan was changed as each row states. Rows R16 to R18 come from the review of the changed plan.
 
-Bench runs are named by their ``+test`` argument. A covering run marked open does not exist yet.
+Bench runs are named by their ``+test`` argument. A result in parentheses is that of the sign-off bench at both
+levels at commit 1425f1b. A covering run marked open does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ Bench runs are named by their ``+test`` argument. A covering run marked open doe
        the same effect in every slot.
      - Returns of a channel whose transmit side is in reset are discarded, counted, and their RA entries freed. The
        transmit FIFO holds at least 14 flits, so ``ret_ready`` never falls at full rate.
-     - bench ``tx_reset`` and ``workload`` (open)
+     - bench ``tx_reset`` and ``workload`` (pass)
    * - R2
      - major
      - The slot period is a multiple of the ``ctl_clk`` period, so a one-cycle conflict pulse from channels 1 and 3 (or 0
@@ -32,47 +33,49 @@ Bench runs are named by their ``+test`` argument. A covering run marked open doe
        a clear strobe of two core cycles clears a bit set between them.
      - Counters and sticky bits live in ``core_clk`` and are read over timed paths. Strobes from ``ctl_clk`` into
        ``core_clk`` last one core cycle.
-     - bench ``errors`` (open)
+     - bench ``errors`` (pass)
    * - R3
      - major
      - With ``core_rst_n`` and ``ctl_rst_n`` low together, a divider held in reset stops ``ctl_clk``. The ``ctl_clk``
        flops, whose resets are synchronous, never reset, and the AXI4-Lite valid and ready outputs stay unknown or stuck
        at 1.
      - ``ctl_clk`` keeps running through a core reset. The divider is cleared once as the core reset takes effect.
-     - bench ``axil`` and the four-state reset simulation (open)
+     - bench ``axil`` (pass), and every bench run in the four-state simulator (pass, with the free-running divider
+       given a power-up value)
    * - R4
      - major
      - A write is issued and ``core_rst_n`` falls before its data cycle, 4 cycles later. The cleared data pipeline leaves
        the array with a write command and no data.
      - New commands stop at once, and the write-data pipeline takes the reset five cycles late. The core reset lasts at
        least 10 core cycles.
-     - bench ``write_reset`` (open)
+     - bench ``write_reset`` (pass)
    * - R5
      - major
      - ``ret_valid`` and ``ret_ready`` are high in channel 2's slot when ``tx_rst_n2`` falls. The top retires the return
        at the next edge, where the partition's return register enters reset, so the return is lost without a record.
      - A port's ready falls at least one cycle before the logic behind it enters reset. Every reset copy that guards a
        ready asserts synchronously in that port's clock.
-     - bench ``handshake_reset`` (open)
+     - bench ``handshake_reset`` (pass)
    * - R6
      - major
      - A conflicting read on channel 2 with tag 7 is queued while ``ret_ready2`` is low. RA{2,7} still holds an older
        read's word, and the queue keeps only the tag, so that word leaves with status OK.
      - Queue entries are {tag, status}, and the return data is forced to zero unless the status is OK.
-     - bench ``conflict_reuse`` (open)
+     - bench ``conflict_reuse`` (pass)
    * - R7
      - major
      - With ``core_clk`` and ``tx_clk`` edges nearly aligned, the synchronized write pointer resolves one cycle late on
        one step. A transmit side that sends whenever its FIFO is not empty then sends header, idle, data, data, CRC.
      - The ``tx_clk`` side starts a frame only when all four of its flits are visible. The planned read latency becomes
        33 of 40 cycles.
-     - bench ``phase`` (open)
+     - bench ``phase`` (pass)
    * - R8
      - major
      - The partition outline is sized at 58% from a netlist of plain flops. The swap to SDFHx1 adds 0.073 um² a flop and
        places the partition at about 63% or more.
      - The outline is sized from the area with scan flops.
-     - partition floorplan stage and the CI placed-design check of utilization (open)
+     - partition floorplan stage and the CI floorplan check of utilization with scan flops (pass, 59.3% at global
+       placement)
    * - R9
      - major
      - ``ctl_clk`` must stay under 420 ps and is balanced to ``core_clk``'s top registers, so ``core_clk`` cannot be
@@ -94,7 +97,7 @@ Bench runs are named by their ``+test`` argument. A covering run marked open doe
        M6 runs east-west (525 tracks), and the corridor has 728 north-south tracks for 825 nets below the corner.
      - East-west legs use M4 and M6, with only M6 over the SRAMs. The array data pins are on the notch's north edge under
        the SRAM groups and the command pins on its west edge. The Floorplan chapter derives the track demand.
-     - global route at the top (overflow and congestion map) and the CI check of routing layers (open)
+     - the CI check of routing layers (pass), and global route at the top with its overflow and congestion map (open)
    * - R12
      - minor
      - ASAP7 has no multiplexer cell, so a clock multiplexer cannot be one kit cell.
@@ -106,7 +109,7 @@ Bench runs are named by their ``+test`` argument. A covering run marked open doe
        frame, and releases the frame it loads next, which the top never took.
      - A transfer happens at an edge where valid and ready are both high at the boundary, and a side pairs the other
        side's registered signal with its own signal of the same cycle.
-     - bench ``slot_phase`` (open)
+     - bench ``slot_phase`` (pass)
    * - R14
      - minor
      - M6 and M8 both run east-west, so an M8 mesh reaches the partitions' M6 pins only where straps overlap, which
@@ -127,7 +130,7 @@ Bench runs are named by their ``+test`` argument. A covering run marked open doe
        never sent.
      - After a transmit reset the top keeps discarding until it samples ``ret_ready`` high. In every slot it sends the
        channel's oldest waiting return, and new returns queue behind it.
-     - bench ``tx_reset`` and the Murphi model of the pipeline (open)
+     - bench ``tx_reset`` (pass) and the Murphi model of the pipeline
    * - R17
      - major
      - AXI4-Lite is timed from ``ctl_clk`` at the registers, but the manager launches and samples on ``ctl_clk_out``.
@@ -135,7 +138,8 @@ Bench runs are named by their ``+test`` argument. A covering run marked open doe
        manager can miss setup or hold while both checks pass.
      - A second set of AXI4-Lite port checks with the same delays, measured from ``ctl_clk_out`` at the port, and
        ``ctl_clk_out`` balanced to meet them.
-     - the top's functional constraints and the clock-tree stage (open)
+     - the second set of AXI4-Lite checks in the top's functional constraints (placed), and the clock-tree stage
+       (open)
    * - R18
      - none
      - Hold padding on the ``arr_rdata`` inputs was claimed to exceed the 8% buffer limit. The case takes the minimum
