@@ -19,19 +19,22 @@ Levels and instances
      - Module
      - Instances
      - Own cells (estimate)
+     - Own cells after synthesis
    * - Top
      - ``mbr_top``
      - one
      - 15,000 and eight SRAM macros
+     - 12,148, of which 3,167 registers (commit 1425f1b)
    * - Channel partition
      - ``mbr_chan``
      - ``u_chan0`` to ``u_chan3``
      - 24,000 each
+     - 11,181 each at ``RX_FIFO_DEPTH`` = 14 (run 001)
 
-The bridge is planned at about 111,000 cells. The partition's first synthesis, at ``RX_FIFO_DEPTH`` = 12, gave 10,347
-cells, of which 5,266 are registers, and the Floorplan chapter derives its outline from that run. The partition is
-hardened once and placed four times. Its RTL stays in the top's file list and is instantiated without a parameter
-override, so that simulation, equivalence and layout see one design.
+The bridge was planned at about 111,000 cells. After synthesis it has about 56,900, half the estimate, and the Floorplan
+chapter derives both outlines from the measured areas. The partition is hardened once and placed four times. Its RTL
+stays in the top's file list and is instantiated without a parameter override, so that simulation, equivalence and
+layout see one design.
 
 Clock gates, clock multiplexers, synchronizers and SRAMs are instantiated only through wrappers.
 
@@ -99,7 +102,7 @@ core-side pins on the east edge, and the transmit path runs back along the other
      - writes the header flit, two data flits and the CRC flit into the transmit FIFO
    * - Transmit FIFO
      - both
-     - at least 14 flits, with Gray pointers crossing through ``mbr_sync``
+     - four frames of four flits, with Gray frame pointers crossing through ``mbr_sync``
    * - Frame start
      - ``tx_clk``
      - starts a frame only when all four of its flits are visible
@@ -107,9 +110,9 @@ core-side pins on the east edge, and the transmit path runs back along the other
      - ``tx_clk``
      - drives ``tx_valid``, ``tx_sof`` and ``tx_data``
 
-The transmit FIFO depth covers one frame being sent, one being written, and the pointer round trip of about 7 cycles, so
-``ret_ready`` never falls at one return every four cycles. Because the ``tx_clk`` side waits for a whole frame, a
-pointer sample that resolves one cycle late delays the frame but never opens a gap inside it.
+The transmit FIFO needs at least 14 flits to cover one frame being sent, one being written, and the pointer round trip
+of about 7 cycles, so ``ret_ready`` never falls at one return every four cycles. Because the ``tx_clk`` side waits for a
+whole frame, a pointer sample that resolves one cycle late delays the frame but never opens a gap inside it.
 
 The event outputs ``evt_crc_error``, ``evt_frame_error`` and ``evt_overflow`` come from registers and pulse for one core
 cycle per event.
@@ -152,9 +155,9 @@ loaded on issue with READ_BUSY or WRITE_BUSY from the register file and counting
 counter is not zero. A conflicting read is not sent to the array but travels down the same stages with status CONFLICT,
 so its return leaves at the time a good read's would. A conflicting write is dropped.
 
-Each channel has a queue of {tag, status} entries. In every one of the channel's return slots the oldest waiting return
-is offered on the single return bus (``ret_tag``, ``ret_status``, ``ret_rdata``), which runs to all four partitions with
-one ``ret_valid`` each, and a new return joins the back of the queue. A return is retired only when the top has seen its
+Each channel has a queue of {tag, status} entries. In each of the channel's return slots the oldest waiting return is
+sent on the single return bus (``ret_tag``, ``ret_status``, ``ret_rdata``), which runs to all four partitions with one
+``ret_valid`` each, and a new return queues behind it. A return is retired only when the top has seen its
 ``ret_valid`` paired with the partition's ``ret_ready`` of the same cycle.
 
 The top synchronizes each ``tx_rst_n``\ *i* into ``core_clk``. From the cycle in which it sees a channel's transmit
@@ -218,8 +221,9 @@ return frame there. The planned worst case is 33 cycles.
      -
      - 33
 
-The margin of 7 cycles pays for a register stage on each long bus if the floorplan needs one. The testbench's workload
-run prints the measured worst case as ``read_latency_cycles``. It has not been measured yet.
+The margin of 7 cycles pays for a register stage on each long bus if the floorplan needs one. The testbench prints the
+worst latency it sees as ``read_latency_cycles``. It measured 30 core cycles in the workload run and 32 in the phase
+run, the worst over all runs, against the limit of 40.
 
 Clocks and modes
 ----------------
@@ -404,12 +408,15 @@ inverts its data at each flop.
    * - Level
      - Chains
      - Ports
+     - Flops a chain
    * - Partition
      - 4
      - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 1,388, 1,388, 1,388 and 1,387, one lockup latch on each (run 002)
    * - Top
      - 4 of its own, 16 through the partitions
      - ``scan_in[19:0]``, ``scan_out[19:0]``, chains 4\ *i* + 4 to 4\ *i* + 7 through ``u_chan``\ *i*
+     - 787, 787, 787 and 788 in its own chains, one lockup latch on the last (commit 1425f1b)
 
 A lockup latch (DLLx1) is inserted wherever a chain passes from one clock tree to another, and no chain ends on the
 first stage of a synchronizer. The only non-scan flops are those of the reset synchronizers, whose outputs are held
@@ -421,12 +428,30 @@ Capture runs with ``scan_mode`` at 1 and ``scan_en`` at 0 on ``scan_clk``. It is
 Sizing parameter
 ----------------
 
-``RX_FIFO_DEPTH`` is the partition's only parameter and the one that moves its size most. It is planned at 12 and may be
-set to an even value from 8 to 14, because a cyclic Gray sequence exists only for an even length. It is fixed after the
-first synthesis to the value whose partition comes nearest 24,000 cells. At depth 12 the first synthesis gave 10,347
-cells, so every allowed depth stays well under that estimate.
+``RX_FIFO_DEPTH`` is the partition's only parameter and the one that moves its size most. It may be set to an even value
+from 8 to 14, because a cyclic Gray sequence exists only for an even length. It was planned at 12 and fixed at 14 after a
+trial synthesis at each allowed depth (run 001), because 14 gives the partition nearest the planned 24,000 cells.
 
-The depth has no effect on throughput. The assembler reads one flit per core cycle, which is the arrival rate, and 8
-entries already cover the pointer round trip of about 7 cycles. A deeper FIFO only lets the top stop taking a channel's
-requests for longer before flits are dropped. Each entry adds about 130 flops and its share of the read multiplexer,
-roughly 250 cells (estimate), so the allowed range spans about 1,500 cells.
+.. list-table::
+   :header-rows: 1
+
+   * - ``RX_FIFO_DEPTH``
+     - Cells after synthesis
+     - Area (um²)
+   * - 8
+     - 9,892
+     - 1,931.8
+   * - 10
+     - 10,587
+     - not recorded
+   * - 12
+     - 10,850
+     - 2,121.6
+   * - 14
+     - 11,181
+     - 2,220.9
+
+Each entry costs about 200 cells, so the allowed range spans about 1,300 cells and no depth comes near the estimate. The
+depth has no effect on throughput. The assembler reads one flit per core cycle, which is the arrival rate, and 8 entries
+already cover the pointer round trip of about 7 cycles. A deeper FIFO only lets the top stop taking a channel's requests
+for longer before flits are dropped, and it covers more phase drift.

@@ -56,19 +56,23 @@ Abutment
      - Pins
    * - PHY channel *i*
      - west, at ``u_chan``\ *i*, with ``u_chan0`` at the south
-     - ``rx_*``\ *i* and ``tx_*``\ *i* on M4 and M6, at the positions of the partition's own pins
+     - ``rx_*``\ *i* and ``tx_*``\ *i* on M4 and M6, level with the partition's own pins, which stand 1.08 um in
+       from the edge
    * - Array sequencer
-     - notch west edge, from the inside corner down
-     - ``arr_cmd_*`` on M4
+     - notch west edge, x = 126.036, from the inside corner down
+     - ``arr_cmd_*`` on M4, one every 0.144 um from y = 111.852 (``arr_cmd_valid``) to 107.676
    * - Array sequencer
-     - notch north edge
-     - ``core_clk`` at the inside corner, then ``arr_wvalid`` and ``arr_wdata`` under the write-staging SRAMs, then
-       ``arr_rvalid`` and ``arr_rdata`` under the read-alignment SRAMs, all on M5
+     - notch north edge, y = 112.05
+     - on M5, one every 0.144 um: ``core_clk`` at x = 129.228, then ``arr_wvalid`` and ``arr_wdata`` under the
+       write-staging SRAMs up to x = 166.236, then ``arr_rvalid`` and ``arr_rdata`` under the read-alignment SRAMs from
+       x = 171.18 to 208.044
    * - Manager, reset and test
-     - north edge, east of the partition stack
-     - ``axil_*``, ``ctl_irq``, ``ctl_clk_out``, ``ctl_rst_n``, ``core_rst_n``, ``scan_*``
+     - north edge, east of the partition stack (x from 100.764)
+     - ``axil_*``, ``ctl_irq``, ``ctl_clk_out``, ``ctl_rst_n``, ``core_rst_n``, ``scan_*`` on M5 and M7
 
-The notch is blocked for placement and routing on every layer, so the sequencer may use all of it. The block's signals
+Positions are in um from the block's southwest corner, as placed in the top at commit 1425f1b, and the pin order file
+of the hand-off gives every pin. The notch is blocked for placement and routing on every layer, so the sequencer may use
+all of it. The block's signals
 stay on M1 to M7. M8 and M9 carry the power mesh over the whole block, the partitions included.
 
 Port budgets
@@ -207,12 +211,13 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, at 0.70 V nominal (0.63 V at the slow corner and 0.77 V at the fast one). It
-is fed on its M9 straps. The chiplet's bump map was not available, so the power grid and its IR-drop analysis assume a
-bump every 50 um for each rail, with the VDD and VSS lattices offset by 25 um in both directions. A bump map with a
-wider pitch needs the analysis repeated. The static drop is held to 2% of the supply, 0.5% inside each partition and
-1.5% at the top, with each SRAM counted at 3 mW.
+is fed on its M9 straps. The chiplet's bump map was not available, so the power grid and its IR-drop analysis assume
+bumps on a 40 um grid for each net, VDD from (14, 14) um and VSS offset by 20 um in both directions, each over an M9
+strap of its own net. A bump map with a wider pitch needs the analysis repeated. The static drop is held to 2% of the
+supply, 0.5% inside each partition and 1.5% at the top, with each SRAM counted at 3 mW.
 
 Status
 ------
 
-No level has been signed off yet. The runs table in ``runs/`` records the state of each level.
+No level has been signed off yet. Both levels are placed at full size, the partition in run 002 and the top at commit
+1425f1b, and neither has clock trees or routing. The runs table in ``runs/`` records the state of each level.
