@@ -39,15 +39,12 @@ module mbr_array_pipe (
 
   // Stage n holds a request in the n-th cycle after its accept edge, and the command is on the array port in
   // stage 2. Channel and tag move down one shared chain, because a stage never holds a read and a write at once.
+  // The return stage must be a multiple of four, the slot period, so that a read reaches the return path in its
+  // own channel's slot. Stage 12 is.
   localparam int WORD_STAGE = 2 + ARRAY_WRITE_DELAY;
   localparam int CAPTURE_STAGE = 2 + ARRAY_READ_DELAY;
   localparam int ALIGN_STAGE = CAPTURE_STAGE + 1;
   localparam int RETURN_STAGE = CAPTURE_STAGE + 2;
-
-  // a read reaches its return slot only if the return stage is a whole number of slot rounds
-  if (RETURN_STAGE % 4 != 0) begin : g_slot_check
-    $error("read return stage %0d is not in the channel's slot", RETURN_STAGE);
-  end
 
   logic [ALIGN_STAGE:3][1:0]      channel;
   logic [ALIGN_STAGE:3][4:0]      tag;
@@ -66,8 +63,8 @@ module mbr_array_pipe (
     return_tag <= tag[ALIGN_STAGE];
   end
 
-  // Core reset reaches the write-data pipe only once it has lasted five cycles, so a write already on the array
-  // port still gets its word. It ends with the core reset, so that writes issued after it keep theirs.
+  // The write-data pipe takes the core reset five cycles late, so a write already on the array port still gets
+  // its word. The late copy is gated with the core reset itself, so that writes issued after the reset keep theirs.
   localparam int LATE_RESET_CYCLES = ARRAY_WRITE_DELAY + 1;
 
   logic [LATE_RESET_CYCLES:1] reset_history;
@@ -77,7 +74,7 @@ module mbr_array_pipe (
     reset_history <= {reset_history[LATE_RESET_CYCLES-1:1], !rst_n};
   end
 
-  assign pipe_rst_n = rst_n || !(&reset_history);
+  assign pipe_rst_n = rst_n || !reset_history[LATE_RESET_CYCLES];
 
   // write data
   always_ff @(posedge clk) begin

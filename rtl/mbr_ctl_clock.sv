@@ -27,12 +27,13 @@ module mbr_ctl_clock (
     end
   end
 
-  // copy of the divider for core logic, high in the first core cycle of each ctl_clk cycle
+  // Copy of the divider for core logic, high in the first core cycle of each ctl_clk cycle. It is loaded from the
+  // divider itself, so the two agree even when reset_seen powers up set and the first clear is skipped.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n && !reset_seen) begin
       ctl_high <= 1'b0;
     end else begin
-      ctl_high <= !ctl_high;
+      ctl_high <= !divider;
     end
   end
 
