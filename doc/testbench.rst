@@ -22,8 +22,9 @@ the interface chapter alone. It uses no DPI, writes no files, overrides no param
      - ``make bench`` (the simulator, four states) and ``make bench-verilator``
 
 Each run is chosen by ``+test=NAME`` and seeded by ``+seed=N``. ``+period_ns=N`` sets the ``core_clk`` period, and every
-``rx_clk`` and ``tx_clk`` runs at the same period unless a run changes one on purpose. ``scan_clk``, ``scan_mode`` and
-``scan_en`` stay at 0, and ``scan_in`` carries random values that must not reach ``scan_out``. A run ends with the line
+``rx_clk`` and ``tx_clk`` runs at the same period unless a run changes one on purpose. ``scan_mode`` and ``scan_en``
+stay at 0, while ``scan_clk`` runs at its own period of 10 ns, so that a clock root that lets it through while
+``scan_mode`` is 0 is seen. ``scan_in`` carries random values that must not reach ``scan_out``. A run ends with the line
 ``BENCH PASS``, or prints ``BENCH FAIL`` for each failed check and ends with ``$error``. A watchdog ends a run after
 60,000 core periods.
 
@@ -39,8 +40,8 @@ and would not see a driver for those inputs.
 Each PHY driver sends queued flits on consecutive ``rx_clk`` cycles. A frame cut by a reset is not resumed, and after a
 reset the driver starts again with the flit that the specification says is the first one taken. When asked, it also
 drives one flit in the cycle before that, which must be dropped. The request address carries the channel in bits 23:22,
-and a generator never repeats an address among a channel's last sixteen requests, so that each array command names its
-frame.
+and the traffic generators draw bits 21:0 at random. A generator never repeats an address among a channel's last
+sixteen requests, so that each array command names its frame.
 
 The array model answers a read command in cycle *t* with ``arr_rvalid`` and the word in cycle *t* + 8. The word is the
 last one written to {bank, address}, or a fill pattern for an address never written. A write takes effect in its data
@@ -81,8 +82,11 @@ Around a reset the specification allows several outcomes, and the model accepts 
 * A read issued before a core reset may be lost. The counters start again from zero.
 
 Counters and sticky bits are read over AXI4-Lite when the traffic has drained, and must equal the model's figures. The
-exceptions are DISCARD_COUNT, as above, and OVERFLOW_COUNT in an overflow phase, which must lie between 1 and the number
-of frames lost.
+exceptions are DISCARD_COUNT, as above, and OVERFLOW_COUNT in an overflow phase. While an ``rx_clk`` runs 4% fast, the
+core side reads one flit in every cycle, so each overflow episode drops a single flit and loses the frame it belongs to.
+OVERFLOW_COUNT must then lie between 1 and the number of frames lost. While an ``rx_clk`` runs four times fast, one frame
+can hold up to four dropped flits, and the upper limit is four episodes for each frame lost. CRC_ERROR_COUNT and
+FRAME_ERROR_COUNT stay exact in both, because the mark on the next flit drops every frame that lost a flit.
 
 Checks in every run
 -------------------
@@ -130,8 +134,10 @@ Runs
      - 1
      - CRC errors, bad opcodes, reserved bits in flits 0 and 3, broken sof sequences, gaps inside frames, conflicts on
        one channel and across all four, the exact end of the busy window, tag reuse, ARRAY_ERROR and ignored
-       ``arr_rvalid``. Every counter and sticky bit is read, a clear is swept across new events, and ``rx_clk1`` then
-       runs 4% fast until its FIFO overflows.
+       ``arr_rvalid``. Every counter and sticky bit is read, and a clear is swept across new events, once after
+       power-up and again after core resets of 11 and 12 cycles. Each ``rx_clk`` in turn then runs 4% fast for 1,500
+       cycles at full rate, and then sends eight bursts of 16 frames at four times the rate, so that every FIFO
+       overflows at each of its positions and also fills up to the entry that the core side reads next.
      - frame checks, bank busy, tag rule, R2
    * - ``reset_alone``
      - 2
@@ -159,7 +165,10 @@ Runs
    * - ``conflict_reuse``
      - 7
      - A conflicting read on a reused tag while a slow ``tx_clk`` holds returns back, and again while the transmit side
-       is in reset.
+       is in reset. Then four rounds of 30 reads on every channel with each ``tx_clk`` ten times slow, so that the top
+       queues about 25 returns per channel. The first round drains in order. In the other three a transmit reset on
+       all channels discards the queues, and 32 reads per channel then use every tag once, which must all be free. The
+       reads between rounds move the queue positions on, so that the rounds pass every queue entry.
      - R6
    * - ``phase``
      - 8
@@ -194,7 +203,9 @@ Decisions where the specification leaves room
 
 The same-cycle rule for a clear and an event cannot be told from an equally valid clear one cycle later at the pins. The
 sweep therefore checks that the read value steps from 0 through a single 1 to 2 as two back-to-back events move past the
-clear, so that no event is lost or counted twice.
+clear, so that no event is lost or counted twice. Either place of the clear is valid, but the design must keep to one.
+The counter sweep is repeated after core resets of 11 and 12 cycles, which differ in how ``ctl_clk`` falls against the
+release, and all three sweeps must step at the same trial.
 
 Not checked
 -----------

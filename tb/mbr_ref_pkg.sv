@@ -16,7 +16,7 @@ package mbr_ref_pkg;
     real          sent_ns;
     int           sent_cycle;
     bit           maybe;
-    bit           overflow;
+    int           overflow;
   } request_t;
 
   typedef struct {
@@ -74,8 +74,10 @@ package mbr_ref_pkg;
     bit channel_error[4][5];
     int missing[4];
     int missing_lostable[4];
-    int overflow_lost[4];
-    bit overflow_mode[4];
+    // the most overflow episodes that one lost frame may account for: 1 while a receive clock runs a few percent
+    // fast, so that each episode drops a single flit, and 4 while it runs several times fast
+    int overflow_limit[4];
+    int overflow_episodes[4];
 
     // frame assembler of each channel
     int     assembled[4];
@@ -107,8 +109,8 @@ package mbr_ref_pkg;
         next_cycle[c] = 0;
         missing[c] = 0;
         missing_lostable[c] = 0;
-        overflow_lost[c] = 0;
-        overflow_mode[c] = 0;
+        overflow_limit[c] = 0;
+        overflow_episodes[c] = 0;
         assembled[c] = 0;
         frame[c] = '0;
         stray_reported[c] = 0;
@@ -147,7 +149,7 @@ package mbr_ref_pkg;
         missing_lostable[channel] = 0;
       end
       if (counter == COUNT_OVERFLOW) begin
-        overflow_lost[channel] = 0;
+        overflow_limit[channel] = 0;
       end
     endfunction
 
@@ -212,8 +214,8 @@ package mbr_ref_pkg;
       r.wdata = {f[2], f[1]};
       r.sent_ns = sent_ns;
       r.sent_cycle = sent_cycle;
-      r.overflow = overflow_mode[channel];
-      r.maybe = frame_maybe[channel] || r.overflow;
+      r.overflow = overflow_episodes[channel];
+      r.maybe = frame_maybe[channel] || r.overflow > 0;
       if (r.address[23:22] != 2'(channel)) begin
         fail($sformatf("bench: request on channel %0d carries the address of channel %0d", channel, r.address[23:22]));
       end
@@ -379,8 +381,8 @@ package mbr_ref_pkg;
       if (candidates.size() == 0) begin
         if (!r.maybe) begin
           fail($sformatf("%s was lost: no slot from cycle %0d to %0d could have taken it", what, low, last_cycle));
-        end else if (r.overflow) begin
-          overflow_lost[channel]++;
+        end else begin
+          overflow_limit[channel] += r.overflow;
         end
         return;
       end
@@ -397,9 +399,7 @@ package mbr_ref_pkg;
         if (!all_plain) begin
           fail($sformatf("bench: %s near a reset or overflow could have met a busy bank or tag", what));
         end
-        if (r.overflow) begin
-          overflow_lost[channel]++;
-        end
+        overflow_limit[channel] += r.overflow;
         return;
       end
       if (all_held) begin
@@ -661,9 +661,9 @@ package mbr_ref_pkg;
         low = missing[channel] - missing_lostable[channel];
         high = missing[channel];
       end
-      if (counter == COUNT_OVERFLOW && overflow_lost[channel] > 0) begin
+      if (counter == COUNT_OVERFLOW && overflow_limit[channel] > 0) begin
         low = count[channel][counter] + 1;
-        high = count[channel][counter] + overflow_lost[channel];
+        high = count[channel][counter] + overflow_limit[channel];
       end
     endfunction
 

@@ -119,7 +119,7 @@ module mbr_tb;
   int    launch_ps = 51;
   mbr_ref_model model;
 
-  // clocks: 0 core, 1 to 4 rx, 5 to 8 tx, 9 scan (left still); edges fall on even picoseconds
+  // clocks: 0 core, 1 to 4 rx, 5 to 8 tx, 9 scan; edges fall on even picoseconds
   // and bench events on odd ones, so no reset or launch ever meets a clock edge
   localparam int CORE = 0;
   localparam int RX = 1;
@@ -473,7 +473,7 @@ module mbr_tb;
     model.on_return(c, frame[0][12:8], frame[0][17:16], {frame[2], frame[1]}, first_ns, first_cycle, cycle);
   endfunction
 
-  // scan stays off: outputs must be low and the chains unused
+  // scan mode stays off: outputs must be low and the chains unused
   always @(posedge core_clk) begin
     scan_in <= 20'(random32());
     if (checks_on && scan_out !== '0) begin
@@ -618,7 +618,7 @@ module mbr_tb;
         if (!write && bank_written[bank].size() > 0 && random_range(0, 3) != 0) begin
           address = bank_written[bank][random_range(0, bank_written[bank].size() - 1)];
         end else begin
-          address = channel_address(c, random_range(0, 1023));
+          address = channel_address(c, 22'(random32()));
         end
         if (!(address inside {recent_address[c]})) begin
           break;
@@ -1091,6 +1091,11 @@ module mbr_tb;
       phase_ps[RX + c] = even_ps(period_ns * real'(random_range(20, 980)) / 1000.0);
       phase_ps[TX + c] = even_ps(period_ns * real'(random_range(20, 980)) / 1000.0);
     end
+
+    // scan_clk runs at its own 10 ns period although scan_mode stays 0, so that a clock root that lets
+    // it through is seen
+    half_ps[SCAN] = 5000;
+    phase_ps[SCAN] = even_ps(real'(random_range(20, 9980)) / 1000.0);
     for (int c = 0; c < 4; c++) begin
       gen_read_percent[c] = 50;
     end

@@ -120,6 +120,10 @@ task automatic test_errors();
   int     opcodes [4] = '{8'h00, 8'h03, 8'h81, 8'hFF};
   int     flit0_bits [7] = '{13, 15, 20, 31, 56, 100, 127};
   int     flit3_bits [3] = '{16, 64, 127};
+  int     step;
+  int     sticky_step;
+  int     step_odd;
+  int     step_even;
 
   // frame checks, in the order the specification gives them
   array_noise = 1;
@@ -275,26 +279,62 @@ task automatic test_errors();
   end
   checkpoint("errors");
 
-  // a clear that meets new events
-  clear_sweep(1'b0, 1);
-  clear_sweep(1'b1, 3);
+  // a clear that meets new events; core resets of odd and even length put ctl_clk differently against the
+  // release, and the counter sweep must step at the same trial after both
+  clear_sweep(1'b0, 1, step);
+  clear_sweep(1'b1, 3, sticky_step);
+  reset_pulse(1, 0, 0, 0, 11);
+  wait_cycles(20);
+  clear_sweep(1'b0, 1, step_odd);
+  reset_pulse(1, 0, 0, 0, 12);
+  wait_cycles(20);
+  clear_sweep(1'b0, 1, step_even);
+  if (step_odd != step || step_even != step) begin
+    fail($sformatf("clear sweep steps at trial %0d, then %0d after an odd and %0d after an even core reset", step,
+                   step_odd, step_even));
+  end
 
-  // overflow: channel 1 runs 4% fast at full rate, so its reads wait behind a full fifo
-  model.overflow_mode[1] = 1;
-  model.latency_exempt[1] = 1;
-  half_ps[RX + 1] = even_ps(0.48 * period_ns);
-  traffic(1, 50);
-  wait_cycles(1500);
-  traffic(0);
-  wait_rx_empty(1);
-  half_ps[RX + 1] = half_ps[CORE];
-  drain();
-  model.overflow_mode[1] = 0;
-  model.latency_exempt[1] = 0;
+  // overflow: each channel in turn runs 4% fast at full rate, so that its fifo overflows and drops single flits at
+  // every fifo position
+  for (int c = 0; c < 4; c++) begin
+    model.overflow_episodes[c] = 1;
+    model.latency_exempt[c] = 1;
+    half_ps[RX + c] = even_ps(0.48 * period_ns);
+    traffic(1, 50);
+    wait_cycles(1500);
+    traffic(0);
+    wait_rx_empty(c);
+    half_ps[RX + c] = half_ps[CORE];
+    drain();
+    model.overflow_episodes[c] = 0;
+    model.latency_exempt[c] = 0;
+  end
+  checkpoint("overflow");
+
+  // bursts at four times the rate: the write side then sees every read soon enough to fill the fifo up to the
+  // entry that the core side reads next, and the flits that it drops must leave that entry alone
+  set_busy_time(0, 0);
+  for (int c = 0; c < 4; c++) begin
+    model.overflow_episodes[c] = 4;
+    model.latency_exempt[c] = 1;
+    half_ps[RX + c] = even_ps(0.125 * period_ns);
+    for (int burst = 0; burst < 8; burst++) begin
+      for (int i = 0; i < 16; i++) begin
+        send_request(c, i % 2 == 1, fresh_tag(c), 4 * c + i % 4, channel_address(c, 600 + 16 * burst + i));
+      end
+      wait_rx_empty(c);
+      wait_cycles(60);
+    end
+    half_ps[RX + c] = half_ps[CORE];
+    drain();
+    model.overflow_episodes[c] = 0;
+    model.latency_exempt[c] = 0;
+  end
+  set_busy_time(4, 4);
 endtask
 
 // event pairs swept across a register clear; the value read must step 0, 1, 2 with a single 1
-task automatic clear_sweep(bit sticky, int c);
+task automatic clear_sweep(input bit sticky, input int c, output int step);
   int          values [$];
   int          first_two = -1;
   int          ones = 0;
@@ -352,6 +392,7 @@ task automatic clear_sweep(bit sticky, int c);
     fail($sformatf("clear sweep: %0d trials read 1, so an event next to the clear was lost or counted twice (%p)",
                    ones, values));
   end
+  step = first_two;
 endtask
 
 // run 3: each reset alone in mid-traffic, with an access in the first cycle after it
@@ -651,6 +692,58 @@ task automatic test_conflict_reuse();
     wait_cycles(60);
   end
   set_busy_time(4, 4);
+
+  // deep return queues, drained in order and then three times discarded by a transmit reset; the reads in
+  // between move the queue positions on, so that the rounds pass every entry
+  for (int round = 0; round < 4; round++) begin
+    deep_queues(30, round > 0);
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 16; i++) begin
+        send_request(c, 1'b0, fresh_tag(c), 4 * c + i % 4, channel_address(c, 400 + i));
+      end
+    end
+    drain();
+  end
+endtask
+
+// a transmit clock ten times slow on every channel holds the returns back, so that the top queues them
+task automatic deep_queues(int reads, bit discard);
+  for (int c = 0; c < 4; c++) begin
+    model.latency_exempt[c] = 1;
+    half_ps[TX + c] = 10 * half_ps[CORE];
+    for (int i = 0; i < reads; i++) begin
+      send_request(c, 1'b0, fresh_tag(c), 4 * c + i % 4, channel_address(c, 300 + i));
+    end
+  end
+  wait_all_sent();
+  wait_cycles(40);
+  // the reset meets full queues, and the transmit clocks return to speed inside it
+  if (discard) begin
+    after_core_edge(151 + 2 * random_range(0, 400));
+    assert_resets(0, 0, 0, 4'hF);
+    for (int c = 0; c < 4; c++) begin
+      half_ps[TX + c] = half_ps[CORE];
+    end
+    #(random_range(30, 40) * period_ps);
+    release_resets(0, 0, 0, 4'hF);
+  end else begin
+    for (int c = 0; c < 4; c++) begin
+      half_ps[TX + c] = half_ps[CORE];
+    end
+  end
+  drain();
+  for (int c = 0; c < 4; c++) begin
+    model.latency_exempt[c] = 0;
+  end
+  // every tag of a discarded return must be free again
+  if (discard) begin
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 32; i++) begin
+        send_request(c, 1'b0, fresh_tag(c), 4 * c + i % 4, channel_address(c, 500 + i));
+      end
+    end
+    drain();
+  end
 endtask
 
 // run 9: transmit and receive clocks near the core edges, with jitter
