@@ -2,8 +2,11 @@ include tools/tools.mk
 include flow/mbr_chan.mk
 include flow/mbr_top.mk
 include tb/tb.mk
+include formal/formal.mk
 
 SIGNOFF ?= signoff
+
+.DEFAULT_GOAL := all
 
 .PHONY: all ci-signoff-mbr_chan ci-signoff-mbr_top ci-early-mbr_chan ci-early-mbr_top ci-check-floorplan pictures
 
