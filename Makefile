@@ -14,10 +14,10 @@ all: mbr_chan-place mbr_top-place
 
 # continuous integration
 ci-signoff-mbr_chan:
-	$(SIGNOFF) run signoff/mbr_chan.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/mbr_chan.toml --only lock,design,bench,mutants,coverage
 
 ci-signoff-mbr_top:
-	$(SIGNOFF) run signoff/mbr_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/mbr_top.toml --only lock,design,bench,mutants,coverage
 
 ci-early-mbr_chan: build/mbr_chan/3_scan.def
 	$(SIGNOFF) run signoff/mbr_chan.toml --early build/mbr_chan/3_scan.def
