@@ -153,7 +153,9 @@ module mbr_regfile (
 
   // responses are OKAY (0) or SLVERR (2)
   always_ff @(posedge ctl_clk) begin
-    if (write_execute) begin
+    if (!logic_rst_n) begin
+      write_error <= 1'b0;
+    end else if (write_execute) begin
       write_error <= !write_mapped;
     end
   end
@@ -264,6 +266,14 @@ module mbr_regfile (
   always_ff @(posedge ctl_clk) begin
     if (read_pending) begin
       axil_rdata <= read_value;
+    end
+  end
+
+  // response bits are control outputs, so they are known from reset on
+  always_ff @(posedge ctl_clk) begin
+    if (!logic_rst_n) begin
+      read_error <= 1'b0;
+    end else if (read_pending) begin
       read_error <= !read_mapped;
     end
   end
