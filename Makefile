@@ -3,6 +3,7 @@ include flow/mbr_chan.mk
 include flow/mbr_top.mk
 include tb/tb.mk
 include formal/formal.mk
+include tests/tests.mk
 
 SIGNOFF ?= signoff
 
