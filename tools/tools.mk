@@ -7,8 +7,8 @@ SYNTH = gatesyn tools/synth.tcl -threads $(THREADS)
 
 # laypnr takes OpenROAD's commands; the checked form stops where a name in the constraints
 # matches nothing, or where anything else is dropped or guessed
-PNR = laypnr -threads $(THREADS) -exit
-PNR_CHECKED = laypnr --no-guess -threads $(THREADS) -exit
+PNR = PNR_HOOKS=tools/hooks.tcl laypnr -threads $(THREADS) -exit
+PNR_CHECKED = PNR_HOOKS=tools/hooks.tcl laypnr --no-guess -threads $(THREADS) -exit
 
 # poppy runs testbenches in four states
 SIM = poppy sim
