@@ -3,10 +3,13 @@ include tools/tools.mk
 endif
 
 CHAN_DIR ?= build/mbr_chan
+# the top takes its views of the partition from the routed database
+CHAN_VIEW_DB ?= $(CHAN_DIR)/5_route.odb
 CHAN_RTL := $(shell tclsh flow/common/rtl_files.tcl mbr_chan $(wildcard rtl/*.sv))
 CHAN_SDC := constraints/mbr_chan.func.sdc constraints/mbr_chan.shift.sdc
 CHAN_FLOW := $(sort $(wildcard flow/common/*.tcl)) flow/mbr_chan/setup.tcl $(CHAN_SDC)
 CHAN_CLOCKS := core_clk rx_clk tx_clk scan_clk
+KLAYOUT ?= klayout -zz
 
 # parameter overrides for synthesis trials, as NAME=VALUE
 CHAN_PARAMS ?=
@@ -15,6 +18,7 @@ CHAN_SYNTH_OPTIONS = -top mbr_chan -vt "R L SL" -sdc constraints/mbr_chan.func.s
 CHAN_SLOW_LIBS := $(foreach flavor,RVT LVT SLVT,$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*)))
 
 .PHONY: mbr_chan-synth mbr_chan-floorplan mbr_chan-place-global mbr_chan-scan mbr_chan-place \
+        mbr_chan-cts mbr_chan-route mbr_chan-gds mbr_chan-final \
         mbr_chan-checks mbr_chan-equiv ci-mbr_chan mbr_chan-clean FORCE
 .DELETE_ON_ERROR:
 
@@ -23,6 +27,10 @@ mbr_chan-floorplan: $(CHAN_DIR)/2_floorplan.odb
 mbr_chan-place-global: $(CHAN_DIR)/3_place_global.odb
 mbr_chan-scan: $(CHAN_DIR)/3_scan.odb
 mbr_chan-place: $(CHAN_DIR)/3_place.odb
+mbr_chan-cts: $(CHAN_DIR)/4_cts.odb
+mbr_chan-route: $(CHAN_DIR)/5_route.odb
+mbr_chan-gds: $(CHAN_DIR)/final.gds
+mbr_chan-final: mbr_chan-gds mbr_chan-views
 mbr_chan-checks: $(CHAN_DIR)/reports/checks.txt
 mbr_chan-equiv: $(CHAN_DIR)/equiv.pass
 
@@ -89,6 +97,27 @@ $(CHAN_DIR)/3_place.inputs: $(CHAN_DIR)/3_scan.odb FORCE
 
 $(CHAN_DIR)/3_place.odb $(CHAN_DIR)/3_place.def &: $(CHAN_DIR)/3_place.inputs
 	$(call chan_run,$(PNR) flow/mbr_chan/place.tcl,3_place)
+
+# clock trees, then setup and hold repair on the propagated clocks
+$(CHAN_DIR)/4_cts.inputs: $(CHAN_DIR)/3_place.odb FORCE
+	$(call chan_inputs,$< $(CHAN_FLOW) flow/mbr_chan/cts.tcl,$(PNR))
+
+$(CHAN_DIR)/4_cts.odb: $(CHAN_DIR)/4_cts.inputs
+	$(call chan_run,$(PNR) flow/mbr_chan/cts.tcl,4_cts)
+
+# global and detailed routing, fill, and the routed DEF ahead of any extraction
+$(CHAN_DIR)/5_route.inputs: $(CHAN_DIR)/4_cts.odb FORCE
+	$(call chan_inputs,$< $(CHAN_FLOW) flow/mbr_chan/route.tcl,$(PNR))
+
+$(CHAN_DIR)/5_route.odb $(CHAN_DIR)/final.def $(CHAN_DIR)/final.v &: $(CHAN_DIR)/5_route.inputs
+	$(call chan_run,$(PNR) flow/mbr_chan/route.tcl,5_route)
+
+# layout, streamed from the routed DEF with the cells kept as instances
+$(CHAN_DIR)/final.inputs: $(CHAN_DIR)/final.def FORCE
+	$(call chan_inputs,$< flow/mbr_chan/gds.py,$(KLAYOUT))
+
+$(CHAN_DIR)/final.gds: $(CHAN_DIR)/final.inputs
+	$(call chan_run,$(KLAYOUT) -rd def_file=$(CHAN_DIR)/final.def -rd gds_file=$@ -r flow/mbr_chan/gds.py,final_gds)
 
 # equivalence of the stitched netlist with the RTL, scan outputs removed and scan_en held at 0
 CHAN_EQUIV_OPTIONS = -top mbr_chan $(addprefix -clock ,$(CHAN_CLOCKS)) -constant scan_en=0 -remove scan_out \

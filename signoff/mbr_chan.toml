@@ -3,7 +3,8 @@ design = "designs/mbr_chan.json"
 
 [files]
 synth = "build/mbr_chan/1_synth.v"
-def = "build/mbr_chan/3_place.def"
+def = "build/mbr_chan/final.def"
+gds = "build/mbr_chan/final.gds"
 
 [[mode]]
 name = "func"
@@ -23,6 +24,29 @@ reason = "scan chains are stitched by location after global placement, and scan_
 what = "latch"
 names = ["scan_lockup*"]
 reason = "a lockup latch sits where a scan chain passes from one clock tree to another"
+
+# clock domain crossings; in shift every domain runs on scan_clk, so only the resets cross
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray"]
+reason = "FIFO pointers cross in Gray code, one bit changing at a time, each into a two-flop synchronizer of the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.g_entry*", "u_tx_fifo.g_entry*"]
+reason = "a FIFO word is written before the pointer that covers it moves, and is read only once that pointer has been synchronized"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and reaches only the clear of reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds every reset synchronizer output inactive, so no reset reaches a shifting flop"
 
 # port budgets of the partition, as the top's floorplan allots them
 [[timing.port]]

@@ -90,3 +90,23 @@ proc report_cell_counts {file} {
   puts $out [format "area        %8.1f um2" $area]
   close $out
 }
+
+# insertion and skew of each clock in each mode and corner, on the parasitics last estimated
+proc report_clock_trees {stage} {
+  global reports modes corners
+  set file $reports/${stage}_clocks.txt
+  close [open $file w]
+  foreach mode $modes {
+    set_mode $mode
+    foreach corner $corners {
+      set scene ${mode}_$corner
+      with_output_to_variable latency {report_clock_latency -scenes $scene -digits 1}
+      with_output_to_variable setup_skew {report_clock_skew -scenes $scene -digits 1}
+      with_output_to_variable hold_skew {report_clock_skew -hold -scenes $scene -digits 1}
+      set out [open $file a]
+      puts $out "== $scene\n$latency\n$setup_skew\n$hold_skew"
+      close $out
+    }
+  }
+  set_mode [lindex $modes 0]
+}

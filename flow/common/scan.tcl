@@ -113,9 +113,10 @@ proc center_of {inst} {
 
 # Stitches every scan flop into chains by location. The plan gives each chain its scan input,
 # its scan output and the clocks that it passes, in order; a chain only passes between clocks
-# that have a bounded crossing. A clock's flops are ordered in bands across the core that
-# alternate direction, and are shared out in that order among the chains that pass it, so
-# that the chains come out equally long.
+# that have a bounded crossing. A clock's flops are grouped by clock gate, ordered in bands
+# across the core that alternate direction, and shared out in that order among the chains that
+# pass it, so that the chains come out equally long. Hops between two gated branches of a tree
+# balanced at SS took most of the hold cells at FF, so a chain leaves each gate's flops once.
 # A synchronizer's first stage is always followed by its second, so that no chain ends on it
 # and no lockup latch hangs on it. A DLLx1 on the source flop's clock joins two clock trees.
 # Each scan output is driven by an AND with the scan mode, which keeps it low in function.
@@ -164,21 +165,23 @@ proc scan_stitch {plan scan_mode {band_height 2.16}} {
     }
   }
 
-  # each clock's flops in alternating bands, a synchronizer's stages kept as one unit
+  # each clock's flops by gate, then in alternating bands, a synchronizer's stages kept as one unit
   set band [expr {round($band_height * $dbu)}]
   set keyed {}
   foreach flop $flops {
     if {![dict exists $follows $flop]} {
       lassign [center_of $flop] x y
       set row [expr {$y / $band}]
-      lappend keyed [list [dict get $clock_of $flop] [dict get $root $flop] $row [expr {$row % 2 ? -$x : $x}] $flop]
+      set gate [[[$flop findITerm CLK] getNet] getName]
+      lappend keyed [list [dict get $clock_of $flop] [dict get $root $flop] $gate $row [expr {$row % 2 ? -$x : $x}] $flop]
     }
   }
   set units {}
-  set sorted [lsort -integer -index 3 $keyed]
-  set sorted [lsort -integer -index 2 $sorted]
+  set sorted [lsort -integer -index 4 $keyed]
+  set sorted [lsort -integer -index 3 $sorted]
+  set sorted [lsort -dictionary -index 2 $sorted]
   foreach entry [lsort -index 1 $sorted] {
-    set unit [list [lindex $entry 4]]
+    set unit [list [lindex $entry 5]]
     while {[dict exists $follower [lindex $unit end]]} {
       lappend unit [dict get $follower [lindex $unit end]]
     }

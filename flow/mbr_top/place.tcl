@@ -8,7 +8,7 @@ detailed_placement
 # port buffers, then slew, load and fanout, scan_en and scan_mode included
 estimate_parasitics -placement
 buffer_ports
-repair_design -case_ports
+repair_design {*}$repair_design_options
 detailed_placement
 
 # setup in both modes

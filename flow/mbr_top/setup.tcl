@@ -10,6 +10,12 @@ foreach script {scan reports checks} {
   source flow/common/$script.tcl
 }
 
+# the layout tool's own options, where it has any
+set repair_design_options {}
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
 # technology, cells, the partition's abstract and the sram
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
