@@ -25,12 +25,6 @@ read_db $::env(VIEW_DB)
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
 
-# The functional constraints hold scan_mode at 0, which leaves scan_out without a driver in the
-# model. Freed, and with scan_clk defined, the muxes pass either clock, so the model also carries
-# the arcs of scan_in, scan_en and scan_out that the top times in shift.
-unset_case_analysis [get_ports {scan_mode scan_en}]
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-
 # routed databases are extracted, placed ones estimated
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
