@@ -7,4 +7,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,ho
 012,2026-12-23,d6c48f8 with the flow uncommitted,mbr_chan,route,181.3,0.0,8.6,0,0,2972.5,15240,142.8,4.80,HB delay cells for hold and a second hold repair on extracted wires; slack electrical clocks routing PASS
 013,2026-12-23,d6c48f8 with the flow uncommitted,mbr_chan,signoff,181.3,0.0,8.6,0,0,2972.5,15240,142.8,4.80,whole sign-off PASS on the layout of 012; figures recorded (replaced by 014)
 014,2026-12-23,3c6b991,mbr_chan,signoff,189.2,0.0,11.9,0,0,2871.9,13593,49.1,1.71,scan chains grouped by clock gate; whole sign-off PASS; figures recorded
-015,2026-12-23,3c6b991,mbr_top,placement,104.4,0.0,0.6,,,,,,,SS setup core_clk with ideal top clocks on the routed partition views (their clock latency now counted)
+015,2026-12-23,next after 3c6b991 (views without scan arcs),mbr_top,placement,60.2,0.0,-0.1,,,,,,,SS setup core_clk with ideal top clocks on the routed partition views (their clock latency now counted)
