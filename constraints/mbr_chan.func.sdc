@@ -24,15 +24,14 @@ set_load 5 [get_ports {req_valid req_write req_tag[*] req_bank[*] req_addr[*] re
 
 source /opt/signoff/sdc.tcl
 
-# phy receive
-set rx_outside [at_mean_arrival rx_clk]
-set_input_delay {*}$rx_outside -max 350 [get_ports {rx_valid rx_sof rx_data[*]}]
-set_input_delay {*}$rx_outside -min 0 [get_ports {rx_valid rx_sof rx_data[*]}]
-
-# phy transmit
-set tx_outside [at_mean_arrival tx_clk]
-set_output_delay {*}$tx_outside -max 350 [get_ports {tx_valid tx_sof tx_data[*]}]
-set_output_delay {*}$tx_outside -min 0 [get_ports {tx_valid tx_sof tx_data[*]}]
+# phy receive and transmit
+# The phy pins are the top's own ports, where the phy's clock and data meet, so these budgets
+# count from the clock at the pin and not from the registers' mean arrival. The partition then
+# carries the delay of its own tree on these paths, which the top cannot see inside its view.
+set_input_delay -clock rx_clk -max 350 [get_ports {rx_valid rx_sof rx_data[*]}]
+set_input_delay -clock rx_clk -min 0 [get_ports {rx_valid rx_sof rx_data[*]}]
+set_output_delay -clock tx_clk -max 350 [get_ports {tx_valid tx_sof tx_data[*]}]
+set_output_delay -clock tx_clk -min 0 [get_ports {tx_valid tx_sof tx_data[*]}]
 
 # core side, registered on both sides of the boundary; every scan chain starts on core_clk
 set core_outside [at_mean_arrival core_clk]

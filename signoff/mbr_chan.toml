@@ -51,15 +51,19 @@ reason = "scan_mode holds every reset synchronizer output inactive, so no reset 
 # port budgets of the partition, as the top's floorplan allots them
 [[timing.port]]
 name = ["rx_*"]
+modes = ["func"]
 input_ns = [0.0, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
+against = "pin"
 
 [[timing.port]]
 name = ["tx_*"]
+modes = ["func"]
 output_ns = [0.0, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
+against = "pin"
 
 [[timing.port]]
 name = ["req_*", "ret_*", "evt_*", "scan_*"]
@@ -68,6 +72,14 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = ["rx_*", "tx_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
 
 [[timing.port]]
 name = ["*"]

@@ -5,9 +5,11 @@ report_cell_counts $reports/synth_counts.txt
 # outline
 # the core is sized from the synthesized area plus what the scan swap adds, so that the
 # placed partition lands on the planned utilization; the height is a whole number of M6
-# strap pitches, because the top stacks four copies under one grid
+# strap pitches, because the top stacks four copies under one grid. The strap pitch is a
+# multiple of 0.192 um, the least common multiple of the M4 and M6 track pitches, so that a
+# copy placed on the strap grid keeps its pins on the top's tracks.
 set utilization 0.58
-set strap_pitch 5.4
+set strap_pitch 5.376
 set margin 1.08
 set site_width 0.054
 set logic_area [cell_area]

@@ -1,6 +1,13 @@
 import os
+import sys
 
 import pya
+
+
+# KLayout ends a script that raises SystemExit with status 0, so a fault exits by hand
+def fail(message):
+    print(f"gds.py: {message}", file=sys.stderr)
+    sys.exit(1)
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 flavors = ["R", "L", "SL"]
@@ -25,10 +32,13 @@ layout.read(def_file, options)
 
 top = layout.top_cells()
 if len(top) != 1 or top[0].name != "mbr_chan":
-    raise SystemExit(f"gds.py: expected one top cell mbr_chan, found {[cell.name for cell in top]}")
+    fail(f"expected one top cell mbr_chan, found {[cell.name for cell in top]}")
 
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top[0].cell_index()]
 if empty:
-    raise SystemExit(f"gds.py: cells without a layout: {' '.join(sorted(empty)[:20])}")
+    fail(f"cells without a layout: {' '.join(sorted(empty)[:20])}")
 
-layout.write(gds_file)
+# no time stamps, so that the same layout gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)

@@ -38,11 +38,21 @@ if {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $views/mbr_chan_$corner.spef
   read_spef $views/mbr_chan_$corner.spef
+
+  # mean arrival at the registers behind each clock pin, which the top's trees are balanced to
+  set ::clock_tree_built 1
+  set latency [open $views/mbr_chan_$corner.latency w]
+  foreach clock {core_clk rx_clk tx_clk} {
+    puts $latency [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+  }
+  close $latency
 } else {
   estimate_parasitics -placement
 }
 
 write_timing_model -library_name mbr_chan_$corner -cell_name mbr_chan $views/mbr_chan_$corner.lib
+# the abstract keeps the real shapes within a micron of the edge, where the top's wires reach
+# the pins, and closes the rest of every layer in use
 if {$::env(VIEW_LEF)} {
-  write_abstract_lef -bloat_occupied_layers $views/mbr_chan.lef
+  write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $views/mbr_chan.raw.lef
 }
