@@ -10,6 +10,7 @@ TOP_RTL ?= rtl/mbr_pkg.sv $(sort $(filter-out rtl/mbr_pkg.sv,$(wildcard rtl/*.sv
 TOP_SDC := constraints/mbr_top.func.sdc constraints/mbr_top.shift.sdc
 TOP_FLOW := $(sort $(wildcard flow/common/*.tcl)) flow/mbr_top/setup.tcl $(TOP_SDC)
 CHAN_VIEW_FILES := $(CHAN_VIEWS)/mbr_chan.lef $(foreach corner,SS TT FF,$(CHAN_VIEWS)/mbr_chan_$(corner).lib)
+CHAN_LATENCY_FILES := $(foreach corner,SS TT FF,$(CHAN_VIEWS)/mbr_chan_$(corner).latency)
 SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 TOP_PNR = BUILD_DIR=$(TOP_DIR) CHAN_VIEWS=$(CHAN_VIEWS) $(PNR)
 
@@ -17,7 +18,7 @@ TOP_PNR = BUILD_DIR=$(TOP_DIR) CHAN_VIEWS=$(CHAN_VIEWS) $(PNR)
 TOP_SYNTH_OPTIONS = -top mbr_top -vt "R L SL" -sdc constraints/mbr_top.func.sdc \
   -lib $(CHAN_VIEWS)/mbr_chan_SS.lib -lib $(SRAM_LIB)
 
-.PHONY: mbr_chan-views mbr_top-synth mbr_top-floorplan mbr_top-place-global mbr_top-scan mbr_top-place \
+.PHONY: mbr_chan-views mbr_top-synth mbr_top-floorplan mbr_top-place-global mbr_top-scan mbr_top-place mbr_top-cts mbr_top-route mbr_top-gds \
         early-mbr_top mbr_top-clean FORCE
 .DELETE_ON_ERROR:
 
@@ -27,6 +28,9 @@ mbr_top-floorplan: $(TOP_DIR)/2_floorplan.odb
 mbr_top-place-global: $(TOP_DIR)/3_place_global.odb
 mbr_top-scan: $(TOP_DIR)/3_scan.odb
 mbr_top-place: $(TOP_DIR)/3_place.odb
+mbr_top-cts: $(TOP_DIR)/4_cts.odb
+mbr_top-route: $(TOP_DIR)/5_route.odb
+mbr_top-gds: $(TOP_DIR)/final.gds
 
 mbr_top-clean:
 	rm -rf $(TOP_DIR)
@@ -47,16 +51,19 @@ endef
 
 # partition views, one corner per session, from the functional constraints without drivers
 $(CHAN_VIEWS)/views.inputs: $(CHAN_VIEW_DB) FORCE
-	$(call top_inputs,$< constraints/mbr_chan.func.sdc flow/mbr_chan/views.tcl,$(PNR))
+	$(call top_inputs,$< constraints/mbr_chan.func.sdc flow/mbr_chan/views.tcl flow/mbr_chan/abstract.py,$(PNR))
 
 $(CHAN_VIEWS)/views.sdc: $(CHAN_VIEWS)/views.inputs
 	grep -v set_driving_cell constraints/mbr_chan.func.sdc > $@
 
-$(CHAN_VIEWS)/mbr_chan.lef $(CHAN_VIEWS)/mbr_chan_SS.lib &: $(CHAN_VIEWS)/views.sdc
+$(CHAN_VIEWS)/mbr_chan.lef: $(CHAN_VIEWS)/mbr_chan.raw.lef flow/mbr_chan/abstract.py
+	python3 flow/mbr_chan/abstract.py $< $@
+
+$(CHAN_VIEWS)/mbr_chan.raw.lef $(CHAN_VIEWS)/mbr_chan_SS.lib $(CHAN_VIEWS)/mbr_chan_SS.latency &: $(CHAN_VIEWS)/views.sdc
 	$(call top_run,VIEW_DB=$(CHAN_VIEW_DB) VIEW_SDC=$< VIEW_DIR=$(CHAN_VIEWS) VIEW_CORNER=SS VIEW_LEF=1 \
 	  $(PNR) flow/mbr_chan/views.tcl,$(CHAN_VIEWS)/views_SS.log)
 
-$(CHAN_VIEWS)/mbr_chan_%.lib: $(CHAN_VIEWS)/views.sdc
+$(CHAN_VIEWS)/mbr_chan_%.lib $(CHAN_VIEWS)/mbr_chan_%.latency: $(CHAN_VIEWS)/views.sdc
 	$(call top_run,VIEW_DB=$(CHAN_VIEW_DB) VIEW_SDC=$< VIEW_DIR=$(CHAN_VIEWS) VIEW_CORNER=$* VIEW_LEF=0 \
 	  $(PNR) flow/mbr_chan/views.tcl,$(CHAN_VIEWS)/views_$*.log)
 
@@ -97,6 +104,28 @@ $(TOP_DIR)/3_place.inputs: $(TOP_DIR)/3_scan.odb FORCE
 
 $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(TOP_DIR)/3_place.inputs
 	$(call top_run,$(TOP_PNR) flow/mbr_top/place.tcl,$(TOP_DIR)/logs/3_place.log)
+
+# clock trees, balanced to the partitions' registers behind their pins, with timing repair
+$(TOP_DIR)/4_cts.inputs: $(TOP_DIR)/3_place.odb $(CHAN_LATENCY_FILES) FORCE
+	$(call top_inputs,$< $(CHAN_LATENCY_FILES) $(TOP_FLOW) flow/mbr_top/cts.tcl,$(PNR))
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.inputs
+	$(call top_run,$(TOP_PNR) flow/mbr_top/cts.tcl,$(TOP_DIR)/logs/4_cts.log)
+
+# global and detailed routing with repair, fill, extraction
+$(TOP_DIR)/5_route.inputs: $(TOP_DIR)/4_cts.odb FORCE
+	$(call top_inputs,$< $(TOP_FLOW) flow/mbr_top/route.tcl,$(PNR))
+
+$(TOP_DIR)/5_route.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/5_route.inputs
+	$(call top_run,$(TOP_PNR) flow/mbr_top/route.tcl,$(TOP_DIR)/logs/5_route.log)
+
+# layout merged with the partition's
+$(TOP_DIR)/final.inputs: $(TOP_DIR)/final.def $(CHAN_DIR)/final.gds $(CHAN_VIEWS)/mbr_chan.lef FORCE
+	$(call top_inputs,$(TOP_DIR)/final.def $(CHAN_DIR)/final.gds $(CHAN_VIEWS)/mbr_chan.lef flow/mbr_top/gds.py,$(KLAYOUT))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.inputs
+	$(call top_run,$(KLAYOUT) -rd def_file=$(TOP_DIR)/final.def -rd gds_file=$@ -rd chan_lef=$(CHAN_VIEWS)/mbr_chan.lef \
+	  -rd chan_gds=$(CHAN_DIR)/final.gds -r flow/mbr_top/gds.py,$(TOP_DIR)/logs/final_gds.log)
 
 # signoff's early run reads the placed DEF
 early-mbr_top: $(TOP_DIR)/3_place.def

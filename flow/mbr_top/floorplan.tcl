@@ -2,10 +2,10 @@ set netlist $::env(BUILD_DIR)/1_synth.v
 source flow/mbr_top/setup.tcl
 
 # outline
-# the die is the L's bounding box and the core fills it; the sequencer's notch in the
-# southeast corner is taken out of the rows and blocked for placement and for routing on
-# every layer, because sign-off reads the die as a rectangle and only sees the L through
-# these blockages
+# the die is the L's bounding box and the core fills it but for a strip on the west edge; the
+# sequencer's notch in the southeast corner is taken out of the rows and blocked for placement
+# and for routing on every layer, because sign-off reads the die as a rectangle and only sees
+# the L through these blockages
 set site_width 0.054
 set row_height 0.27
 set width [expr {3889 * $site_width}]
@@ -40,9 +40,13 @@ set stack_pitch [expr {floor(($partition_height + $max_channel) / $strap_pitch) 
 set stack_height [expr {3 * $stack_pitch + $partition_height}]
 set stack_y [expr {round(($height - $stack_height) / 2 / $strap_pitch) * $strap_pitch}]
 
+# The strip west of the partitions carries the transmit resets from their pins to the top's
+# synchronizers through the channels. It lies outside the core: with rows in it, the grid took
+# it for a channel and drew M7 pieces across the partitions' edge, whose vias broke cut spacing.
+set phy_strip 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
-  -core_area [list 0 0 $width $height]
+  -core_area [list $phy_strip 0 $width $height]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
@@ -74,9 +78,8 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     -region [list [expr {$notch_x + $gap}] 0 $width [expr {$notch_y - $gap}]]
 }
 
-# macros and pins
+# macros
 source flow/mbr_top/macros.tcl
-source flow/mbr_top/pins.tcl
 
 # scan flops
 scan_swap [get_nets -of_objects [get_ports scan_en]]
@@ -118,8 +121,9 @@ foreach row [$block getRows] {
   break
 }
 
-# power
+# power, then pins, so that the pins on the north edge keep clear of the upright straps
 source flow/mbr_top/pdn.tcl
+source flow/mbr_top/pins.tcl
 
 set summary [open $reports/floorplan.txt w]
 puts $summary [format "die               %.3f x %.3f um" $width $height]

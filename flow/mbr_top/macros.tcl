@@ -6,9 +6,7 @@ set partitions [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "mbr_chan"} continue
   $inst getName
 }]]
-# u_chan0 at the bottom, PHY pins facing the die's west edge across a strip that carries the
-# transmit resets from their pins to the top's synchronizers through the channels
-set phy_strip 1.08
+# u_chan0 at the bottom, PHY pins facing the die's west edge across the strip
 set y $stack_y
 foreach name $partitions {
   place_macro -macro_name $name -location [list $phy_strip $y] -orientation R0 -exact
@@ -48,6 +46,12 @@ set sram_gap 3.0
 set group_channel [expr {(($width - $notch_x) - 4 * $sram_width - 3 * $sram_gap) / 2}]
 set group_x [expr {$notch_x + $sram_gap}]
 set group_y [expr {$notch_y + $sram_gap}]
+# Each sram's pin column is set midway between two M5 tracks. With a track across the pins the
+# router reaches them from above, and the via's M4 pad then runs into the macro's supply stripes
+# 24 nm behind the pins; between tracks they are reached along M4 from outside.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] track_origin track_count track_step
+
 set group_origin {}
 foreach group [list $write_staging $read_alignment] {
   set macros [dict get $groups $group]
@@ -56,7 +60,13 @@ foreach group [list $write_staging $read_alignment] {
   foreach name $macros x [concat [lrepeat 2 [lindex $columns 0]] [lrepeat 2 [lindex $columns 1]]] \
       y [concat $rows $rows] orient {MY MY R0 R0} {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
-    [$block findInst $name] setPlacementStatus FIRM
+    set inst [$block findInst $name]
+    set offset [expr {([[[$inst findITerm {wdata_in[0]}] getBBox] xMin] - $track_origin) % $track_step}]
+    lassign [$inst getLocation] location_x location_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$location_x + ($track_step / 4 - $offset) % $track_step}] $location_y
+    $inst setPlacementStatus FIRM
+
   }
   dict set group_origin $group [list $group_x $group_y]
   set group_x [expr {$group_x + 2 * $sram_width + $group_channel + $sram_gap}]

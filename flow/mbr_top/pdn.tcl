@@ -5,21 +5,29 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # own cells: rails on M1 and M2, straps on M5 and M6 as in the partition
 # M7 straps join M6 to the M8 mesh and are kept sparse, because M7 also carries the
-# north-south bus legs. M8 and M9 carry no signals, so their straps are as wide as the kit
-# allows. The chiplet's bump map is not given: the bumps are taken on a 40 um grid for each
-# net, VDD from (14, 14) and VSS offset by 20 um in both directions, each bump over an M9
-# strap of its own net.
+# north-south bus legs. M8 and M9 carry no signals, so their straps are wide: M9 at the
+# kit's 2 um limit, M8 at the 1.7 um that its 1 um spacing for wide straps leaves in a 5.4 um
+# pitch. The chiplet's bump map is not given: the bumps are taken on a 40 um grid for each
+# net, VDD from (14, 14) and VSS offset by 20 um in both directions, each bump a 16 um pad
+# (also assumed) centred on an M9 strap of its own net.
 set bump_pitch 40.0
 set bump_offset 14.0
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# offsets of upright straps count from the core's west edge, which stands at the strip; the
+# straps are kept where they are from the die's edge, clear of the partitions' edges
+set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+proc from_core {x pitch} {
+  global core_x
+  expr {fmod($x - $core_x + $pitch, $pitch)}
+}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset [from_core 0.3 5.4]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset [from_core 2.0 10.8]
+add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {$bump_pitch / 2 - 2.0}] -pitch $bump_pitch \
-  -offset $bump_offset -starts_with POWER
+  -offset [from_core $bump_offset $bump_pitch] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

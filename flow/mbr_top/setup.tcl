@@ -66,3 +66,17 @@ set_mode func
 source $platform/setRC.tcl
 # flops stay RVT, and DFFHQx4 has no scan twin
 set_dont_use {*DFFHQx4_ASAP7* *x1p*_ASAP7* *xp*_ASAP7* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL}
+
+# Once the tree is built the constraints are read again, so that the port budgets count from
+# each clock's mean arrival at the registers, on wires estimated or extracted beforehand.
+proc read_constraints_on_tree {} {
+  global modes design
+  set ::clock_tree_built 1
+  foreach mode $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    read_sdc -mode $mode constraints/$design.$mode.sdc
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex $modes 0]
+}

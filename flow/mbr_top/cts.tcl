@@ -1,0 +1,334 @@
+set start_db 3_place.odb
+set corners {ss tt ff}
+source flow/mbr_top/setup.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# mean core_clk arrival at the partition's own registers, behind its clock pin, per corner
+set chan_latency {}
+foreach corner $corners {
+  set file [open $views/mbr_chan_[string toupper $corner].latency]
+  foreach line [split [string trim [read $file]] \n] {
+    dict set chan_latency $corner [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+}
+
+# The tree builder would put the srams on a macro tree of their own, clocked well ahead of the
+# registers, so their clock pins are taken off the net here and hung on the register tree after.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  foreach name {rclk wclk} {
+    set iterm [$inst findITerm $name]
+    lappend sram_clock_pins $iterm
+    set sram_clock_net [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# clock root cells at full strength
+# the muxes, the divider and the ctl_clk root sit ahead of every register's tree, so their
+# delay counts into all of ctl_clk's insertion, which is held to 420 ps
+foreach {name cell} {
+  u_core_clock_mux.u_select AO22x2_ASAP7_75t_R
+  u_ctl_clock.u_ctl_mux.u_select AO22x2_ASAP7_75t_R
+  u_ctl_clock.u_ctl_root BUFx12_ASAP7_75t_R
+  u_ctl_clock.divider$_DFF_P_ SDFHx4_ASAP7_75t_R
+} {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $cell]
+}
+
+# The divider's output is ctl_clk's source and also the scan data of the next flop in its chain,
+# which would leave that scan input on a clock net where hold cannot be repaired, so the scan
+# input gets a buffer of its own.
+set divider [$block findInst {u_ctl_clock.divider$_DFF_P_}]
+set divider_net [[$divider findITerm QN] getNet]
+set scan_loads [get_pins -of_objects [get_nets [$divider_net getName]] -filter "lib_pin_name == SI"]
+if {[llength $scan_loads]} {
+  insert_buffer -load_pins $scan_loads -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_tap -net_name scan_tap
+}
+
+# The partitions get a short spine of their own after the tree, because balancing them in the
+# tree puts their pins as deep as the top's registers and adds their own tree on top of that.
+set partitions [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "mbr_chan" ? [$inst getName] : [continue]}
+}]]
+foreach name $partitions {
+  [[$block findInst $name] findITerm core_clk] disconnect
+}
+
+# trees
+# clock wires are estimated at M5, where the router puts the trunks, as in the partition
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+# The trees are levelled by hand below, so no tree is made to wait for another. A slew aim of
+# 60 ps at the slow corner, in place of the libraries' 37.5, takes two levels off the core tree
+# (391 against 436 ps of insertion there) and keeps the typical corner's clock slew under 60 ps.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -max_skew 40 -max_slew 60 -no_tree_balance
+
+# a gated clock of a few registers gets a buffer, so that sign-off sees a built tree
+# the srams' and partitions' clock pins are off their nets at this point
+set clock_nets [lmap pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in {fakeregfile_128x64 mbr_chan}} continue
+  get_full_name [get_nets -of_objects $pin]
+}]
+foreach name [lsort -unique $clock_nets] {
+  set driver [[$block findNet $name] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set master [[$driver getInst] getMaster]
+  if {![$master isBlock] && ![regexp {^(BUF|INV)} [$master getName]]} {
+    puts "clock net $name has no tree below [[$driver getInst] getName]: buffered"
+    insert_buffer -net [get_nets $name] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name clock_leaf -net_name clock_leaf_net
+  }
+}
+
+# partition spine
+# a root buffer by the core_clk pin drives one buffer in the corridor for each pair of
+# partitions, each beside the pair's clock pins
+set port_net [$block findNet core_clk]
+foreach name $partitions {
+  [[$block findInst $name] findITerm core_clk] connect $port_net
+}
+set corridor_x [expr {[lindex [[$block findInst [lindex $partitions 0]] getLocation] 0] / double($dbu) + 99.684 + 2.5}]
+set spine {}
+foreach pair [list [lrange $partitions 0 1] [lrange $partitions 2 3]] tag {low high} {
+  set pins [get_pins [lmap name $pair {string cat $name /core_clk}]]
+  set y 0.0
+  foreach name $pair {
+    set box [[[$block findInst $name] findITerm core_clk] getBBox]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / 2}]
+  }
+  lappend spine [insert_buffer -load_pins $pins -buffer_cell BUFx16f_ASAP7_75t_R -location [list $corridor_x $y] \
+    -buffer_name chan_clock_$tag -net_name chan_clock_$tag]
+}
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [expr {min(([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu, $corridor_x + 20)}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+set spine_root [insert_buffer -load_pins [get_pins [lmap buffer $spine {string cat [get_full_name $buffer] /A}]] \
+  -buffer_cell BUFx16f_ASAP7_75t_R -location [list $port_x [expr {$port_y + 2}]] -buffer_name chan_clock_root \
+  -net_name chan_clock_root]
+lappend spine $spine_root
+puts "partition spine: [lmap buffer $spine {get_full_name $buffer}]"
+
+# srams on the register tree
+# Each sram gets a clock buffer of its own beside its pins, driven from the net above the
+# nearest leaf of the core tree, so that it takes the place of that leaf and the long wire to
+# the macro's pins stays off the registers' leaf nets.
+proc tree_leaf_buffers {root_net} {
+  set leaves {}
+  set pending [list $root_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || ![regexp {^(clkbuf|clock_leaf)} [$inst getName]]} continue
+      set below [[$inst findITerm Y] getNet]
+      set deeper 0
+      foreach load [$below getITerms] {
+        if {[$load isInputSignal] && [regexp {^(clkbuf|clock_leaf)} [[$load getInst] getName]]} {
+          set deeper 1
+        }
+      }
+      if {$deeper} {
+        lappend pending $below
+      } else {
+        lappend leaves $inst
+      }
+    }
+  }
+  return $leaves
+}
+
+set leaves [tree_leaf_buffers $sram_clock_net]
+puts "core register tree: [llength $leaves] leaf buffers"
+set sram_buffers {}
+foreach {rclk wclk} $sram_clock_pins {
+  set box [$rclk getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set best ""
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set parent [[$best findITerm A] getNet]
+  $rclk connect $parent
+  $wclk connect $parent
+  set inst [$rclk getInst]
+  set macro_box [$inst getBBox]
+  set side [expr {$px < ([$macro_box xMin] + [$macro_box xMax]) / 2.0 ? -3.0 : 3.0}]
+  set name [string map {[ \\[ ] \\]} [$inst getName]]
+  set pins [get_pins [list $name/rclk $name/wclk]]
+  lappend sram_buffers [insert_buffer -load_pins $pins -buffer_cell BUFx8_ASAP7_75t_R \
+    -location [list [expr {$px / $dbu + $side}] [expr {$py / $dbu}]] -buffer_name sram_clock -net_name sram_clock]
+  puts [format "%s from %s, beside leaf %s %.1f um away" [$inst getName] [$parent getName] [$best getName] \
+    [expr {$best_distance / $dbu}]]
+}
+detailed_placement
+
+# clock arrivals
+estimate_parasitics -placement
+read_constraints_on_tree
+
+proc pin_arrival {pin scene clock} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "no arrival of $clock at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc partition_arrival {corner} {
+  global chan_latency
+  set total 0.0
+  set pins [get_pins u_chan*/core_clk]
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin func_$corner core_clk]}]
+  }
+  return [expr {$total / [llength $pins] + [dict get $chan_latency $corner core_clk]}]
+}
+
+proc report_balance {label} {
+  global corners
+  foreach corner $corners {
+    set top [mean_clock_arrival core_clk func_$corner]
+    set ctl [mean_clock_arrival ctl_clk func_$corner]
+    set partition [partition_arrival $corner]
+    puts [format "%-24s %s: core_clk top %6.1f partitions %6.1f ctl_clk %6.1f" $label $corner $top $partition $ctl]
+  }
+}
+report_balance "after the tree"
+
+# balance
+# ctl_clk starts one clock-to-output after the divider, so while it ends more than 25 ps after
+# the top's core_clk registers, the divider's clock pin moves one level up its tree.
+set divider_clock [$divider findITerm CLK]
+proc ctl_offset {} {
+  expr {[mean_clock_arrival ctl_clk func_ss] - [mean_clock_arrival core_clk func_ss]}
+}
+for {set step 0} {$step < 6 && [ctl_offset] > 25} {incr step} {
+  set net [$divider_clock getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^clkbuf} [[$driver getInst] getName]]} break
+  set parent [[[$driver getInst] findITerm A] getNet]
+  # the mux ahead of the tree is no place for it: its wire to the divider slows every branch
+  if {[[$parent getFirstOutput] getInst] eq [$block findInst u_core_clock_mux.u_select]} break
+  $divider_clock disconnect
+  $divider_clock connect $parent
+  puts "divider clock moved from [$net getName] to [$parent getName]"
+  estimate_parasitics -placement
+}
+
+# The top's registers and the partitions behind their spine are then levelled, the earlier of
+# the two delayed at its root one buffer at a time; the core delay sits above the divider, so
+# ctl_clk keeps its place against the core registers, and it is delayed on its own only if it
+# comes more than 25 ps early.
+set top_root [[[$block findInst u_core_clock_mux.u_select] findITerm Y] getNet]
+set core_roots [lmap iterm [$top_root getITerms] {
+  expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+}]
+set ctl_root [[[$block findInst u_ctl_clock.u_ctl_mux.u_select] findITerm Y] getNet]
+
+proc branch_arrival {branch} {
+  switch $branch {
+    core {mean_clock_arrival core_clk func_ss}
+    ctl {mean_clock_arrival ctl_clk func_ss}
+    partitions {partition_arrival ss}
+  }
+}
+set target [expr {max([branch_arrival core], [branch_arrival partitions])}]
+puts [format "core_clk levelled to %.1f ps" $target]
+foreach branch {core partitions} {
+  for {set step 0} {$step < 10 && [branch_arrival $branch] < $target - 15} {incr step} {
+    if {$branch eq "core"} {
+      set core_roots [list [get_full_name [insert_buffer -load_pins [get_pins $core_roots] \
+        -buffer_cell BUFx12_ASAP7_75t_R -buffer_name clock_delay_core -net_name clock_delay_core]]/A]
+    } else {
+      insert_buffer -load_pins [get_pins [get_full_name $spine_root]/A] -buffer_cell BUFx12_ASAP7_75t_R \
+        -buffer_name clock_delay_chan -net_name clock_delay_chan
+    }
+    estimate_parasitics -placement
+  }
+}
+for {set step 0} {$step < 10 && [ctl_offset] < -25} {incr step} {
+  insert_buffer -net [get_nets [$ctl_root getName]] -buffer_cell BUFx12_ASAP7_75t_R \
+    -buffer_name clock_delay_ctl -net_name clock_delay_ctl
+  estimate_parasitics -placement
+}
+foreach branch {core ctl partitions} {
+  puts [format "%-10s %6.1f ps" $branch [branch_arrival $branch]]
+}
+set_dont_touch $spine
+detailed_placement
+estimate_parasitics -placement
+read_constraints_on_tree
+report_balance "after balancing"
+
+# the balanced tree, kept for the reports on what repair then changed
+save_stage 4_cts_tree
+
+# setup, then hold
+repair_timing -setup
+set area_before_hold [cell_area]
+
+# hold misses before repair, by the kind of cell at the endpoint, at each corner
+set out [open $reports/4_cts_hold_endpoints.txt w]
+foreach corner $corners {
+  set kinds {}
+  foreach path [find_timing_paths -path_delay min -scenes func_$corner -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max 0] {
+    set pin [get_property $path endpoint]
+    if {[catch {get_property [get_cells -of_objects $pin] ref_name} kind]} {
+      set kind port
+    } elseif {[regexp {^(SDF|DFF)} $kind]} {
+      set kind "register/[get_property $pin lib_pin_name]"
+    } elseif {$kind in {fakeregfile_128x64 mbr_chan}} {
+      set kind "$kind/[regsub {\[.*} [get_property $pin lib_pin_name] {}]"
+    }
+    dict incr kinds $kind
+  }
+  puts $out "func $corner: $kinds"
+}
+close $out
+# RVT delay cells serve hold at about half the area of buffer chains
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 5
+
+# scan inputs of the partitions
+# The partitions' views carry their functional arcs only, so the hold of their scan inputs is
+# not seen here. Flat timing in shift mode read them up to 93 ps short at the slow corner,
+# because the partitions' flops take scan_clk after the top's mean, so each scan input gets
+# three delay cells; shift runs at 10 ns and has the time for them.
+set scan_delays {}
+foreach pin [get_pins u_chan*/scan_in*] {
+  for {set count 0} {$count < 3} {incr count} {
+    lappend scan_delays [insert_buffer -load_pins $pin -buffer_cell HB4xp67_ASAP7_75t_R -buffer_name scan_hold \
+      -net_name scan_hold]
+  }
+}
+set_dont_touch $scan_delays
+set hold_area [expr {[cell_area] - $area_before_hold}]
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_balance "after repair"
+report_stage 4_cts
+report_clock_trees 4_cts
+report_cell_counts $reports/4_cts_counts.txt
+set out [open $reports/4_cts_counts.txt a]
+puts $out [format "hold cells   %8.1f um2 added after the tree" $hold_area]
+close $out
+save_stage 4_cts
