@@ -4,14 +4,27 @@ include flow/mbr_top.mk
 include tb/tb.mk
 include formal/formal.mk
 include tests/tests.mk
+include scripts/scripts.mk
 
 SIGNOFF ?= signoff
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci-signoff-mbr_chan ci-signoff-mbr_top ci-early-mbr_chan ci-early-mbr_top ci-check-floorplan pictures
+.PHONY: all signoff ci-signoff-mbr_chan ci-signoff-mbr_top ci-early-mbr_chan ci-early-mbr_top ci-check-floorplan pictures
 
 all: mbr_chan-place mbr_top-place
+
+# Both levels from a clean checkout to GDS, the sign-off command on each level in turn (the
+# top's check of levels reads the partition's run), then the project's own checks. Every step
+# runs, and the target fails if any did.
+SIGNOFF_CORES ?= 6
+signoff: mbr_chan-final mbr_top-gds
+	@status=0; \
+	$(SIGNOFF) run signoff/mbr_chan.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(SIGNOFF) run signoff/mbr_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) --no-print-directory -k check-flat check-clocks check-cells test-checks || status=1; \
+	$(MAKE) --no-print-directory -k scan-mbr_chan scan-mbr_top xcheck || status=1; \
+	exit $$status
 
 # continuous integration
 ci-signoff-mbr_chan:

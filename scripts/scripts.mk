@@ -1,0 +1,196 @@
+ifeq ($(origin PNR),undefined)
+include tools/tools.mk
+endif
+
+CHAN_DIR ?= build/mbr_chan
+TOP_DIR ?= build/mbr_top
+CHAN_VIEWS ?= build/mbr_chan_views
+PYTHON3 ?= python3
+
+# each level's sign-off outputs: layout/final.v and parasitics/CORNER.spef
+CHAN_OUT ?= build/signoff/mbr_chan
+TOP_OUT ?= build/signoff/mbr_top
+
+CHECKS_DIR ?= build/checks
+CHECKS_DEV_DIR ?= build/checks_dev
+CHECK_CORNERS ?= SS TT FF
+# the top with its partitions, or the partition alone
+FLAT_DESIGN ?= mbr_top
+CELL_LEVELS ?= mbr_chan mbr_top
+
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CHECK_LEFS.mbr_chan := $(CELL_LEFS)
+CHECK_LEFS.mbr_top := $(CELL_LEFS) $(LEF_DIR)/fakeregfile_128x64.lef $(CHAN_VIEWS)/mbr_chan.lef
+
+# placed and final DEF of each level, as stage:file
+CHECK_DEFS.mbr_chan ?= placed:$(CHAN_DIR)/3_place.def final:$(CHAN_DIR)/final.def
+CHECK_DEFS.mbr_top ?= placed:$(TOP_DIR)/3_place.def final:$(TOP_DIR)/final.def
+
+.PHONY: check-flat check-clocks check-cells check-dev test-checks test-check-cells test-check-flat \
+        test-check-clocks test-check-layouts
+
+# A run that stops before it writes its CHECK lines gets a FAIL line of its own: $(1) the check's
+# name, $(2) the run's report and log without their extension.
+stopped = grep -q '^CHECK ' $(2).txt 2>/dev/null || echo "CHECK $(1) FAIL no-figure no-limit (stopped, see $(2).log)" >> $(2).txt
+
+# The runs' tables go into one report and their CHECK lines into the check's summary, and the
+# target fails when any line fails or none was written.
+define check_summary
+	@cat $(2) > $(CHECKS_DIR)/$(1).txt
+	@grep -h '^CHECK ' $(2) > $(CHECKS_DIR)/$(1).summary || true
+	@cat $(CHECKS_DIR)/$(1).summary
+	@test -s $(CHECKS_DIR)/$(1).summary && ! grep -q '^CHECK [^ ]* FAIL' $(CHECKS_DIR)/$(1).summary
+endef
+
+# one session a corner, each level read flat
+define flat_runs
+	@mkdir -p $(CHECKS_DIR)
+	@for corner in $(CHECK_CORNERS); do \
+	  stem=$(CHECKS_DIR)/$(1).$(FLAT_DESIGN).$$corner; \
+	  rm -f $$stem.txt; \
+	  start=$$(date +%s); \
+	  FLAT_DESIGN=$(FLAT_DESIGN) CORNER=$$corner TOP_OUT=$(TOP_OUT) CHAN_OUT=$(CHAN_OUT) REPORT=$$stem.txt \
+	    $(PNR) scripts/$(1).tcl > $$stem.log 2>&1; \
+	  $(call stopped,$(1).$(FLAT_DESIGN).$$corner,$$stem); \
+	  echo "$(1) $(FLAT_DESIGN) $$corner: $$(( $$(date +%s) - start )) s, report $$stem.txt"; \
+	done
+	$(call check_summary,$(1).$(FLAT_DESIGN),$(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/$(1).$(FLAT_DESIGN).$(corner).txt))
+endef
+
+# setup and hold across the hierarchy
+check-flat:
+	$(call flat_runs,flat_timing)
+
+# clock insertion and skew per domain and level
+check-clocks:
+	$(call flat_runs,clock_trees)
+
+# hold-buffer and SLVT shares and utilization of each level's placed and final DEF
+cell_run = stem=$(CHECKS_DIR)/cell_shares.$(1).$(2); \
+  rm -f $$stem.txt; \
+  $(PYTHON3) scripts/cell_shares.py --def $(3) $(addprefix --lef ,$(CHECK_LEFS.$(1))) --level $(1) --stage $(2) \
+    --report $$stem.txt > $$stem.log 2>&1; \
+  $(call stopped,cell_shares.$(1).$(2),$$stem)
+cell_entries = $(foreach level,$(CELL_LEVELS),$(foreach entry,$(CHECK_DEFS.$(level)),$(level):$(entry)))
+cell_field = $(word $(2),$(subst :, ,$(1)))
+
+check-cells:
+	@mkdir -p $(CHECKS_DIR)
+	@$(foreach entry,$(cell_entries),$(call cell_run,$(call cell_field,$(entry),1),$(call cell_field,$(entry),2),$(call cell_field,$(entry),3));)
+	$(call check_summary,cell_shares,$(foreach entry,$(cell_entries),$(CHECKS_DIR)/cell_shares.$(call cell_field,$(entry),1).$(call cell_field,$(entry),2).txt))
+
+# Development runs of the flat checks on the top's newest database, before its sign-off outputs
+# exist: the netlist is written from that database and the top's parasitics are estimated from
+# its placement. Their lines read DEVELOPMENT and are never a check.
+TOP_DEV_DBS = $(wildcard $(TOP_DIR)/5_route.odb $(TOP_DIR)/4_cts.odb $(TOP_DIR)/3_place.odb)
+TOP_DEV_DB ?= $(if $(TOP_DEV_DBS),$(firstword $(shell ls -t $(TOP_DEV_DBS))))
+
+check-dev:
+	@mkdir -p $(CHECKS_DEV_DIR)
+	@test -n "$(TOP_DEV_DB)" || { echo "no database of the top under $(TOP_DIR)"; exit 1; }
+	DB=$(TOP_DEV_DB) NETLIST=$(CHECKS_DEV_DIR)/mbr_top.v SPEF=$(CHECKS_DEV_DIR)/mbr_top.spef \
+	  $(PNR) scripts/development_netlist.tcl > $(CHECKS_DEV_DIR)/netlist.log 2>&1
+	@for corner in $(CHECK_CORNERS); do \
+	  for script in flat_timing clock_trees; do \
+	    stem=$(CHECKS_DEV_DIR)/$$script.$$corner; \
+	    FLAT_DESIGN=mbr_top FLAT_DEVELOPMENT_NETLIST=$(CHECKS_DEV_DIR)/mbr_top.v FLAT_DEVELOPMENT_SPEF=$(CHECKS_DEV_DIR)/mbr_top.spef \
+	      CORNER=$$corner TOP_OUT=$(TOP_OUT) CHAN_OUT=$(CHAN_OUT) REPORT=$$stem.txt \
+	      $(PNR) scripts/$$script.tcl > $$stem.log 2>&1; \
+	    grep '^DEVELOPMENT ' $$stem.log; \
+	  done; \
+	done; \
+	echo "development runs on $(TOP_DEV_DB) in $(CHECKS_DEV_DIR): not checks"
+
+# Tests: each check runs on an input with one fault and must fail on the line for that fault,
+# while the same run on the unchanged input passes that line. The cell-share tests read the
+# partition's stitched DEF of the flow through global placement. The flat and clock tests read
+# the partition alone, from the flow's routed netlist and parasitics, which the top's views
+# already need.
+TEST_DIR := $(CHECKS_DIR)/tests
+TEST_DEF ?= $(CHAN_DIR)/3_scan.def
+TEST_NETLIST ?= $(CHAN_DIR)/final.v
+TEST_SPEF ?= $(CHAN_DIR)/final.spef
+BAD_INPUTS = $(PYTHON3) tests/checks/bad_inputs.py
+
+test-checks: test-check-cells test-check-flat test-check-clocks
+	@cat $(foreach test,$^,$(TEST_DIR)/$(test).results) > $(TEST_DIR)/results.txt
+	@echo "test-checks: $$(grep -c '^TEST [^ ]* PASS' $(TEST_DIR)/results.txt) passed, $$(grep -c '^TEST [^ ]* FAIL' $(TEST_DIR)/results.txt) failed"
+	@! grep -q '^TEST [^ ]* FAIL' $(TEST_DIR)/results.txt
+
+# $(1) test, $(2) run without extension, $(3) the CHECK line that must fail, $(4) the run on the
+# unchanged input and $(5) a CHECK line that it must pass; the result goes to $(6)
+define expect_miss
+	@line=$$(grep -m1 -E '^CHECK $(3) FAIL' $(2).log); \
+	if [ ! -s $(2).status ] || [ "$$(cat $(2).status)" = 0 ] || [ -z "$$line" ]; then \
+	  echo "TEST $(1) FAIL: no failing CHECK $(3) in $(2).log" >> $(6); \
+	elif ! grep -q -E '^CHECK $(5) PASS' $(4).log; then \
+	  echo "TEST $(1) FAIL: CHECK $(5) does not pass on the unchanged input ($(4).log)" >> $(6); \
+	else \
+	  echo "TEST $(1) PASS: $$line" >> $(6); \
+	fi
+endef
+
+# a run of a check whose exit status is kept beside its log
+kept_status = > $(1).log 2>&1; echo $$? > $(1).status
+
+cell_test_run = $(PYTHON3) scripts/cell_shares.py --def $(1) $(addprefix --lef ,$(CELL_LEFS)) --level mbr_chan \
+  --stage test --report $(2).txt $(call kept_status,$(2))
+
+test-check-cells:
+	@mkdir -p $(TEST_DIR)
+	@rm -f $(TEST_DIR)/$@.results
+	@test -f $(TEST_DEF) || { echo "$(TEST_DEF) is missing (make mbr_chan-scan)"; exit 1; }
+	@rm -f $(TEST_DIR)/missing.def
+	$(BAD_INPUTS) slvt $(TEST_DEF) $(TEST_DIR)/slvt.def
+	$(BAD_INPUTS) hold-cells $(TEST_DEF) $(TEST_DIR)/hold_cells.def
+	$(BAD_INPUTS) truncate $(TEST_DEF) $(TEST_DIR)/truncated.def
+	@$(call cell_test_run,$(TEST_DEF),$(TEST_DIR)/cells_unchanged)
+	@$(call cell_test_run,$(TEST_DIR)/slvt.def,$(TEST_DIR)/cells_slvt)
+	@$(call cell_test_run,$(TEST_DIR)/hold_cells.def,$(TEST_DIR)/cells_hold)
+	@$(call cell_test_run,$(TEST_DIR)/truncated.def,$(TEST_DIR)/cells_truncated)
+	@$(call cell_test_run,$(TEST_DIR)/missing.def,$(TEST_DIR)/cells_missing)
+	$(call expect_miss,cells_slvt,$(TEST_DIR)/cells_slvt,slvt_share\.mbr_chan\.test,$(TEST_DIR)/cells_unchanged,slvt_share\.mbr_chan\.test,$(TEST_DIR)/$@.results)
+	$(call expect_miss,cells_hold,$(TEST_DIR)/cells_hold,hold_share\.mbr_chan\.test,$(TEST_DIR)/cells_unchanged,hold_share\.mbr_chan\.test,$(TEST_DIR)/$@.results)
+	$(call expect_miss,cells_truncated,$(TEST_DIR)/cells_truncated,cell_shares\.mbr_chan\.test,$(TEST_DIR)/cells_unchanged,slvt_share\.mbr_chan\.test,$(TEST_DIR)/$@.results)
+	$(call expect_miss,cells_missing,$(TEST_DIR)/cells_missing,cell_shares\.mbr_chan\.test,$(TEST_DIR)/cells_unchanged,slvt_share\.mbr_chan\.test,$(TEST_DIR)/$@.results)
+	@cat $(TEST_DIR)/$@.results
+
+# the partition alone at the slow corner; $(1) run, $(2) script, $(3) sign-off output folder, and
+# further variables in $(4)
+flat_test_run = FLAT_DESIGN=mbr_chan CORNER=SS CHAN_OUT=$(3) REPORT=$(1).txt $(4) $(PNR) scripts/$(2).tcl \
+  $(call kept_status,$(1))
+
+# sign-off output folders of the partition: as routed, with every second clock leaf buffer made a
+# delay cell, and without parasitics
+test-check-layouts:
+	@mkdir -p $(TEST_DIR)
+	@test -f $(TEST_NETLIST) -a -f $(TEST_SPEF) || { echo "$(TEST_NETLIST) or $(TEST_SPEF) is missing (make mbr_chan-route)"; exit 1; }
+	$(BAD_INPUTS) layout --netlist $(TEST_NETLIST) --spef $(TEST_SPEF) --output $(TEST_DIR)/chan_out
+	$(BAD_INPUTS) layout --netlist $(TEST_NETLIST) --spef $(TEST_SPEF) --output $(TEST_DIR)/slow_leaves_out --slow-clock-leaves
+	$(BAD_INPUTS) layout --netlist $(TEST_NETLIST) --spef $(TEST_SPEF) --output $(TEST_DIR)/bare_out --no-parasitics
+
+test-check-flat: test-check-layouts
+	@rm -f $(TEST_DIR)/$@.results
+	$(BAD_INPUTS) constraints constraints/mbr_chan.func.sdc $(TEST_DIR)/short_period.sdc --period core_clk=400
+	$(BAD_INPUTS) constraints constraints/mbr_chan.func.sdc $(TEST_DIR)/hold_margin.sdc --hold-uncertainty core_clk=300
+	@$(call flat_test_run,$(TEST_DIR)/flat_unchanged,flat_timing,$(TEST_DIR)/chan_out)
+	@$(call flat_test_run,$(TEST_DIR)/flat_short_period,flat_timing,$(TEST_DIR)/chan_out,FLAT_FUNC_SDC=$(TEST_DIR)/short_period.sdc)
+	@$(call flat_test_run,$(TEST_DIR)/flat_hold_margin,flat_timing,$(TEST_DIR)/chan_out,FLAT_FUNC_SDC=$(TEST_DIR)/hold_margin.sdc)
+	@$(call flat_test_run,$(TEST_DIR)/flat_no_parasitics,flat_timing,$(TEST_DIR)/bare_out)
+	$(call expect_miss,flat_short_period,$(TEST_DIR)/flat_short_period,flat_setup\.mbr_chan\.SS,$(TEST_DIR)/flat_unchanged,flat_setup\.mbr_chan\.SS,$(TEST_DIR)/$@.results)
+	$(call expect_miss,flat_hold_margin,$(TEST_DIR)/flat_hold_margin,flat_hold\.mbr_chan\.SS,$(TEST_DIR)/flat_unchanged,flat_hold\.mbr_chan\.SS,$(TEST_DIR)/$@.results)
+	$(call expect_miss,flat_no_parasitics,$(TEST_DIR)/flat_no_parasitics,flat_timing\.mbr_chan\.SS,$(TEST_DIR)/flat_unchanged,flat_hold\.mbr_chan\.SS,$(TEST_DIR)/$@.results)
+	@cat $(TEST_DIR)/$@.results
+
+test-check-clocks: test-check-layouts
+	@rm -f $(TEST_DIR)/$@.results
+	$(BAD_INPUTS) constraints constraints/mbr_chan.func.sdc $(TEST_DIR)/late_rx_clock.sdc --source-latency rx_clk=400
+	@$(call flat_test_run,$(TEST_DIR)/clocks_unchanged,clock_trees,$(TEST_DIR)/chan_out)
+	@$(call flat_test_run,$(TEST_DIR)/clocks_late_source,clock_trees,$(TEST_DIR)/chan_out,FLAT_FUNC_SDC=$(TEST_DIR)/late_rx_clock.sdc)
+	@$(call flat_test_run,$(TEST_DIR)/clocks_slow_leaves,clock_trees,$(TEST_DIR)/slow_leaves_out)
+	@$(call flat_test_run,$(TEST_DIR)/clocks_no_parasitics,clock_trees,$(TEST_DIR)/bare_out)
+	$(call expect_miss,clocks_late_source,$(TEST_DIR)/clocks_late_source,clock_insertion\.rx_clk\.mbr_chan\.SS,$(TEST_DIR)/clocks_unchanged,clock_insertion\.rx_clk\.mbr_chan\.SS,$(TEST_DIR)/$@.results)
+	$(call expect_miss,clocks_slow_leaves,$(TEST_DIR)/clocks_slow_leaves,clock_level_skew\.core_clk\.mbr_chan\.SS,$(TEST_DIR)/clocks_unchanged,clock_level_skew\.core_clk\.mbr_chan\.SS,$(TEST_DIR)/$@.results)
+	$(call expect_miss,clocks_no_parasitics,$(TEST_DIR)/clocks_no_parasitics,clock_trees\.mbr_chan\.SS,$(TEST_DIR)/clocks_unchanged,clock_level_skew\.core_clk\.mbr_chan\.SS,$(TEST_DIR)/$@.results)
+	@cat $(TEST_DIR)/$@.results
