@@ -135,6 +135,15 @@ module mbr_chan #(
   // no return is taken into a framer that is in reset
   assert property (@(posedge core_root_clk) disable iff (scan_mode !== 1'b0 || core_rst_n !== 1'b1) ret_valid && ret_ready |-> framer_rst_n);
 
+  // Returns come at most once every four cycles, the length of one frame, and the transmit FIFO's
+  // write pointer code moves in one bit at a time. The framer takes the transmit reset three
+  // cycles after the pins, so both checks also wait while the reset is low at the pins, and never
+  // judge the state that a power-up leaves before that reset arrives.
+  assert property (@(posedge core_root_clk) disable iff (framer_rst_n !== 1'b1 || tx_any_rst_n !== 1'b1)
+    1'b1 |=> !(u_framer.take && u_framer.active));
+  assert property (@(posedge core_root_clk) disable iff (framer_rst_n !== 1'b1 || tx_any_rst_n !== 1'b1)
+    1'b1 |=> $onehot0(u_tx_fifo.write_gray ^ $past(u_tx_fifo.write_gray)));
+
   // receive
   logic         flit_valid;
   logic         flit_sof;

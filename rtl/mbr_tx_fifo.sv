@@ -148,9 +148,9 @@ module mbr_tx_fifo (
     end
   end
 
-  // each pointer code changes in at most one bit from one cycle to the next; the checks start one
-  // cycle late so that they never judge the state before the first reset
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) 1'b1 |=> $onehot0(write_gray ^ $past(write_gray)));
+  // each pointer code changes in at most one bit from one cycle to the next; the check starts one
+  // cycle late so that it never judges the state before the first reset, and the write side's
+  // check stands in mbr_chan, where the transmit reset at the pins is seen
   assert property (@(posedge tx_clk) disable iff (tx_rst_n !== 1'b1) 1'b1 |=> $onehot0(read_gray ^ $past(read_gray)));
 
 endmodule

@@ -164,7 +164,4 @@ module mbr_tx_framer (
     end
   end
 
-  // returns come at most once every four cycles, the length of one frame
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 1'b1 |=> !(take && active));
-
 endmodule

@@ -8,15 +8,17 @@ module mbr_tb;
 
   // design ports
   logic         core_clk;
-  logic         core_rst_n = 1'b0;
-  logic         ctl_rst_n = 1'b0;
+  // the resets start released and fall at the first bench event, so that the reset
+  // synchronizers see a falling edge and clear at once, whatever state they power up in
+  logic         core_rst_n = 1'b1;
+  logic         ctl_rst_n = 1'b1;
   logic [3:0]   rx_clk;
-  logic [3:0]   rx_rst_n = 4'h0;
+  logic [3:0]   rx_rst_n = 4'hf;
   wire  [3:0]   rx_valid;
   wire  [3:0]   rx_sof;
   wire  [127:0] rx_data [4];
   logic [3:0]   tx_clk;
-  logic [3:0]   tx_rst_n = 4'h0;
+  logic [3:0]   tx_rst_n = 4'hf;
   wire  [3:0]   tx_valid;
   wire  [3:0]   tx_sof;
   wire  [127:0] tx_data [4];
@@ -94,6 +96,11 @@ module mbr_tb;
   logic [11:0]  axil_araddr_drive = '0;
   logic         axil_rready_drive = 1'b0;
   event         inputs_changed;
+
+  initial begin
+    #1ps;
+    -> inputs_changed;
+  end
 
   always @(inputs_changed) begin
     core_rst_n = core_rst_n_drive;
