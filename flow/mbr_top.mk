@@ -49,15 +49,18 @@ define top_run
 	$(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
-# partition views, one corner per session, from the functional constraints without drivers
+# partition views, one corner per session, from the functional constraints without drivers and
+# with the scan arcs
 $(CHAN_VIEWS)/views.inputs: $(CHAN_VIEW_DB) FORCE
-	$(call top_inputs,$< constraints/mbr_chan.func.sdc flow/mbr_chan/views.tcl flow/mbr_chan/abstract.py,$(PNR))
+	$(call top_inputs,$< constraints/mbr_chan.func.sdc constraints/mbr_chan.view.sdc flow/mbr_chan/views.tcl \
+	  flow/mbr_chan/abstract.py,$(PNR))
 
 $(CHAN_VIEWS)/views.sdc: $(CHAN_VIEWS)/views.inputs
-	grep -v set_driving_cell constraints/mbr_chan.func.sdc > $@
+	grep -v -e set_driving_cell -e set_case_analysis constraints/mbr_chan.func.sdc > $@
+	cat constraints/mbr_chan.view.sdc >> $@
 
-$(CHAN_VIEWS)/mbr_chan.lef: $(CHAN_VIEWS)/mbr_chan.raw.lef flow/mbr_chan/abstract.py
-	python3 flow/mbr_chan/abstract.py $< $@
+$(CHAN_VIEWS)/mbr_chan.lef: $(CHAN_VIEWS)/mbr_chan.raw.lef $(CHAN_DIR)/final.def flow/mbr_chan/abstract.py
+	python3 flow/mbr_chan/abstract.py $< $(CHAN_DIR)/final.def $@
 
 $(CHAN_VIEWS)/mbr_chan.raw.lef $(CHAN_VIEWS)/mbr_chan_SS.lib $(CHAN_VIEWS)/mbr_chan_SS.latency &: $(CHAN_VIEWS)/views.sdc
 	$(call top_run,VIEW_DB=$(CHAN_VIEW_DB) VIEW_SDC=$< VIEW_DIR=$(CHAN_VIEWS) VIEW_CORNER=SS VIEW_LEF=1 \

@@ -7,7 +7,7 @@ import sys
 # inside the partition) is given to that pin, so that no obstruction abuts a pin's end. The
 # supply pins keep their own shapes, because the top's grid reaches them with vias only.
 
-source, target = sys.argv[1], sys.argv[2]
+source, def_file, target = sys.argv[1], sys.argv[2], sys.argv[3]
 text = open(source).read()
 
 rect = r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;"
@@ -81,11 +81,44 @@ def give(match):
         if owner != name:
             continue
         extra = "".join("\n      RECT {:g} {:g} {:g} {:g} ;".format(*box) for box in boxes)
-        body, count = re.subn(r"(LAYER " + re.escape(layer) + r" ;)", r"\1" + extra.replace("\\", r"\\"), body, count=1)
+        # after the pin's own shapes, which stay first
+        body, count = re.subn(r"(LAYER " + re.escape(layer) + r" ;(?:\s*RECT[^;]*;)+)", lambda found: found.group(1) + extra,
+                              body, count=1)
         if not count:
             raise SystemExit(f"abstract.py: pin {name} has no {layer} port")
     return f"\n  PIN {name}\n{body}\n  END {name}"
 
+
+# The abstract holds no cut layers, so the top's router dropped vias onto pins beside the
+# partition's own vias closer than the deck's via spacing (V5.S, 69 markers). The partition's
+# vias within a micron of its west and east edges are taken from its routed DEF and added as
+# obstructions of their cut layers.
+size = re.search(r"\n  SIZE (\S+) BY (\S+) ;", text)
+width = float(size.group(1))
+definition = open(def_file).read()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", definition).group(1))
+cuts = {}
+for name, body in re.findall(r"\n    - (\S+) (.*?);", definition[definition.index("\nVIAS"):definition.index("END VIAS")], re.S):
+    for layer, box in re.findall(r"\+ RECT (V\d) (\( \S+ \S+ \) \( \S+ \S+ \))", body):
+        values = [float(value) / units for value in re.findall(r"-?\d+", box)]
+        cuts.setdefault(name, []).append((layer, values))
+for via, layer in [("VIA34", "V3"), ("VIA45", "V4"), ("VIA56", "V5"), ("VIA67", "V6")]:
+    technology_cut = {"VIA34": 0.009, "VIA45": 0.012, "VIA56": 0.012, "VIA67": 0.016}[via]
+    half_y = {"VIA34": 0.012, "VIA45": 0.012, "VIA56": 0.016, "VIA67": 0.016}[via]
+    cuts[via] = [(layer, [-technology_cut, -half_y, technology_cut, half_y])]
+nets = definition[definition.index("\nNETS"):definition.index("END NETS")]
+edge_cuts = {}
+for x, y, via in re.findall(r"\( (-?\d+) (-?\d+)(?: -?\d+)? \) (\w+)", nets):
+    x, y = float(x) / units, float(y) / units
+    if via not in cuts or not (x < 1.0 or x > width - 1.0):
+        continue
+    for layer, (x0, y0, x1, y1) in cuts[via]:
+        edge_cuts.setdefault(layer, set()).add((round(x + x0, 4), round(y + y0, 4), round(x + x1, 4), round(y + y1, 4)))
+for layer in sorted(edge_cuts):
+    if layer not in {"V3", "V4", "V5", "V6"}:
+        continue
+    lines.append(f"    LAYER {layer} ;")
+    lines.extend("     RECT  {:g} {:g} {:g} {:g} ;".format(*box) for box in sorted(edge_cuts[layer]))
 
 obstructions = "\n".join(lines)
 head = re.sub(r"\n  PIN (\S+)\n(.*?)\n  END \1", give, text[:start], flags=re.S)

@@ -11,12 +11,14 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R B
   -max_skew 40
 
 # A gated clock of a few registers can be left without a tree, which sign-off takes for an
-# unbuilt clock, so every register clock pin that a gate or the mux drives gets a buffer.
+# unbuilt clock, so every register clock pin that a gate or the mux drives gets a buffer. It is a
+# BUFx12, because one such net of 38 registers behind a BUFx4 reached 73 ps of clock slew at the
+# typical corner against the 60 ps limit.
 foreach net [lsort -unique [lmap pin [all_registers -clock_pins] {get_full_name [get_nets -of_objects $pin]}]] {
   set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
   if {$driver ne "" && ![regexp {^(BUF|INV)} [get_property [get_cells -of_objects $driver] ref_name]]} {
     puts "clock net $net has no tree below [get_full_name $driver]: buffered"
-    insert_buffer -net [get_nets $net] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name clock_leaf -net_name clock_leaf_net
+    insert_buffer -net [get_nets $net] -buffer_cell BUFx12_ASAP7_75t_R -buffer_name clock_leaf -net_name clock_leaf_net
   }
 }
 

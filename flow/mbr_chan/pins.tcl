@@ -11,14 +11,16 @@ proc upper_half {names} {
   lrange $names [expr {[llength $names] / 2}] end
 }
 
-# M6 tracks that the supply straps cover, with one track of clearance on each side
+# M6 tracks that the supply straps cover, with two tracks of clearance on each side: at the top
+# the straps of its grid run on past the pins in the strip west of the partitions, where one
+# track was short of the spacing that a wide strap asks
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set strap_bands {}
 foreach net {VDD VSS} {
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
-        lappend strap_bands [list [expr {[$box yMin] / $dbu - 0.064}] [expr {[$box yMax] / $dbu + 0.064}]]
+        lappend strap_bands [list [expr {[$box yMin] / double($dbu) - 0.128}] [expr {[$box yMax] / double($dbu) + 0.128}]]
       }
     }
   }
