@@ -1,6 +1,10 @@
 # functional mode: the clock muxes pass the functional clocks and the flops ignore scan
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
+# the tester holds scan_clk low in functional mode
+set_case_analysis 0 [get_ports scan_clk]
+# each partition gates its scan outputs with scan_mode, which its timing view cannot show
+set_case_analysis 0 [get_pins u_chan*/scan_out*]
 
 # core_clk
 create_clock -name core_clk -period 1000 [get_ports core_clk]

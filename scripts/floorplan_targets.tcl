@@ -28,7 +28,7 @@ dict set targets mbr_top [dict create \
   aspect_tolerance 0.05 \
   utilization_pct {} \
   utilization_tolerance {} \
-  blocked_boxes {{126.036 0.0 210.006 112.05}} \
+  blocked_boxes {{129.276 0.0 213.246 112.05}} \
   extra_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef build/mbr_chan_views/mbr_chan.lef] \
   pin_sides {
     {rx_* west}

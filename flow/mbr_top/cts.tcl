@@ -91,7 +91,7 @@ set port_net [$block findNet core_clk]
 foreach name $partitions {
   [[$block findInst $name] findITerm core_clk] connect $port_net
 }
-set corridor_x [expr {[lindex [[$block findInst [lindex $partitions 0]] getLocation] 0] / double($dbu) + 99.684 + 2.5}]
+set corridor_x [expr {[[[$block findInst [lindex $partitions 0]] getBBox] xMax] / double($dbu) + 2.5}]
 set spine {}
 foreach pair [list [lrange $partitions 0 1] [lrange $partitions 2 3]] tag {low high} {
   set pins [get_pins [lmap name $pair {string cat $name /core_clk}]]
@@ -306,10 +306,10 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_A
 repair_timing -hold -hold_margin 5
 
 # scan inputs of the partitions
-# The partitions' views carry their functional arcs only, so the hold of their scan inputs is
-# not seen here. Flat timing in shift mode read them up to 93 ps short at the slow corner,
-# because the partitions' flops take scan_clk after the top's mean, so each scan input gets
-# three delay cells; shift runs at 10 ns and has the time for them.
+# Flat timing in shift mode read these up to 93 ps short of hold at the slow corner, because the
+# partitions' flops take scan_clk after the top's mean, at a time when the views carried no scan
+# arcs and repair could not see them. Each keeps three delay cells, a margin that the flat check
+# confirms; shift runs at 10 ns and has the time for them.
 set scan_delays {}
 foreach pin [get_pins u_chan*/scan_in*] {
   for {set count 0} {$count < 3} {incr count} {

@@ -2,15 +2,14 @@ set netlist $::env(BUILD_DIR)/1_synth.v
 source flow/mbr_top/setup.tcl
 
 # outline
-# the die is the L's bounding box and the core fills it but for a strip on the west edge; the
-# sequencer's notch in the southeast corner is taken out of the rows and blocked for placement
-# and for routing on every layer, because sign-off reads the die as a rectangle and only sees
-# the L through these blockages
+# the die is the L's bounding box and the core fills it; the sequencer's notch in the southeast
+# corner is taken out of the rows and blocked for placement and for routing on every layer,
+# because sign-off reads the die as a rectangle and only sees the L through these blockages
 set site_width 0.054
 set row_height 0.27
-set width [expr {3889 * $site_width}]
+set width [expr {3949 * $site_width}]
 set height [expr {926 * $row_height}]
-set notch_x [expr {2334 * $site_width}]
+set notch_x [expr {2394 * $site_width}]
 set notch_y [expr {415 * $row_height}]
 set notch [list $notch_x 0 $width $notch_y]
 
@@ -40,13 +39,14 @@ set stack_pitch [expr {floor(($partition_height + $max_channel) / $strap_pitch) 
 set stack_height [expr {3 * $stack_pitch + $partition_height}]
 set stack_y [expr {round(($height - $stack_height) / 2 / $strap_pitch) * $strap_pitch}]
 
-# The strip west of the partitions carries the transmit resets from their pins to the top's
-# synchronizers through the channels. It lies outside the core: with rows in it, the grid took
-# it for a channel and drew M7 pieces across the partitions' edge, whose vias broke cut spacing.
-set phy_strip 1.08
+# The strip west of the partitions holds the buffers of the PHY ports, one at each port as
+# sign-off asks, in the 2.16 um of rows that the partitions' halo leaves, and carries the
+# transmit resets from their pins to the top's synchronizers through the channels. It holds a
+# pair of M7 straps of its own, so that the grid does not take it for a channel to repair.
+set phy_strip 4.32
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
-  -core_area [list $phy_strip 0 $width $height]
+  -core_area [list 0 0 $width $height]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
@@ -86,10 +86,10 @@ scan_swap [get_nets -of_objects [get_ports scan_en]]
 
 # taps
 # every pin edge of a macro or partition faces east or west, so the wider halo in x keeps
-# standard cells out of the pin channels; row pieces under a strap pitch across, such as the
-# west strip and the gaps between the sram groups, are dropped
+# standard cells out of the pin channels; row pieces narrower than the west strip's 2.16 um,
+# such as the gaps between the sram groups, are dropped
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 2.16 -halo_width_y 1.08 -row_min_height 5.4 -row_min_width 5.4
+  -halo_width_x 2.16 -halo_width_y 1.08 -row_min_height 5.4 -row_min_width 2.16
 
 # core clock mux
 # the top's core clock mux stands at the core_clk pin in the inside corner, so that the tree

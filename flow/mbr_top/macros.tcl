@@ -45,7 +45,12 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set sram_gap 3.0
 set group_channel [expr {(($width - $notch_x) - 4 * $sram_width - 3 * $sram_gap) / 2}]
 set group_x [expr {$notch_x + $sram_gap}]
-set group_y [expr {$notch_y + $sram_gap}]
+# The two rows stand 7.33 um above the notch and 4.0 um apart, so that no core M6 pair lies in the
+# gap between them or within 1 um outside or 0.3 um inside a row's edge: there the core's vias
+# and the srams' own M7 grid met closer than the V6 spacing. The figures follow from the M6
+# pitch of 5.376 um and its phase; the floorplan chapter derives them.
+set group_y [expr {$notch_y + 7.33}]
+set row_gap 4.0
 # Each sram's pin column is set midway between two M5 tracks. With a track across the pins the
 # router reaches them from above, and the via's M4 pad then runs into the macro's supply stripes
 # 24 nm behind the pins; between tracks they are reached along M4 from outside.
@@ -56,7 +61,7 @@ set group_origin {}
 foreach group [list $write_staging $read_alignment] {
   set macros [dict get $groups $group]
   set columns [list $group_x [expr {$group_x + $sram_width + $group_channel}]]
-  set rows [list $group_y [expr {$group_y + $sram_height + $sram_gap}]]
+  set rows [list $group_y [expr {$group_y + $sram_height + $row_gap}]]
   foreach name $macros x [concat [lrepeat 2 [lindex $columns 0]] [lrepeat 2 [lindex $columns 1]]] \
       y [concat $rows $rows] orient {MY MY R0 R0} {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient

@@ -7,27 +7,34 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M7 straps join M6 to the M8 mesh and are kept sparse, because M7 also carries the
 # north-south bus legs. M8 and M9 carry no signals, so their straps are wide: M9 at the
 # kit's 2 um limit, M8 at the 1.7 um that its 1 um spacing for wide straps leaves in a 5.4 um
-# pitch. The chiplet's bump map is not given: the bumps are taken on a 40 um grid for each
-# net, VDD from (14, 14) and VSS offset by 20 um in both directions, each bump a 16 um pad
-# (also assumed) centred on an M9 strap of its own net.
-set bump_pitch 40.0
-set bump_offset 14.0
+# pitch. The chiplet's bump map is not given. The bumps are taken on a 25 um square grid
+# centred on the die, VDD and VSS alternating in both directions, each a 16 um pad (also
+# assumed). Every bump column has a VDD and a VSS strap on M9 under it, 8 um apart, so that
+# each pad lands on a strap of its own net.
+set bump_pitch 25.0
+set bump_x [expr {($width - floor($width / $bump_pitch) * $bump_pitch + $bump_pitch) / 2}]
+set bump_y [expr {($height - floor($height / $bump_pitch) * $bump_pitch + $bump_pitch) / 2}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# offsets of upright straps count from the core's west edge, which stands at the strip; the
-# straps are kept where they are from the die's edge, clear of the partitions' edges
+# offsets of upright straps count from the core's west edge; the straps are placed from the
+# die's edge
 set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 proc from_core {x pitch} {
   global core_x
   expr {fmod($x - $core_x + $pitch, $pitch)}
 }
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset [from_core 0.3 5.4]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset [from_core 2.0 10.8]
+# M6 pairs on the partitions' own phase, which counts from their core's edge 1.08 um in, so that
+# in the west strip they keep off the partitions' pins as the partitions' straps do
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset [expr {0.513 + 1.08}]
+# one M7 pair stands in the strip west of the partitions, and the others keep 3.5 um and more from
+# the partitions' edges, where a pair across an edge met the partitions' own vias closer than
+# the V6 spacing
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset [from_core 0.3 10.8]
 add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {$bump_pitch / 2 - 2.0}] -pitch $bump_pitch \
-  -offset [from_core $bump_offset $bump_pitch] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 6.0 -pitch $bump_pitch \
+  -offset [from_core [expr {$bump_x - 5.0}] $bump_pitch] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -41,23 +48,29 @@ define_pdn_grid -name partition -macro -cells mbr_chan -voltage_domains CORE -ha
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # srams: supply pins on M4, under M5 straps of their own at a fifth of the core pitch, because
-# each macro draws about as much as 2,000 cells
+# each macro draws about as much as 2,000 cells. Each also gets M7 straps of its own, at a
+# fifth of the core's M7 pitch, from M8 down to the core's M6 straps. Without them the east
+# column's macros sat 9 mV below the cells beside them, fed over M6 from the M7 straps on
+# either side.
 define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 0
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.228 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
 
 # bump points on the L, for the static drop analysis
 set bumps [open $reports/bumps.txt w]
 puts $bumps "net x_um y_um"
-foreach net {VDD VSS} first [list $bump_offset [expr {$bump_offset + $bump_pitch / 2}]] {
-  for {set x $first} {$x < $width} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $first} {$y < $height} {set y [expr {$y + $bump_pitch}]} {
-      if {$x >= $notch_x && $y <= $notch_y} continue
-      puts $bumps [format "%s %.3f %.3f" $net $x $y]
-    }
+for {set i 0} {$bump_x + $i * $bump_pitch < $width} {incr i} {
+  for {set j 0} {$bump_y + $j * $bump_pitch < $height} {incr j} {
+    set x [expr {$bump_x + $i * $bump_pitch}]
+    set y [expr {$bump_y + $j * $bump_pitch}]
+    if {$x >= $notch_x && $y <= $notch_y} continue
+    puts $bumps [format "%s %.3f %.3f" [expr {($i + $j) % 2 ? "VSS" : "VDD"}] $x $y]
   }
 }
 close $bumps

@@ -12,25 +12,23 @@ proc bus {name first last} {
 
 # phy pins
 # each top port on the west edge lies level with the pin of the partition that it drives or is
-# driven by; where the two are the net's only pins, the net takes no buffer
+# driven by, and its buffer stands in the strip between them
 foreach name $partitions {
   set inst [$block findInst $name]
   set inst_box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]] == 0} continue
-    set pin_box [$iterm getBBox]
-    if {[$pin_box xMin] != [$inst_box xMin]} continue
-    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
-    set pin_width [expr {[$pin_box getDX] / double($dbu)}]
+    if {[[$iterm getBBox] xMin] != [$inst_box xMin]} continue
+    # the pin's own shape comes first; the partition's wire into it follows in the abstract
+    set pin_shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [$pin_shape getTechLayer]
+    set pin_width [expr {[$pin_shape getDX] / double($dbu)}]
+    set pin_y [expr {([$inst_box yMin] + ([$pin_shape yMin] + [$pin_shape yMax]) / 2.0) / $dbu}]
     foreach bterm [$net getBTerms] {
-      place_pin -pin_name [$bterm getName] -layer [$layer getName] \
-        -location [list [expr {$pin_width / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]] \
-        -pin_size [list $pin_width [expr {[$pin_box getDY] / double($dbu)}]]
+      place_pin -pin_name [$bterm getName] -layer [$layer getName] -location [list [expr {$pin_width / 2}] $pin_y] \
+        -pin_size [list $pin_width [expr {[$pin_shape getDY] / double($dbu)}]]
       lappend placed [list west [$bterm getName]]
-    }
-    if {[llength [$net getITerms]] == 1} {
-      $net setDoNotTouch 1
     }
   }
 }

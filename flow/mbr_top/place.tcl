@@ -9,6 +9,45 @@ detailed_placement
 estimate_parasitics -placement
 buffer_ports
 repair_design {*}$repair_design_options
+
+# scan_mode runs from its pin on the north edge down the whole stack of partitions. Under case
+# analysis it has no transition, so repair sees nothing to mend, and routed it reached the
+# lowest partition with a slew of 629 ps, so it gets a chain of buffers down the corridor, one
+# beside each partition's pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_loads [lsort -decreasing -command {apply {{a b} {
+  expr {[lindex $a 1] < [lindex $b 1] ? -1 : [lindex $a 1] > [lindex $b 1]}
+}}} [lmap pin [get_pins u_chan*/scan_mode] {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  list [get_full_name $pin] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [expr {[$box xMax] / double($dbu)}]
+}]]
+# the partitions' pins first go back onto the port's own net; buffers left driving nothing go
+set port_net [[$block findBTerm scan_mode] getNet]
+foreach load $chain_loads {
+  set iterm [sta::sta_to_db_pin [get_pins [lindex $load 0]]]
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $port_net
+  while {$old_net ne $port_net && [llength [lmap it [$old_net getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}]] == 0} {
+    set driver [$old_net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    set inst [$driver getInst]
+    set upstream [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $old_net
+    set old_net $upstream
+  }
+}
+set scan_mode_buffers {}
+while {[llength $chain_loads]} {
+  lassign [lindex $chain_loads 0] name y x
+  lappend scan_mode_buffers [insert_buffer -load_pins [get_pins [lmap load $chain_loads {lindex $load 0}]] \
+    -buffer_cell BUFx4_ASAP7_75t_R -location [list [expr {$x + 2.0}] $y] -buffer_name scan_mode_chain \
+    -net_name scan_mode_chain]
+  set chain_loads [lrange $chain_loads 1 end]
+}
+set_dont_touch $scan_mode_buffers
 detailed_placement
 
 # setup in both modes

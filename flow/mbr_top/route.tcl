@@ -50,7 +50,11 @@ estimate_parasitics -global_routing
 report_stage 5_global_route
 
 # repair on global routes
+# Slew and load are mended once more on routed lengths, because nets under case analysis such as
+# scan_mode carried no transition at placement and came out slow. Wire length alone is no cause
+# here: left to it, the repair buffered 3,866 nets and took 68 ps of setup.
 global_route -start_incremental
+repair_design {*}$repair_design_options -max_wire_length 1000
 repair_timing -setup
 set area_before_hold [cell_area]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
