@@ -90,11 +90,11 @@ def give(match):
 
 
 # The abstract holds no cut layers, so the top's router dropped vias onto pins beside the
-# partition's own vias closer than the deck's via spacing (V5.S, 69 markers). The partition's
-# vias within a micron of its west and east edges are taken from its routed DEF and added as
-# obstructions of their cut layers.
+# partition's own vias closer than the deck's via spacing (V5.S, 69 markers at the west edge and
+# one at the south). The partition's vias within a micron of its edges, where the abstract keeps
+# the real shapes, are taken from its routed DEF and added as obstructions of their cut layers.
 size = re.search(r"\n  SIZE (\S+) BY (\S+) ;", text)
-width = float(size.group(1))
+width, height = float(size.group(1)), float(size.group(2))
 definition = open(def_file).read()
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", definition).group(1))
 cuts = {}
@@ -110,7 +110,7 @@ nets = definition[definition.index("\nNETS"):definition.index("END NETS")]
 edge_cuts = {}
 for x, y, via in re.findall(r"\( (-?\d+) (-?\d+)(?: -?\d+)? \) (\w+)", nets):
     x, y = float(x) / units, float(y) / units
-    if via not in cuts or not (x < 1.0 or x > width - 1.0):
+    if via not in cuts or not (x < 1.0 or x > width - 1.0 or y < 1.0 or y > height - 1.0):
         continue
     for layer, (x0, y0, x1, y1) in cuts[via]:
         edge_cuts.setdefault(layer, set()).add((round(x + x0, 4), round(y + y0, 4), round(x + x1, 4), round(y + y1, 4)))
