@@ -43,9 +43,9 @@ ci-check-floorplan: build/mbr_chan/3_scan.odb build/mbr_top/3_place.odb
 	LEVEL=mbr_chan DB=build/mbr_chan/3_scan.odb $(PNR) scripts/check_floorplan.tcl
 	LEVEL=mbr_top DB=build/mbr_top/3_place.odb $(PNR) scripts/check_floorplan.tcl
 
-# layout pictures, committed under doc/images
-pictures: build/mbr_chan/3_place.def build/mbr_top/3_place.def
+# layout pictures of the routed levels, committed under doc/images
+pictures: build/mbr_chan/final.def build/mbr_top/final.def
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=build/mbr_chan/3_place.def PNG=doc/images/mbr_chan_placed.png openroad -exit -no_init scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=build/mbr_top/3_place.def PNG=doc/images/mbr_top_placed.png \
+	QT_QPA_PLATFORM=offscreen DEF=build/mbr_chan/final.def PNG=doc/images/mbr_chan_routed.png openroad -exit -no_init scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=build/mbr_top/final.def PNG=doc/images/mbr_top_routed.png \
 	  LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef build/mbr_chan_views/mbr_chan.lef" openroad -exit -no_init scripts/layout_picture.tcl

@@ -266,12 +266,12 @@ The rx, tx and core clocks have the same frequency and unrelated phase, so every
 synchronizer or a Gray-coded FIFO and is treated as asynchronous. ``ctl_clk`` is synchronous to ``core_clk``, with every
 ``ctl_clk`` edge on a ``core_clk`` edge, so paths between them are timed single-cycle paths without synchronizers.
 
-The divider register is clocked by the top's ``core_clk`` root. It is cleared in the first core cycle of a core reset,
-which gives it a known state after power-up, and then toggles freely through the rest of the reset. ``ctl_clk``
-therefore keeps running during a core reset, and the register file can take its own synchronous reset at any time. The
-``ctl_clk`` root is a buffer after the divider register, where the generated clock is defined, followed by the domain's
-clock multiplexer. The same root drives ``ctl_clk_out`` through a buffer, so that the manager and the testbench launch
-and sample AXI4-Lite on the forwarded clock. The AXI4-Lite port delays are counted on ``ctl_clk``, never on
+The divider register is clocked from the top's ``core_clk`` register tree. It is cleared in the first core cycle of a
+core reset, which gives it a known state after power-up, and then toggles freely through the rest of the reset.
+``ctl_clk`` therefore keeps running during a core reset, and the register file can take its own synchronous reset at any
+time. The ``ctl_clk`` root is a buffer after the divider register, where the generated clock is defined, followed by the
+domain's clock multiplexer. The same root drives ``ctl_clk_out`` through a buffer, so that the manager and the testbench
+launch and sample AXI4-Lite on the forwarded clock. The AXI4-Lite port delays are counted on ``ctl_clk``, never on
 ``core_clk``.
 
 Each level multiplexes its own clock roots. The top has one multiplexer on ``core_clk`` (its registers, the SRAMs and
@@ -294,6 +294,10 @@ AO22 on the static select ``scan_mode``.
      - 1
      - 1
      - ``scan_clk`` at every root
+
+In ``func`` the top's constraints also hold ``scan_clk`` low and take the partitions' scan outputs as constant 0. Each
+partition gates its scan outputs with ``scan_mode``, but its timing views are written without that case analysis and
+carry the scan arcs, so the gating is not visible in them.
 
 Resets
 ------
@@ -363,7 +367,8 @@ Memories
 --------
 
 The top has eight ``fakeregfile_128x64`` macros. Each is a 1R1W register file of 128 words of 64 bits with separate
-``rclk`` and ``wclk``, and both are driven from the top's ``core_clk`` root. Four macros side by side behind one
+``rclk`` and ``wclk``, and both are driven by a clock buffer of the macro's own, fed from the top's ``core_clk``
+register tree (Floorplan chapter, section Clock insertion and skew). Four macros side by side behind one
 ``mbr_sram_128x256`` form each group:
 
 .. list-table::
@@ -393,7 +398,8 @@ the LEF's pins (``models/fakeregfile_128x64.sv``). A read at the edge that write
 The macro's Liberty view exists only at the typical corner (0.7 V, 25 C). It gives 218 ps from clock to output and 50 ps
 of setup and hold on every input. It is used at every corner with a 10% derate, so every figure that depends on timing
 through the macros is an estimate. The macro's LEF outline is 8.36 by 33.6 um with all 210 signal pins on one long edge
-on M4, and each macro is counted at 3 mW in the IR-drop analysis.
+on M4. In the IR-drop analysis each macro draws about 8.5 mW, the specification's 3 mW added to about 5.5 mW that the
+Liberty view gives at the workload's activity.
 
 Test
 ----
@@ -412,11 +418,11 @@ inverts its data at each flop.
    * - Partition
      - 4
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 1,388, 1,388, 1,388 and 1,387, one lockup latch on each (run 002)
+     - 1,388, 1,388, 1,388 and 1,387, one lockup latch on each (stitching report)
    * - Top
      - 4 of its own, 16 through the partitions
      - ``scan_in[19:0]``, ``scan_out[19:0]``, chains 4\ *i* + 4 to 4\ *i* + 7 through ``u_chan``\ *i*
-     - 787, 787, 787 and 788 in its own chains, one lockup latch on the last (commit 1425f1b)
+     - 787, 787, 787 and 788 in its own chains, one lockup latch on the last (stitching report)
 
 A lockup latch (DLLx1) is inserted wherever a chain passes from one clock tree to another, and no chain ends on the
 first stage of a synchronizer. The only non-scan flops are those of the reset synchronizers, whose outputs are held

@@ -6,7 +6,7 @@ plan. They worked concrete cases through it, recomputed its budgets and reported
 plan was changed as each row states. Rows R16 to R18 come from the review of the changed plan.
 
 Bench runs are named by their ``+test`` argument. A result in parentheses is that of the sign-off bench at both
-levels at commit 1425f1b. A covering run marked open does not exist yet.
+levels at commit 1425f1b; run numbers are those of the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -83,26 +83,32 @@ levels at commit 1425f1b. A covering run marked open does not exist yet.
        ``u_chan0`` alone.
      - ``core_clk`` enters at the inside corner. Insertion is planned at about 400 ps at every register, with about
        150 ps to the partition pins and at most 250 ps inside.
-     - clock-tree stage at both levels, the skew and insertion script per domain, and the flat timing script (open)
+     - clock-tree stage at both levels (runs 014, 017); the insertion and skew check across the hierarchy
+       (``make check-clocks`` on the layout of run 026: core_clk 401 ps at SS, 60 ps across the hierarchy and 33 ps
+       within a level, ctl_clk 371 ps, pass) and flat timing (``make check-flat``, pass at SS, TT and FF in both modes)
    * - R10
      - major
      - Meeting the macros' 50 ps hold with an early SRAM clock needs 32 ps at the fast corner, which becomes 50 to 58 ps
        at the slow corner and uses most of the 80 ps skew budget.
      - SRAM clock pins are balanced with the registers, and the hold is met with a delay cell on each short SRAM input
        net (about 300 nets, about 2% of the top's cell area).
-     - hold-buffer share script at the top, and the skew script with the SRAM clock pins among the sinks (open)
+     - the cell-share check at the top (``make check-cells``, pass) and the clock check's SRAM table (SRAM clock pins
+       within 50 ps of the top's registers at SS, pass); each SRAM has a clock buffer of its own off the register tree
+       (run 017)
    * - R11
      - minor
      - M5 and M7 both run north-south, so the east-west legs around the inside corner cannot use them. Over an SRAM only
        M6 runs east-west (525 tracks), and the corridor has 728 north-south tracks for 825 nets below the corner.
      - East-west legs use M4 and M6, with only M6 over the SRAMs. The array data pins are on the notch's north edge under
        the SRAM groups and the command pins on its west edge. The Floorplan chapter derives the track demand.
-     - the CI check of routing layers (pass), and global route at the top with its overflow and congestion map (open)
+     - the CI check of routing layers (pass), and global route at the top: no overflow, 0.1 to 0.3% of the die over
+       100% at the inside corner and the corridor mouths (run 018)
    * - R12
      - minor
      - ASAP7 has no multiplexer cell, so a clock multiplexer cannot be one kit cell.
      - ``mbr_clock_mux`` is an inverter and an AO22.
-     - shift-mode timing in sign-off, and the scan shift simulation through every chain (open)
+     - shift-mode timing in sign-off (slack and constrained pass in shift, with the partition views carrying their
+       scan arcs, runs 021 to 026), flat timing in shift mode (pass), and the scan shift simulation through every chain (pass)
    * - R13
      - minor
      - With boundary registers, the partition sees a registered ``req_ready`` of 1 from a slot in which it offered no
@@ -115,13 +121,14 @@ levels at commit 1425f1b. A covering run marked open does not exist yet.
      - M6 and M8 both run east-west, so an M8 mesh reaches the partitions' M6 pins only where straps overlap, which
        differs between the four instances.
      - M7 strap segments over the partitions, and a stack pitch that is a multiple of the partition's M6 strap pitch.
-     - top power-grid stage, and the grid and IR checks of sign-off at the top (open)
+     - the grid check of sign-off at the top (pass, runs 019 to 026); the IR check failed at 2.80% VDD on the 40 um
+       bump grid (run 021) and passes at 1.497% on an assumed 25 um bump grid with the SRAMs' own M7 straps (run 026)
    * - R15
      - minor
      - If WS drives ``arr_wdata`` straight from the macro, its clock-to-output of 218 ps (typical only, with the 10%
        derate) and the 400 ps output budget leave the macro's clock almost no room.
      - WS is read 4 cycles after the accept, and every array output comes from a register.
-     - port budgets of sign-off for the ``arr_*`` outputs at the slow corner (open)
+     - port budgets of sign-off for the ``arr_*`` outputs at the slow corner (slack pass, runs 020 to 026)
    * - R16
      - critical
      - Channel 0 sends a read every four cycles and ``tx_rst_n0`` is released in mid-traffic. The top stops discarding
@@ -138,12 +145,14 @@ levels at commit 1425f1b. A covering run marked open does not exist yet.
        manager can miss setup or hold while both checks pass.
      - A second set of AXI4-Lite port checks with the same delays, measured from ``ctl_clk_out`` at the port, and
        ``ctl_clk_out`` balanced to meet them.
-     - the second set of AXI4-Lite checks in the top's functional constraints (placed), and the clock-tree stage
-       (open)
+     - the second set of AXI4-Lite checks in the top's functional constraints, timed in sign-off (slack pass, runs
+       020 to 026); ctl_clk_out leaves from the
+       root of the ctl_clk tree
    * - R18
      - none
      - Hold padding on the ``arr_rdata`` inputs was claimed to exceed the 8% buffer limit. The case takes the minimum
        input delay of 0 ns from the ``core_clk`` edge at the port. Port budgets count from the mean clock arrival at the
        registers, so the data changes at about the capture clock's own arrival and needs no 400 ps of padding.
      - No change.
-     - hold-buffer share script at the top after the clock tree (open)
+     - the cell-share check at the top after routing (``make check-cells``: hold buffers 6.1% of the top's cell
+       area, pass, run 026)

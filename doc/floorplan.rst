@@ -7,10 +7,11 @@ sit above the notch's north edge, over the array data pins, and the accept and i
 to the array command pins. The 256-bit buses run from the notch through the SRAM groups, around the inside corner and up
 the west arm to the partitions.
 
-The partition's figures come from run 002 (``RX_FIFO_DEPTH`` = 14, commit 2abe4c1), and the top's from the placed top at
-commit 1425f1b, which places that partition. Both levels are placed with ideal clocks and have not been routed, so every
-figure of routing, clock trees and IR drop below is an estimate. Figures of the kit and limits of the specification are
-exact.
+The partition's figures come from its floorplan, pin placement and placement stages (``RX_FIFO_DEPTH`` = 14), and
+the top's from its floorplan, placement, clock-tree and routing stages, which place the routed views of that partition.
+Each figure names the report it is read from. Clock arrivals are those of the clock-tree stage on estimated
+wires, track counts are taken on the routed top's track grid, and net counts are estimates. Figures of the kit and
+limits of the specification are exact.
 
 Kit figures
 -----------
@@ -40,8 +41,13 @@ Partition outline
 
 The partition is sized for 58% utilization counted with scan flops. The floorplan script sizes the core from the
 synthesized area plus what the scan swap adds, keeps a margin of 1.08 um (four rows) around the core, and makes the die
-height a whole number of M6 strap pitches (5.4 um), so that the four stacked copies share one top grid. The width follows
-from the area.
+height a whole number of M6 strap pitches, so that the four stacked copies share one top grid. The width follows from
+the area.
+
+The strap pitch is 5.376 um, 28 times 0.192 um, which is the least common multiple of the M4 track pitch (0.048 um) and
+the M6 track pitch (0.064 um). Every copy that the top places on the strap grid then keeps its M4 and M6 pins on the
+top's tracks. At a pitch of 5.4 um the copies at y = 70.2 and 189.0 um had their M6 pins between tracks, and the router
+found no access point on them.
 
 .. list-table::
    :header-rows: 1
@@ -54,23 +60,24 @@ from the area.
      - 404.7 um²
    * - Area with scan flops
      - 2,625.6 um²
-   * - Core at 58.0%
-     - 97.524 by 46.44 um (1,806 sites by 172 rows, 4,529 um²)
-   * - Die
-     - 99.684 by 48.6 um (9 strap pitches), 2.05 to 1
-   * - Placed, with port buffers and repair (run 002)
-     - 2,766 um², 60.7% of the core without taps and 61% with them
+   * - Core at 58.0% (floorplan report)
+     - 97.956 by 46.224 um, 1,814 sites by 171 rows (4,522.6 um² of rows)
+   * - Die (floorplan report)
+     - 100.116 by 48.384 um (9 strap pitches), 2.07 to 1
+   * - Placed, with port buffers and repair (placement report)
+     - 2,772.4 um², 60.9% of the rows without taps and 61.3% with them
 
-A 2:1 core of 4,527 um² would be 47.6 um high. With the margin the die height rounds to 48.6 um, the core is 46.44 um
-high, and the width that gives 58% is 1,806 sites. The die is therefore 2.05 to 1 and not exactly 2 to 1. A 2:1 die at
-48.6 um (97.2 um wide) would place the partition at about 59.5%, and one at the next lower height, 43.2 um, at about 76%.
-The height stays at 48.6 um for any area with scan flops from about 2,330 to 2,925 um².
+A 2:1 core of 4,527 um² would be 47.6 um high. With the margin the die height rounds to 9 strap pitches, 48.384 um,
+the core is 46.224 um high, and the width that gives 58% is 1,814 sites. The die is therefore 2.07 to 1 and not exactly
+2 to 1. The core height is not a whole number of rows, so its 171 rows fill 46.17 um of it. A 2:1 die at 48.384 um
+(96.768 um wide) would place the partition at about 60%, and one at the next lower height, 43.008 um, at about 77%. The
+height stays at 48.384 um for any area with scan flops from about 2,310 to 2,900 um².
 
 The swap adds 404.7 um², 8.9% of the core. An outline sized at 58% from the synthesized netlist alone would therefore be
 placed at about 69%, which is why the core is sized from the area with scan flops. Port buffers and timing repair add
-2.7 points at placement. The rest of the core is left for the clock tree and hold buffers. Run 002 reads a worst setup
-slack of +169 ps on ``core_clk`` at the slow corner with ideal clocks, on the CRC updates of the assembler and the
-framer.
+2.9 points at placement. The rest of the core is left for the clock tree and hold buffers. The placement report reads a
+worst setup slack of +174.5 ps on ``core_clk`` at the slow corner with ideal clocks, on the CRC updates of the framer
+and the assembler.
 
 The plan estimated 24,000 cells and an outline of about 105 by 52.5 um. The synthesized partition has less than half
 that count (run 001). Registers take about three quarters of its area, most of them in the two FIFOs and the request
@@ -80,37 +87,39 @@ Partition pins
 --------------
 
 The PHY pins are on the west edge and every core-side pin is on the east edge. Both edges are vertical, so their pins
-are on M4 and on the M6 tracks clear of the supply straps, which cover about 15% of M6. Each group of pins is spread
-evenly over the tracks of its stretch of edge, M4 and M6 taken in order of height.
+are on M4 and on the M6 tracks clear of the supply straps. The 18 M6 straps stand in nine pairs, and every M6 pin keeps
+at least one track clear of both straps of a pair, which takes 108 of the edge's 756 M6 tracks (14%). Each group of pins
+is spread evenly over the tracks of its stretch of edge, M4 and M6 taken in order of height. The clearance is counted
+from the straps' exact edges. Rounded to whole um, it misses the straps and puts M6 pins on strap tracks.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins, south to north
-     - Tracks on 48.6 um (M4, free M6)
-     - Pins on M4 and M6 (run 002)
+     - Tracks on 48.384 um (M4, free M6)
+     - Pins on M4 and M6 (pin order of the floorplan)
    * - West
      - ``tx_*`` (132) on the south half, ``rx_*`` (132) on the north half, each clock in the middle of its bus
-     - 1,012 and about 642
-     - 159 and 105, 16% of the tracks
+     - 1,008 and 648
+     - 162 and 102, 16% of the tracks
    * - East
      - ``ret_*`` (265), then core clock, reset, scan and events (16) in the middle, then ``req_*`` (292)
-     - 1,012 and about 642
-     - 348 and 225, 35% of the tracks
+     - 1,008 and 648
+     - 355 and 218, 35% of the tracks
    * - North, south
      - none
      -
      -
 
-A pin on every second M4 track would give the east edge only 506 places for its 573 pins, which is why both layers are
+A pin on every second M4 track would give the east edge only 504 places for its 573 pins, which is why both layers are
 used. The order places the return port beside the transmit half and the request port beside the receive half, so that
 neither bus crosses the partition. The flow writes the order to a file that is part of the hand-off.
 
 Top outline
 -----------
 
-All positions are those of the placed top at commit 1425f1b.
+All positions are those of the top's floorplan report.
 
 .. list-table::
    :header-rows: 1
@@ -118,30 +127,37 @@ All positions are those of the placed top at commit 1425f1b.
    * - Item
      - Position (um)
      - Size (um)
-   * - Die, the L's bounding box (3,889 sites by 926 rows)
-     - x 0 to 210.006, y 0 to 250.02
-     - 210.006 by 250.02
+   * - Die and core, the L's bounding box (3,949 sites by 926 rows)
+     - x 0 to 213.246, y 0 to 250.02
+     - 213.246 by 250.02
    * - Notch for the array sequencer, blocked on every layer
-     - x 126.036 to 210.006, y 0 to 112.05
+     - x 129.276 to 213.246, y 0 to 112.05
      - 83.97 by 112.05
-   * - Strip along the west edge
-     - x 0 to 1.08
-     - 1.08 wide
+   * - Strip along the west edge, with rows for the PHY port buffers
+     - x 0 to 4.32
+     - 4.32 wide
    * - ``u_chan``\ *i*, R0
-     - x 1.08, y 10.8 + 59.4 *i*
-     - 99.684 by 48.6
+     - x 4.32, y 10.752 + 59.136 *i*
+     - 100.116 by 48.384
    * - Channels between partitions
      - between the partitions
-     - 10.8 high
+     - 10.752 high
    * - Corridor beside ``u_chan0`` and ``u_chan1``
-     - x 100.764 to 126.036, y 0 to 112.05
-     - 25.272 wide
+     - x 104.436 to 129.276, y 0 to 112.05
+     - 24.84 wide
 
-The notch is 40% of the width and 45% of the height, and the inside corner is at (126.036, 112.05). The die is a
+The notch is 39% of the width and 45% of the height, and the inside corner is at (129.276, 112.05). The die is a
 rectangle with the notch taken out of the rows and covered by placement and routing blockages on M1 to M9, because
-sign-off reads the die as a rectangle and sees the L only through them. The rows stop 1.08 um short of the notch. The
-west strip carries each ``tx_rst_n``\ *i* from its pin past the partition to the top's synchronizer, and the block's PHY
-pins are placed on the die edge level with the partition pins that they drive or are driven by.
+sign-off reads the die as a rectangle and sees the L only through them. The rows stop 1.08 um short of the notch.
+
+Sign-off asks for a buffer or a pad at every port that switches. The block's PHY pins are placed on the die edge level
+with the partition pins that they drive or are driven by, and each PHY port has a buffer between the two in the west
+strip. The strip is part of the core. The partitions' halo of 2.16 um leaves the strip's western 2.16 um (40 sites) as
+rows beside each partition, and the tap step keeps row pieces of that width and drops narrower ones. The strip also
+carries each
+``tx_rst_n``\ *i* from its pin past the partition to the top's synchronizer. It holds a pair of M7 straps of its own
+(section Power grid and IR drop), because without one the power grid takes a narrow strip of rows for a channel to
+repair and draws M7 pieces across the partitions' west edges, whose vias break the cut spacing.
 
 The stack pitch is the largest multiple of the partition's strap pitch that leaves a channel of at most 12 um.
 
@@ -151,28 +167,30 @@ The stack pitch is the largest multiple of the partition's strap pitch that leav
    * - Stack pitch
      - Channel
      - Stack height
-   * - 54.0 um (10 strap pitches)
-     - 5.4 um
-     - 210.6 um
-   * - 59.4 um (11 strap pitches, 220 rows)
-     - 10.8 um
-     - 226.8 um
-   * - 64.8 um (12 strap pitches)
-     - 16.2 um, over the 12 um limit
-     - 243.0 um
+   * - 53.76 um (10 strap pitches)
+     - 5.376 um
+     - 209.664 um
+   * - 59.136 um (11 strap pitches)
+     - 10.752 um
+     - 225.792 um
+   * - 64.512 um (12 strap pitches)
+     - 16.128 um, over the 12 um limit
+     - 241.92 um
 
-The stack pitch is 59.4 um, and the stack of 226.8 um is centred in the die's height on the strap grid, which puts
-``u_chan0`` at y = 10.8 um and leaves 12.42 um above ``u_chan3``.
+The stack pitch is 59.136 um, and the stack of 225.792 um is centred in the die's height on the strap grid, which puts
+``u_chan0`` at y = 10.752 um and leaves 13.476 um above ``u_chan3``. Every partition's origin is then a multiple of
+0.192 um, so its pins lie on the top's M4 and M6 tracks.
 
-The width is the strip's 1.08 um, the partition's 99.684 um, the corridor's 25.272 um and the notch's 83.97 um. The die
-keeps the plan's width of 210 um although the partition came out narrower than the planned 105 um, so the corridor is
-wider than the planned 20 um.
+The width is the strip's 4.32 um, the partition's 100.116 um, the corridor's 24.84 um and the notch's 83.97 um, 213.246
+um in all. The partition came out narrower than the planned 105 um, so the corridor is wider than the planned 20 um.
+The strip needs 1.08 um for its wires alone and is 3.24 um wider to hold the port buffers. The die is wider by the
+same amount, to keep the corridor at 24.84 um, and therefore 3.2 um wider than the plan's 210 um.
 
-The L covers 43,097 um², of which the partitions take 19,379 um² and the eight macros 2,247 um². The top's own cells take
-2,668 um² placed, taps included, which is about 12% of the rest, because the outline is set by the partition stack and
-the notch and not by the top's logic. That logic is kept near the inside corner, where its buses meet. The placed top
-has 18,295 cells besides taps, 5,660 of them timing repair buffers, and a worst setup slack of +172 ps on ``core_clk``
-at the slow corner with ideal clocks.
+The L covers 43,907 um², of which the partitions take 19,376 um² and the eight macros 2,247 um². The top's own cells
+take 2,771 um² placed, taps included, which is about 12% of the rest, because the outline is set by the partition stack
+and the notch and not by the top's logic. That logic is kept near the inside corner, where its buses meet. The placed
+top has 19,916 cells besides taps and macros, 7,306 of them timing repair buffers (placement report). The port buffers
+among them number 1,710, of which 1,044 stand at the PHY ports.
 
 SRAM groups
 -----------
@@ -186,6 +204,23 @@ channel width:
 
   (83.97 − 4 × 8.36 − 3 × 3.0) / 2 = 20.765 um
 
+This places the columns at x = 132.276, 161.401, 172.761 and 201.886 um. Each macro is then moved east by 4 to 47 nm, so
+that its pin column lies midway between two M5 tracks. With an M5 track across the pins the router reached them from
+above, and the via's M4 pad ran into the macro's M4 supply stripes 24 nm behind the pins. Between tracks the pins are
+reached along M4 from outside.
+
+The rows' heights are set by the core's M6 straps. The core's M6 pairs are 0.672 um high (two 0.288 um straps 0.096
+um apart) and repeat every 5.376 um from y = 1.449 um, which leaves 4.704 um between two pairs. Where a pair runs close
+to a macro's north or south edge, the core's vias from M6 to M7 and the macro's own M7 straps come closer than the V6
+spacing. Each row is therefore placed so that no pair lies within 1 um outside or 0.3 um inside either of its edges, and
+the gap between the two rows holds no pair. A gap of 4.0 um with 0.3 um inside each row takes 4.6 um of the 4.704 um
+between two pairs, so the gap fits between two pairs with 104 nm to spare. The macro is 33.6 um high (6.25 strap
+pitches), and with the gap fixed the positions that meet every margin form windows 40 nm wide, one every strap pitch.
+The lowest window that leaves at least the 3 um gap above the notch runs from 7.331 to 7.371 um above the notch's
+north edge. The floorplan asks for
+7.33 um, and the macro placement rounds the lower row to y = 119.424 um, 7.374 um above the notch, where the pair
+inside its south edge lies 0.297 um from it.
+
 .. list-table::
    :header-rows: 1
 
@@ -194,27 +229,30 @@ channel width:
      - East column, R0 (x, um)
      - Rows (y, um)
    * - Write staging (WS), nearer the inside corner
-     - 129.036 to 137.396
-     - 158.161 to 166.521
-     - 115.056 to 148.656, 151.68 to 185.28
+     - 132.28 to 140.64
+     - 161.448 to 169.808
+     - 119.424 to 153.024, 157.008 to 190.608
    * - Read alignment (RA)
-     - 169.521 to 177.881
-     - 198.646 to 207.006
-     - 115.056 to 148.656, 151.68 to 185.28
+     - 172.792 to 181.152
+     - 201.912 to 210.272
+     - 119.424 to 153.024, 157.008 to 190.608
 
-Each group is 37.485 by 70.224 um, and its rows are about 3 um apart. Standard cells keep 2.16 um from the east and west
-edges of every macro and partition, where the pins are, and 1.08 um from their north and south edges, so the channel has
-16.4 um of rows for the registers. Row pieces narrower than 5.4 um, such as the west strip and the gaps beside the
-groups, are left without cells. The channel carries about 670 north-south tracks on M5 and M7 after the straps for the
-276 distinct nets of each row's two macros. The floorplan script finds WS as the group whose read data reaches
-``arr_wdata`` through a register, and places it first.
+As placed, the rows keep their nearest pairs 0.297 to 0.375 um inside their edges and 4.33 to 4.41 um outside them.
+
+Each group is about 37.5 by 71.184 um. Standard cells keep 2.16 um from the east and west edges of every macro and
+partition, where the pins are, and 1.08 um from their north and south edges, so the channel has 16.4 um of rows for the
+registers. Row pieces narrower than 2.16 um, such as those in the gaps beside the groups, are left without cells. The
+channel carries about 685 north-south tracks clear of the straps (about 400 on M5 and 285 on M7) for the 276 distinct
+nets of each row's two macros. The floorplan script finds WS as the group whose read data reaches ``arr_wdata`` through
+a register, and places it first.
 
 Routing and track demand
 ------------------------
 
-Top signals use M2 to M7, and M8 and M9 carry power only. North-south legs use M5 and M7, and M7 may cross the
-partitions, which route on M1 to M6. East-west legs use M4 and M6, and over the SRAMs only M6 is free. The buses are
-these:
+Top signals use M2 to M7 and clocks M4 to M7, and M8 and M9 carry power only. North-south legs use M5 and M7, and M7 may
+cross the partitions, which route on M1 to M6. East-west legs use M4 and M6, and over the SRAMs only M6 is free. After
+detailed routing, the nets that still have a violation are ripped up and routed again from fresh guides, up to three
+times, because a few pin wires at the SRAM edges were left touching the macros' supply stripes. The buses are these:
 
 .. list-table::
    :header-rows: 1
@@ -234,56 +272,90 @@ these:
    * - ``arr_wdata`` and ``arr_wvalid``, ``arr_rdata`` and ``arr_rvalid``
      - 257 each
 
-The power straps take about 7% of M5 (0.12 um straps every 5.4 um) and 17% of M7 (0.544 um straps every 10.8 um). Both
-places on the west arm take their width from the partition's 99.684 um.
+Tracks are counted on the routed top's track grid, and a track within one pitch of a power strap is left out. In the
+corridor the straps take 34 of the 517 M5 tracks (pairs of 0.12 um straps every 5.4 um) and 42 of the 388 M7 tracks
+(pairs of 0.544 um straps every 10.8 um). Over the groups' height they take 168 of the 1,112 M6 tracks (pairs of 0.288
+um straps every 5.376 um), and M4 has no straps. Both places on the west arm take their width from the partition's
+100.116 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Place
      - Layers
-     - Tracks after the straps (estimate)
+     - Tracks clear of the straps
      - Nets (estimate)
-   * - Corridor, 25.272 um, just below the inside corner
+   * - Corridor, 24.84 um, just below the inside corner
      - M5, M7
-     - 490 and 328
+     - 483 and 346
      - up to 877 (two channels of 297, the return bus, 20 scan and reset nets)
-   * - Column between the stack and WS, 28.272 um, just above the inside corner, to ``u_chan2`` and ``u_chan3``
+   * - Column between the stack and WS, 27.844 um, just above the inside corner, to ``u_chan2`` and ``u_chan3``
      - M5, M7
-     - 548 and 367
+     - 537 and 372
      - up to 877
-   * - From the inside corner to the groups, east-west, over the groups' 70.2 um height
+   * - From the inside corner to the groups, east-west, over the groups' 71.184 um height
      - M4, M6
-     - 1,462 and 932
+     - 1,483 and 944
      - 544 (WS write and RA read)
    * - Over WS's west column
      - M6
-     - 932
+     - 944
      - 544 (WS write into its channel, RA read passing over)
    * - Notch north edge under each group
      - M5
-     - 780 on 37.5 um
+     - about 780 on 37.5 um
      - 258 pins under WS and 257 under RA, one every third track
    * - Notch west edge below the inside corner
      - M4
      - one every third track
      - 30 pins (``arr_cmd_*``) in 4.32 um
 
-Each um of the west arm gives about 32 north-south tracks, so the 877 nets need about 27.1 um. The column above the
-inside corner has 915 tracks and fits with about 4% to spare. The corridor below it has 818 tracks, 1.8 um short. The
-excess of about 60 nets takes about 5 um of M7 over the east edges of ``u_chan0`` and ``u_chan1``, which the plan allows.
-Every other place has room. The top has not been globally routed yet, and its overflow and congestion map are the check
-on these figures.
+Each um of the west arm gives about 33 north-south tracks, so the 877 nets need about 26.6 um. The column above the
+inside corner has 909 tracks and fits with about 3.5% to spare. The corridor below it has 829 tracks, 48 short, which is
+1.4 um of corridor. The excess takes about 3 um of M7 (about 15 tracks a um clear of the straps there) over the east
+edges of ``u_chan0`` and ``u_chan1``, which the plan allows. Every other place has room. The global route's congestion
+report (routing stage) is the check on these figures.
+
+``scan_mode`` runs from its pin on the north edge down the whole stack to ``u_chan0``. It is under case analysis in both
+modes, and a net under case analysis carries no transition in the flow's timing, so the repair at placement leaves it
+alone. Routed that way, it reached the lowest partition with a slew of 629 ps. At placement it therefore gets a chain of
+BUFx4 down the west arm, one 2 um east of each partition's ``scan_mode`` pin, and after global routing the slew and load
+of every net are mended once more on the routed lengths. That repair inserts 2,914 buffers on 2,857 nets (routing log).
+The routed top has 25,522 cells besides taps and fillers (routing stage counts), against 21,200 after the clock tree.
+Wire length is not made a cause of its own in that repair, because with it the repair buffered 3,866 nets and took 68
+ps of setup.
 
 Clock insertion and skew
 ------------------------
 
 ``core_clk`` enters on the notch's north edge at the inside corner, near the centre of its sinks, and the top's
-``core_clk`` multiplexer is placed in the first row at the corner. From there to the partitions' ``core_clk`` pins is
-about 107 um for ``u_chan0`` and 128 um for ``u_chan3``, about 65 to 75 ps of repeated wire (estimate). With the
-multiplexer and root buffers, the top brings ``core_clk`` to every partition pin in about 150 ps. The partition's own
-tree of about 3,400 core-side sinks adds at most 250 ps, and the top balances its own registers and the SRAM clock pins
-to the same arrival of about 400 ps.
+``core_clk`` multiplexer is placed in the first row at the corner. The top builds three parts of the tree and then
+levels them by hand, so no tree is made to wait for another.
+
+* The register tree is built for the top's own registers alone. The SRAMs' and the partitions' clock pins are taken off
+  the net first, because the tree builder would put the macros on a tree of their own, clocked well ahead of the
+  registers, and would put the partitions' pins as deep as the top's registers, with the partitions' own trees on top of
+  that. The tree is built with a slew aim of 60 ps at the slow corner in place of the libraries' 37.5 ps, which takes
+  two levels off it (391 against 436 ps of insertion) and keeps the typical corner's clock slew under 60 ps.
+* The partitions get a spine of their own. A BUFx16f near the ``core_clk`` pin drives one BUFx16f in the corridor for
+  each pair of partitions, beside the pair's clock pins.
+* Each SRAM gets a BUFx8 beside its clock pins, in the group's channel, fed from the net above the nearest leaf of the
+  register tree, so that it takes the place of that leaf. Hung straight on a leaf, the 166 ps wire to the macro's pins
+  cost up to 205 ps of hold.
+
+The clock multiplexers (AO22x2), the divider register (SDFHx4) and the ``ctl_clk`` root buffer (BUFx12) are upsized,
+because they sit ahead of every register's tree and their delay counts into all of ``ctl_clk``'s insertion. The
+partitions' arrival is counted as the mean arrival at their clock pins plus the partition's own mean arrival behind the
+pin, which the partition's timing views give for each corner.
+
+The three parts are then levelled at the slow corner. While ``ctl_clk`` ends more than 25 ps after the top's
+``core_clk`` registers, the divider's clock pin moves one level up its tree, because ``ctl_clk`` starts one
+clock-to-output after the divider. The earlier of the top's registers and the partitions is then delayed at its root,
+one BUFx12 at a time, until the two are within 15 ps, and ``ctl_clk`` is delayed on its own only if it comes more than
+25 ps early. The divider stays on its leaf, because after the tree ``ctl_clk`` ends 12.6 ps after the core registers,
+and the partitions take two delay buffers, which move them from 344.2 to 399.6 ps at the slow corner.
+The divider's scan output gets a buffer of its own, so that the scan input of the next flop in its chain is not on a
+clock net, where its hold could not be repaired.
 
 .. list-table::
    :header-rows: 1
@@ -291,38 +363,63 @@ to the same arrival of about 400 ps.
    * - Clock
      - Path
      - Insertion (limit)
-     - Insertion (planned)
+     - Insertion at the slow corner
      - Skew (limit)
    * - ``core_clk``, top
-     - port, top multiplexer, top tree to registers and SRAM clock pins
+     - port, top multiplexer, register tree to the registers and through the SRAM buffers to the SRAM clock pins
      - 595 ps
-     - about 400 ps
+     - 385.4 ps
      - 80 ps
    * - ``core_clk``, partitions
-     - port, top tree to the partition pin (about 150 ps), partition multiplexer and tree (at most 250 ps)
+     - port, spine with its delay buffers to the partition pin, partition multiplexer and tree (222.7 ps)
      - 595 ps
-     - about 400 ps
+     - 400.8 ps
      - 80 ps in a level, 100 ps across the hierarchy
    * - ``ctl_clk``
-     - divider register on the top's ``core_clk`` root, root buffer, multiplexer, tree
+     - divider register on a leaf of the register tree, root buffer, multiplexer, tree
      - 420 ps from the ``core_clk`` port
-     - about 400 ps, within 80 ps of ``core_clk``'s top registers
+     - 398.3 ps
      - 80 ps
    * - ``rx_clk``\ *i*
-     - partition west pin, multiplexer, tree
+     - top port on the die edge, root buffer, partition west pin, multiplexer, tree
      - 350 ps
-     - within the limit
+     - 235.8 ps behind the partition pin
      - 80 ps
    * - ``tx_clk``\ *i*
-     - partition west pin, multiplexer, tree
+     - top port on the die edge, root buffer, partition west pin, multiplexer, tree
      - 350 ps
-     - within the limit
+     - 172.8 ps behind the partition pin
      - 80 ps
 
+The insertion of ``core_clk`` and ``ctl_clk`` is the mean arrival at the registers that the clock-tree stage logs after
+timing repair, on estimated wires. That of ``rx_clk`` and ``tx_clk`` is the partition's own mean arrival from its slow
+corner timing view, and the top adds one BUFx12 at the west edge and the wire to the pin. The stage logs these
+arrivals at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean arrival after repair (ps)
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``, top registers
+     - 385.4
+     - 271.8
+     - 208.5
+   * - ``core_clk``, partitions' registers
+     - 400.8
+     - 289.0
+     - 225.0
+   * - ``ctl_clk``
+     - 398.3
+     - 284.0
+     - 218.4
+
 ``ctl_clk`` is balanced to ``core_clk``'s top registers because the two domains exchange data every cycle. Its window is
-therefore 320 to 420 ps, and planning ``core_clk`` at about 400 ps keeps ``ctl_clk`` under its limit. ``ctl_clk_out`` is
-balanced so that its arrival at the port matches the register file's clock. ``scan_clk`` is used in shift alone, where
-lockup latches take up the skew between the trees, and has no insertion limit.
+therefore 320 to 420 ps at the slow corner, and the top registers at 385.4 ps keep ``ctl_clk`` under its limit.
+``ctl_clk_out`` is balanced so that its arrival at the port matches the register file's clock. ``scan_clk`` is used in
+shift alone, where lockup latches take up the skew between the trees, and has no insertion limit.
 
 Every partition port is registered at the boundary, so each path between a partition and the top runs from register to
 register in one cycle. The partition's constraints give 500 ps on ``core_clk`` to the outside of each core-side port,
@@ -331,19 +428,42 @@ and the top's part of the longest such path, from the inside corner to ``u_chan3
 Power grid and IR drop
 ----------------------
 
-The partition has M1 and M2 rails, M5 straps every 1.8 um and M6 straps every 5.4 um, and exposes its M6 straps as pins.
-The M5 pitch is a third of the M6 pitch because the layout tool's estimate at placement with M5 every 5.4 um was a drop
-of 0.87% inside the partition, against its share of 0.5% (run 002).
+The partition has M1 and M2 rails, M5 straps every 1.792 um and M6 straps every 5.376 um, and exposes its M6 straps as
+pins. The M5 pitch is a third of the M6 pitch because, with M5 at the M6 pitch, the layout tool's estimate at placement
+was a drop of 0.87% inside the partition, against its share of 0.5% (run 002).
 
-The top has the same rails in its own standard-cell area, with M5 and M6 straps every 5.4 um. Over the SRAMs it adds M5
-straps every 1.08 um to reach their M4 supply pins, because each macro draws about as much as 2,000 cells. M7 straps,
-0.544 um wide every 10.8 um, reach the partitions' M6 pins and join M6 to M8. M8 has straps 2 um wide every 5.4 um, and
-M9 has straps 2 um wide every 40 um for each net. The stack pitch is 11 strap pitches of the partition and 11 M8 pitches,
-so the vias from M6 to M7 and from M7 to M8 fall at the same places on all four partitions.
+The top has the same rails in its own standard-cell area, with M5 straps every 5.4 um and M6 straps at the partition's
+5.376 um. The top's M6 pairs run on the partition's own phase, from y = 1.449 um, because the partition counts its
+straps from its core edge 1.08 um inside its outline. In the west strip they then keep off the partitions' M6 pins, as
+the partitions' own straps do. M7 straps, 0.544 um wide every 10.8 um, reach the partitions' M6 pins and join M6 to M8.
+Their pairs stand at 0.3 + 10.8 *k* um from the die's west edge, which puts one pair in the west strip (x = 0.028 to
+1.756 um) and keeps the others 3.59 um and more from the partitions' edges. A pair across a partition's edge met the
+partition's own vias closer than the V6 spacing. M8 has straps 1.7 um wide every 5.4 um with 1 um between the two nets,
+which is the kit's spacing for straps of 1 um and wider. M9 has straps 2 um wide, the kit's widest, in pairs of a VDD
+and a VSS strap 8 um apart, one pair under every bump column and so one every 25 um.
 
-The chiplet's bump map is not given. The block is assumed to be fed from bumps on a 40 um grid for each net, VDD from
-(14, 14) um and VSS offset by 20 um in both directions, each bump over an M9 strap of its own net. Leaving out the notch,
-this gives 24 VDD and 26 VSS bumps.
+Over the SRAMs the top adds M5 straps 0.312 um wide every 1.08 um to reach their M4 supply pins, because each macro
+draws about as much as 2,000 cells, and M7 straps of their own, 0.544 um wide every 2.16 um, from M8 down to the core's
+M6 straps. Fed only over M6 from the core's M7 straps on either side, the macros of the east columns sat about 9 mV
+below the cells beside them.
+
+The stack pitch is 11 strap pitches of the partition, so the vias from M6 to M7 fall at the same places on all four
+partitions. The M8 straps do not repeat with the stack (59.136 um is 10.95 M8 pitches), but they meet only the top's own
+M7 straps.
+
+The chiplet's bump map is not given. The block is assumed to be fed from bumps on a 25 um square grid centred on the
+die, VDD and VSS alternating in both directions, each bump a 16 um pad. The columns stand at x = 19.123 + 25 *i* um and
+the rows at y = 12.51 + 25 *j* um, with VDD where *i* + *j* is even. Leaving out the notch, this gives 34 VDD and 34 VSS
+bumps. Each pad covers both M9 straps of its column and is fed on the strap of its own net at points 2 um apart along
+the 16 um that it covers, eight points a pad. The project's bump script writes these points into the top's sign-off
+configuration from the floorplan's bump list and the placed layout's straps. Over the notch the M9 straps begin north
+of its edge (VDD at y = 117.25 um, VSS at 114.55 um), so the three pads at y = 112.51 um east of the inside corner are
+fed at two points (VDD) and three points (VSS).
+
+The pitch is chosen for the SRAMs. A grid of 40 um for each net left the east SRAM column 25 to 33 um from the nearest
+VDD strap on M9. A pitch of 25 um is at the fine end of the bump pitches of advanced packages, and the drop depends on
+where the array sits. In a development run, moves of the array by up to 3.5 um gave a VDD drop at the top of 1.22 to
+1.53%, so the analysis must be repeated on the chiplet's real bump map.
 
 .. list-table::
    :header-rows: 1
@@ -361,18 +481,26 @@ this gives 24 VDD and 26 VSS bumps.
      - 2%
      - 14 mV
 
-Each SRAM is counted at 3 mW, 24 mW for the eight, or 34 mA at 0.70 V. The logic's power comes from the workload run on
-the final netlists. The drop has not yet been analysed at sign-off.
+In the drop analysis each SRAM draws about 8.5 mW, the specification's 3 mW added to about 5.5 mW that its Liberty
+view gives at the workload's activity. The eight draw about 68 mW, or 97 mA at 0.70 V. The logic's power comes from the
+workload run on the final netlists. The static drop is analysed at sign-off from these feed points.
 
 Hold buffers and threshold voltages
 -----------------------------------
 
 Hold buffers must stay under 8% of each level's cell area. That allows about 220 um² in a partition, from its placed
-2,766 um² (run 002), and about 200 um² in the top, from its 2,555.5 um² of placed cells without taps, macros and
-partitions. At placement the top puts one delay cell in front of the macros on each SRAM input net that misses their
-50 ps hold at the fast corner. The placed top has 96 such nets and 9.8 um² of delay cells, 0.38% of its cell area. Hold
-on the partition ports, the divided ``ctl_clk`` and the scan paths is repaired after the clock tree, so the final share
-of each level is not known yet.
+2,772.4 um² (placement report), and about 210 um² in the top, from its 2,659.2 um² of placed cells without taps, macros
+and partitions. At placement the top puts one delay cell in front of the macros on each SRAM input net that misses their
+50 ps hold at the fast corner. The placed top has 9 such nets and 0.9 um² of delay cells, 0.03% of its cell area
+(placement hold report). Hold on the partition ports, the divided ``ctl_clk`` and the scan paths is repaired with RVT
+delay cells (HB1xp67 to HB4xp67) after the clock tree, and again on extracted wires after routing. The rx inputs of the
+partition are padded by the partition's own hold repair, because its PHY budgets count from the clock at the pin.
+
+At the top every scan input of a partition gets three HB4xp67 delay cells after the clock tree. Flat timing in shift
+mode read these inputs up to 93 ps short of hold at the slow corner, because the partitions' flops take ``scan_clk``
+later than the top's mean. Shift runs at 10 ns and has the time for them. The partition's timing views carry its scan
+arcs as well as its functional ones (Integration chapter, section Hand-off views), so the top's hold repair in shift
+mode sees these inputs too. The final share of each level is measured by the project's cell check on its final layout.
 
 RVT is the primary threshold voltage, for flops, clock buffers and the port drivers in the constraints, and LVT and SLVT
 are used where timing needs them. SLVT cells must stay under 28% of the cells at each level, about 3,100 in a partition

@@ -18,14 +18,16 @@ The Makefile builds every view from a clean checkout with the installed tools.
      - Contents
    * - Layout (GDS)
      - ``mbr_chan``, ``mbr_top``
-     - the partition alone, and the signed-off top with the four partitions and the macros merged
+     - the partition alone, and the top with the partition's layout copied into its cell, so that no library cell is
+       read twice (the kit has no layout of ``fakeregfile_128x64``, whose cell stays empty)
    * - Abstract (LEF)
      - ``mbr_chan``, ``mbr_top``
      - outline, signal pins, supply pins and routing obstructions (the partition's supply pins are its M6 straps)
    * - Timing model (Liberty)
      - ``mbr_chan``, ``mbr_top``
      - one file for each of the slow, typical and fast corners, each written in a session with that corner alone and from
-       constraints without driving cells, so that clock-to-output and hold figures belong to the corner
+       constraints without driving cells, so that clock-to-output and hold figures belong to the corner, and for the
+       partition the mean clock arrival behind each clock pin at that corner, to which the top's trees are balanced
    * - Netlist and parasitics
      - ``mbr_chan``, ``mbr_top``
      - final Verilog netlist, and SPEF for each corner
@@ -42,6 +44,17 @@ The Makefile builds every view from a clean checkout with the installed tools.
      - outside
      - LEF, Liberty and model of the sequencer's side of the array port, with the timing of the Interface chapter
 
+The partition's abstract keeps its real shapes within 1 um of the edge, where the top's wires reach the pins, and
+closes the rest of every layer in use. Every pin shape is cut out of the obstructions, and the metal that touches a
+signal pin inside the partition is given to that pin, because the abstract writer lists a pin's own metal among the
+obstructions and the top's router would otherwise find no access point on it.
+
+The partition's timing views carry its scan arcs as well as its functional ones. They are written from the functional
+constraints without the driving cells and without the case analysis on ``scan_mode`` and ``scan_en``, with ``scan_clk``
+defined at its 10 ns period, so that the top's shift mode times the paths through the partitions. A view cannot show
+that the partition gates its scan outputs with ``scan_mode``, so the top's functional constraints take those outputs
+as constant 0 and hold ``scan_clk`` low.
+
 Timing through the SRAMs rests on their typical-only Liberty with a 10% derate, so those figures in the top's views are
 estimates until a characterized memory is available.
 
@@ -56,32 +69,36 @@ Abutment
      - Pins
    * - PHY channel *i*
      - west, at ``u_chan``\ *i*, with ``u_chan0`` at the south
-     - ``rx_*``\ *i* and ``tx_*``\ *i* on M4 and M6, level with the partition's own pins, which stand 1.08 um in
-       from the edge
+     - ``rx_*``\ *i* and ``tx_*``\ *i* on M4 and M6, level with the partition's own pins, which stand 4.32 um in
+       from the edge, with a buffer at each port between the two
    * - Array sequencer
-     - notch west edge, x = 126.036, from the inside corner down
+     - notch west edge, x = 129.276, from the inside corner down
      - ``arr_cmd_*`` on M4, one every 0.144 um from y = 111.852 (``arr_cmd_valid``) to 107.676
    * - Array sequencer
      - notch north edge, y = 112.05
-     - on M5, one every 0.144 um: ``core_clk`` at x = 129.228, then ``arr_wvalid`` and ``arr_wdata`` under the
-       write-staging SRAMs up to x = 166.236, then ``arr_rvalid`` and ``arr_rdata`` under the read-alignment SRAMs from
-       x = 171.18 to 208.044
+     - on M5, one every 0.144 um: ``core_clk`` at x = 132.444, then ``arr_wvalid`` and ``arr_wdata`` under the
+       write-staging SRAMs up to x = 169.452, then ``arr_rvalid`` and ``arr_rdata`` under the read-alignment SRAMs from
+       x = 174.396 to 211.26
    * - Manager, reset and test
-     - north edge, east of the partition stack (x from 100.764)
-     - ``axil_*``, ``ctl_irq``, ``ctl_clk_out``, ``ctl_rst_n``, ``core_rst_n``, ``scan_*`` on M5 and M7
+     - north edge, east of the partition stack (x from 104.436)
+     - ``axil_*``, ``ctl_irq``, ``ctl_clk_out``, ``ctl_rst_n``, ``core_rst_n``, ``scan_*`` on M5 and M7, placed after
+       the power grid and clear of its upright straps
 
-Positions are in um from the block's southwest corner, as placed in the top at commit 1425f1b, and the pin order file
-of the hand-off gives every pin. The notch is blocked for placement and routing on every layer, so the sequencer may use
-all of it. The block's signals
-stay on M1 to M7. M8 and M9 carry the power mesh over the whole block, the partitions included.
+Positions are in um from the block's southwest corner, as placed by the top's floorplan, and the pin order file of the
+hand-off gives every pin. The block is 213.246 by 250.02 um, with the notch from x = 129.276 um and up to y = 112.05 um
+(Floorplan chapter, section Top outline). The notch is blocked for placement and routing on every layer, so the
+sequencer may use all of it. The block's signals stay on M1 to M7, and the top routes its clock trees on M4 to M7. M8
+and M9 carry the power mesh over the whole block, the partitions included.
 
 Port budgets
 ------------
 
-Each budget is a limit of the specification. It counts from the mean arrival of the port's clock at the bridge's
-registers behind the port, not from the clock's edge at its pin. An input delay of 350 ps means that the data at the pin
-is valid no later than 350 ps after the edge as the capturing registers see it. A minimum of 0 means that it may change
-as early as that edge and no earlier. Output budgets are read the same way from the launching registers.
+Each budget is a limit of the specification. The PHY budgets count from the edge of the port's clock at its pin, because
+the PHY's clock and data meet at the bridge's west pins and the top has no registers of these clocks. Every other budget
+counts from the mean arrival of the port's clock at the bridge's registers behind the port, not from the clock's edge at
+its pin. An input delay of 350 ps means that the data at the pin is valid no later than 350 ps after the edge from which
+the budget counts. A minimum of 0 means that it may change as early as that edge and no earlier. Output budgets are read
+the same way.
 
 .. list-table::
    :header-rows: 1
@@ -123,12 +140,15 @@ as early as that edge and no earlier. Output budgets are read the same way from 
      - 0, 4,000 ps
      - BUFx4, 5 fF
 
-Because the budgets count from the registers' clock, they compose only if the chip's clock tree delivers each clock to
-the neighbour's registers at the same mean arrival as to the bridge's. For ``core_clk`` the sequencer's registers must
-be balanced to the bridge's, which are planned at about 400 ps after the ``core_clk`` pin. The PHY forwards ``rx_clk``\
-*i* with its data, so a PHY that launches on the forwarded edge must hold each flit at the pins for at least the
-bridge's ``rx_clk`` insertion delay, which is at most 350 ps. The same holds in the other direction for ``tx_clk``\ *i*.
-The measured mean arrivals are in the sign-off reports of each level and in the timing models.
+The budgets of the array and manager ports count from the registers' clock, so they compose only if the chip's clock
+tree delivers each clock to the neighbour's registers at the same mean arrival as to the bridge's. For ``core_clk`` the
+sequencer's registers must be balanced to the bridge's, which the clock-tree stage brings to about 385 ps after the
+``core_clk`` pin at the slow corner (Floorplan chapter, section Clock insertion and skew). The PHY budgets need no such
+balance. A PHY that launches its data on the ``rx_clk``\ *i* edge that it forwards only has to meet the budget at the
+pins, because the partition carries the delay of its own ``rx_clk`` and ``tx_clk`` trees on these paths and its hold
+repair pads the rx inputs. Counted from the registers' mean arrival instead, the rx budget left every rx input of the
+top 127 ps short of hold after the top's clock tree. The measured mean arrivals are in the sign-off reports of each
+level and in the timing models.
 
 AXI4-Lite is checked twice, once against ``ctl_clk`` at the register file and once against ``ctl_clk_out`` at its port,
 with the same delays. The 1.1 ns each way must cover the wire across the die to the manager and back.
@@ -153,7 +173,7 @@ Clocks
      - PHY transmitter *i*, west edge
    * - ``scan_clk``
      - 100 MHz
-     - tester, north edge, used in scan shift and capture only
+     - tester, north edge, used in scan shift and capture only, held low in functional mode
 
 ``core_clk``, the four ``rx_clk`` and the four ``tx_clk`` must come from one reference. Their phases may differ freely,
 but their FIFOs absorb phase only, so a frequency offset between them eventually overflows or starves a FIFO.
@@ -212,12 +232,17 @@ Power
 
 The block has one supply pair, VDD and VSS, at 0.70 V nominal (0.63 V at the slow corner and 0.77 V at the fast one). It
 is fed on its M9 straps. The chiplet's bump map was not available, so the power grid and its IR-drop analysis assume
-bumps on a 40 um grid for each net, VDD from (14, 14) um and VSS offset by 20 um in both directions, each over an M9
-strap of its own net. A bump map with a wider pitch needs the analysis repeated. The static drop is held to 2% of the
-supply, 0.5% inside each partition and 1.5% at the top, with each SRAM counted at 3 mW.
+bumps on a 25 um square grid centred on the block, VDD and VSS alternating in both directions, each a 16 um pad. Every
+bump column has a VDD and a VSS strap on M9 under it, 8 um apart (Floorplan chapter, section Power grid and IR drop,
+gives the positions). A pitch of 25 um is at the fine end of the bump
+pitches of advanced packages, and the drop depends on where the array sits, so the analysis must be repeated on the
+chiplet's real bump map. The static drop is held to 2% of the supply, 0.5% inside each partition and 1.5% at the top.
+Each SRAM draws about 8.5 mW in the analysis, the specification's 3 mW added to about 5.5 mW from its Liberty view at
+the workload's activity.
 
 Status
 ------
 
-No level has been signed off yet. Both levels are placed at full size, the partition in run 002 and the top at commit
-1425f1b, and neither has clock trees or routing. The runs table in ``runs/`` records the state of each level.
+Both levels are built by the flow through clock trees and routing to GDS. The top is built on the routed views of the
+partition, which carry its scan arcs, with a buffer at every PHY port and with its power grid laid out for the assumed
+bump grid of 25 um. The runs table in ``runs/`` records the sign-off state of each level.

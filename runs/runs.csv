@@ -8,3 +8,14 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,ho
 013,2026-12-23,d6c48f8 with the flow uncommitted,mbr_chan,signoff,181.3,0.0,8.6,0,0,2972.5,15240,142.8,4.80,whole sign-off PASS on the layout of 012; figures recorded (replaced by 014)
 014,2026-12-23,3c6b991,mbr_chan,signoff,189.2,0.0,11.9,0,0,2871.9,13593,49.1,1.71,scan chains grouped by clock gate; whole sign-off PASS; figures recorded
 015,2026-12-23,next after 3c6b991 (views without scan arcs),mbr_top,placement,60.2,0.0,-0.1,,,,,,,SS setup core_clk with ideal top clocks on the routed partition views (their clock latency now counted)
+016,2026-12-23,c66bc81,mbr_chan,signoff,157.8,0.0,11.8,0,0,2933.1,14148,,,PHY budgets at the pin; M6 strap pitch 5.376 um; whole sign-off PASS
+017,2026-12-23,2f86c85,mbr_top,cts,67.1,0.0,12.3,,,,19927,97.4,3.7,trees levelled by hand; partition spine; SRAM clock buffers; flow figures at SS/FF on estimated wires
+018,2026-12-23,2f86c85,mbr_top,route,113.8,0.0,12.8,0,0,,20744,38.3,,detailed route to no violation after five layouts; flow figures
+019,2026-12-23,2f86c85 with the flow uncommitted,mbr_top,signoff,38.4,0.0,11.9,0,0,2696.9,,,,first whole sign-off FAIL: gatesim structure crossings ir drc parasitics electrical constrained levels; 20 passed
+020,2026-12-23,5c35ba8 with the flow uncommitted,mbr_top,signoff,55.2,0.0,11.8,0,0,3055.2,25646,,,FAIL: crossings ir electrical; 26 passed
+021,2026-12-23,5c35ba8 with the flow uncommitted,mbr_top,signoff,67.9,0.0,12.3,0,0,3050.0,25552,,,FAIL: ir (VDD 2.80%) electrical (port buffers); 27 passed
+022,2026-12-23,5c35ba8 with the flow uncommitted,mbr_chan,signoff,,,,0,0,2932.1,14096,19.8,,pin clearance in microns; FAIL clocks: 73 ps clock slew at TT on a gated clock behind a BUFx4
+023,2026-12-23,5c35ba8 with the flow uncommitted,mbr_top,signoff,69.6,0.0,11.6,0,0,3036.1,25510,,,port buffers and 25 um bumps: IR 1.497%; FAIL drc (69 V5 at the partitions' west edges) levels; 27 passed
+024,2026-12-23,8f4e0c2,mbr_chan,signoff,157.1,0.0,11.6,0,0,2933.1,14065,109.3,3.73,BUFx12 on gated clocks without a tree; whole sign-off PASS; figures recorded
+025,2026-12-23,ab07575,mbr_top,signoff,24.2,0.0,12.4,0,0,2997.7,24709,,,partition edge vias in the abstract; FAIL drc (one V5 at a partition's south edge); 28 passed
+026,2026-12-23,5f43e0b,mbr_top,signoff,24.2,0.0,12.4,0,0,2997.7,24709,183.6,6.12,whole sign-off PASS (29 checks) with the partition of run 024; IR 1.497%; flat timing and project checks pass; figures recorded
