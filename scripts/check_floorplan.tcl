@@ -198,7 +198,7 @@ proc sinks_of {net} {
 # whether a net reaches a port through repeaters and the scan-out gate
 proc reaches_port {net port} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
     set next {}
     foreach current $frontier {
       foreach bterm [$current getBTerms] {
@@ -223,11 +223,12 @@ proc reaches_port {net port} {
   return 0
 }
 
-# the next chain element behind a net, looking through repeaters that timing repair added
+# the next chain element behind a net, looking through repeaters that repair added (a long scan
+# input at the top took eight)
 proc next_on_chain {net visited_name} {
   upvar $visited_name visited
   set frontier [list $net]
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
     set repeaters {}
     foreach current $frontier {
       foreach iterm [sinks_of $current] {

@@ -39,8 +39,8 @@ dict set targets mbr_top [dict create \
     {* north}
   } \
   sides {
-    notch_west {x 126.036 0.0 112.05}
-    notch_north {y 112.05 126.036 210.006}
+    notch_west {x 129.276 0.0 112.05}
+    notch_north {y 112.05 129.276 213.246}
   } \
   top_layer M7 \
   halo 1.0 \
