@@ -57,3 +57,7 @@ partition of run 024:
    cells placed 24,709            all levels synthesized 56,683  mutants 28/30 and 18/20, coverage 100%
 
 The drc check ran the deck on 115 of the die's 572 windows, as it does on every run; the other windows are not judged.
+
+``make signoff`` then ran end to end on the same layouts (23.6 minutes, sign-off with ``-j 6``): both levels SIGNOFF
+PASS with the same figures, the 42 project checks on the final layouts passing, test-checks 10 of 10, scan shift
+through all 4 + 20 chains and the four-state check passing.
