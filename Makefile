@@ -26,7 +26,24 @@ signoff: mbr_chan-final mbr_top-gds
 	$(MAKE) --no-print-directory -k scan-mbr_chan scan-mbr_top xcheck || status=1; \
 	exit $$status
 
-# continuous integration
+# continuous integration: every step runs, its log in build/ci, and the target fails if any did
+CI_STEPS := signoff-mbr_chan:ci-signoff-mbr_chan signoff-mbr_top:ci-signoff-mbr_top flow-mbr_chan:ci-mbr_chan \
+  early-mbr_chan:ci-early-mbr_chan early-mbr_top:ci-early-mbr_top check-floorplan:ci-check-floorplan \
+  checks-fail-once:test-checks scan-shift:scan-mbr_chan+scan-mbr_top xcheck:xcheck
+
+.PHONY: ci
+ci:
+	@mkdir -p build/ci; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  name=$${step%%:*}; targets=$$(echo $${step#*:} | tr + ' '); start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$targets > build/ci/$$name.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$name ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$name ($$(( $$(date +%s) - start )) s)"; tail -n 40 build/ci/$$name.log; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
 ci-signoff-mbr_chan:
 	$(SIGNOFF) run signoff/mbr_chan.toml --only lock,design,bench,mutants,coverage
 

@@ -28,11 +28,15 @@ Levels and instances
    * - Channel partition
      - ``mbr_chan``
      - ``u_chan0`` to ``u_chan3``
-     - 24,000 each
+     - 24,000 each (corrected to 11,200)
      - 11,181 each at ``RX_FIFO_DEPTH`` = 14 (run 001)
 
-The bridge was planned at about 111,000 cells. After synthesis it has about 56,900, half the estimate, and the Floorplan
-chapter derives both outlines from the measured areas. The partition is hardened once and placed four times. Its RTL
+The bridge was first estimated at about 111,000 cells, with 24,000 for each partition. Synthesis gives a partition of
+about 11,200 cells at ``RX_FIFO_DEPTH`` = 14, the largest depth allowed (run 001), and a top of 12,094, so the planned
+size of the bridge is corrected to about 57,000 cells. The first estimate was made before the RTL, and the partition's
+registers, most of them in its two FIFOs, came to half of what it assumed. Nothing was added or removed to reach either
+figure. The sign-off limits plan 22,400 cells for a partition and 30,000 for the top, twice the synthesized partition
+and twice the top's estimate of 15,000. The Floorplan chapter derives both outlines from the measured areas. The partition is hardened once and placed four times. Its RTL
 stays in the top's file list and is instantiated without a parameter override, so that simulation, equivalence and
 layout see one design.
 

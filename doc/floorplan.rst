@@ -79,8 +79,8 @@ placed at about 69%, which is why the core is sized from the area with scan flop
 worst setup slack of +174.5 ps on ``core_clk`` at the slow corner with ideal clocks, on the CRC updates of the framer
 and the assembler.
 
-The plan estimated 24,000 cells and an outline of about 105 by 52.5 um. The synthesized partition has less than half
-that count (run 001). Registers take about three quarters of its area, most of them in the two FIFOs and the request
+The first estimate was 24,000 cells and an outline of about 105 by 52.5 um. The synthesized partition has less than
+half that count (run 001), and its planned size is corrected to 11,200 cells (Architecture chapter). Registers take about three quarters of its area, most of them in the two FIFOs and the request
 and return paths, and the logic between them is shallow.
 
 Partition pins
@@ -430,7 +430,7 @@ Power grid and IR drop
 
 The partition has M1 and M2 rails, M5 straps every 1.792 um and M6 straps every 5.376 um, and exposes its M6 straps as
 pins. The M5 pitch is a third of the M6 pitch because, with M5 at the M6 pitch, the layout tool's estimate at placement
-was a drop of 0.87% inside the partition, against its share of 0.5% (run 002).
+was a drop of 0.87% inside the partition, against the share of 0.5% that the partition then had (run 002).
 
 The top has the same rails in its own standard-cell area, with M5 straps every 5.4 um and M6 straps at the partition's
 5.376 um. The top's M6 pairs run on the partition's own phase, from y = 1.449 um, because the partition counts its
@@ -472,14 +472,18 @@ where the array sits. In a development run, moves of the array by up to 3.5 um g
      - Per rail
      - At 0.70 V
    * - Inside a partition, from its M6 pins
-     - 0.5%
-     - 3.5 mV
+     - 0.25%
+     - 1.75 mV
    * - Top, from the bumps to every cell, SRAM and partition pin
-     - 1.5%
-     - 10.5 mV
+     - 1.75%
+     - 12.25 mV
    * - Total, limit of the specification
      - 2%
      - 14 mV
+
+The shares were divided again once both levels had been measured: the partition read 0.09% (run 024) and the top
+1.497% (run 026), so the partition's share went from 0.5% to 0.25% and the top's from 1.5% to 1.75%. The total is
+unchanged.
 
 In the drop analysis each SRAM draws about 8.5 mW, the specification's 3 mW added to about 5.5 mW that its Liberty
 view gives at the workload's activity. The eight draw about 68 mW, or 97 mA at 0.70 V. The logic's power comes from the

@@ -8,7 +8,8 @@ the notch at its southeast corner, and it reaches the chiplet manager across the
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout with the installed tools.
+The table lists the views that chip integration takes from the block. Those marked as not yet built are described as
+they are planned, and no make target writes them yet.
 
 .. list-table::
    :header-rows: 1
@@ -16,33 +17,51 @@ The Makefile builds every view from a clean checkout with the installed tools.
    * - View
      - Level
      - Contents
+     - Built by
    * - Layout (GDS)
      - ``mbr_chan``, ``mbr_top``
      - the partition alone, and the top with the partition's layout copied into its cell, so that no library cell is
        read twice (the kit has no layout of ``fakeregfile_128x64``, whose cell stays empty)
+     - ``make mbr_chan-gds mbr_top-gds``
    * - Abstract (LEF)
-     - ``mbr_chan``, ``mbr_top``
+     - ``mbr_chan``
      - outline, signal pins, supply pins and routing obstructions (the partition's supply pins are its M6 straps)
+     - ``make mbr_chan-views``
+   * - Abstract (LEF)
+     - ``mbr_top``
+     - the L with the notch cut out, obstructed on every layer
+     - not yet built
    * - Timing model (Liberty)
-     - ``mbr_chan``, ``mbr_top``
+     - ``mbr_chan``
      - one file for each of the slow, typical and fast corners, each written in a session with that corner alone and from
-       constraints without driving cells, so that clock-to-output and hold figures belong to the corner, and for the
-       partition the mean clock arrival behind each clock pin at that corner, to which the top's trees are balanced
+       constraints without driving cells, so that clock-to-output and hold figures belong to the corner, and the mean
+       clock arrival behind each clock pin at that corner, to which the top's trees are balanced
+     - ``make mbr_chan-views``
+   * - Timing model (Liberty)
+     - ``mbr_top``
+     - one file for each corner, written as the partition's are
+     - not yet built
    * - Netlist and parasitics
      - ``mbr_chan``, ``mbr_top``
-     - final Verilog netlist, and SPEF for each corner
+     - final Verilog netlist, and SPEF from the flow's own extraction (sign-off extracts every corner in
+       its own run); SPEF files for each corner are not yet written as views
+     - ``make mbr_chan-route mbr_top-route``
    * - Constraints (SDC)
      - ``mbr_chan``, ``mbr_top``
      - one file for each mode, ``func`` and ``shift``, in ps and fF
+     - committed under ``constraints/``
    * - Pin order
      - ``mbr_chan``, ``mbr_top``
      - every pin with its edge, layer and position, as the floorplan placed it
+     - not yet built
    * - PHY channel black box
      - outside
      - LEF, Liberty and model of one PHY channel's side of the interface as the bridge sees it
+     - not yet built
    * - Array sequencer black box
      - outside
      - LEF, Liberty and model of the sequencer's side of the array port, with the timing of the Interface chapter
+     - not yet built
 
 The partition's abstract keeps its real shapes within 1 um of the edge, where the top's wires reach the pins, and
 closes the rest of every layer in use. Every pin shape is cut out of the obstructions, and the metal that touches a
@@ -236,9 +255,9 @@ bumps on a 25 um square grid centred on the block, VDD and VSS alternating in bo
 bump column has a VDD and a VSS strap on M9 under it, 8 um apart (Floorplan chapter, section Power grid and IR drop,
 gives the positions). A pitch of 25 um is at the fine end of the bump
 pitches of advanced packages, and the drop depends on where the array sits, so the analysis must be repeated on the
-chiplet's real bump map. The static drop is held to 2% of the supply, 0.5% inside each partition and 1.5% at the top.
-Each SRAM draws about 8.5 mW in the analysis, the specification's 3 mW added to about 5.5 mW from its Liberty view at
-the workload's activity.
+chiplet's real bump map. The static drop is held to 2% of the supply, 0.25% inside each partition and 1.75% at the top.
+Each SRAM counts in the analysis with the power of its clock pin in its Liberty view, about 5.5 mW at the workload's
+activity, plus the specification's 3 mW, about 8.5 mW in all.
 
 Status
 ------

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 22400
 
 [timing]
 
@@ -28,8 +28,12 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
+[[goal]]
+figure = "die_area_um2"
+max = 4850
+
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 0.25
 
 [routing]
 top_layer = "M6"

@@ -85,8 +85,12 @@ min = 100
 figure = "bench_max_read_latency_cycles"
 max = 40
 
+[[goal]]
+figure = "die_area_um2"
+max = 53320
+
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 1.75
 
 [power]
 macro_mw.fakeregfile_128x64 = 3.0

@@ -4,7 +4,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails on M1 and M2, straps on M5 and M6; the M6 straps are the partition's supply pins.
-# M5 straps at a third of the M6 pitch keep the rails' drop inside the partition's 0.5% share
+# M5 straps at a third of the M6 pitch keep the rails' drop inside the partition's 0.25% share
 # around the CRC logic, where the drop peaks.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
