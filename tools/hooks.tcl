@@ -2,3 +2,10 @@
 
 # buffer ports under case analysis too (scan_en, scan_mode), which else keep all their loads
 set repair_design_options {-case_ports}
+
+# The layout tool's noise cures sharpen the edges of nets into and over hardened blocks and cut
+# long wires, against crosstalk that sign-off does not time and no limit asks for. At the top
+# they took about 7,400 buffers and 50 ps of setup (see the runs table), so they are off there.
+proc design_loaded {} {
+  set_signoff_parts -noise_cures 0
+}
