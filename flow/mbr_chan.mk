@@ -4,7 +4,7 @@ endif
 
 CHAN_DIR ?= build/mbr_chan
 # the top takes its views of the partition from the routed database
-CHAN_VIEW_DB ?= $(CHAN_DIR)/5_route.odb
+CHAN_VIEW_DB ?= $(CHAN_DIR)/6_eco.odb
 CHAN_RTL := $(shell tclsh flow/common/rtl_files.tcl mbr_chan $(wildcard rtl/*.sv))
 CHAN_SDC := constraints/mbr_chan.func.sdc constraints/mbr_chan.shift.sdc
 CHAN_FLOW := $(sort $(wildcard flow/common/*.tcl)) flow/mbr_chan/setup.tcl $(CHAN_SDC)
@@ -18,7 +18,7 @@ CHAN_SYNTH_OPTIONS = -top mbr_chan -vt "R L SL" -sdc constraints/mbr_chan.func.s
 CHAN_SLOW_LIBS := $(foreach flavor,RVT LVT SLVT,$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*)))
 
 .PHONY: mbr_chan-synth mbr_chan-floorplan mbr_chan-place-global mbr_chan-scan mbr_chan-place \
-        mbr_chan-cts mbr_chan-route mbr_chan-gds mbr_chan-final \
+        mbr_chan-cts mbr_chan-route mbr_chan-eco mbr_chan-gds mbr_chan-final \
         mbr_chan-checks mbr_chan-equiv ci-mbr_chan mbr_chan-clean FORCE
 .DELETE_ON_ERROR:
 
@@ -29,6 +29,7 @@ mbr_chan-scan: $(CHAN_DIR)/3_scan.odb
 mbr_chan-place: $(CHAN_DIR)/3_place.odb
 mbr_chan-cts: $(CHAN_DIR)/4_cts.odb
 mbr_chan-route: $(CHAN_DIR)/5_route.odb
+mbr_chan-eco: $(CHAN_DIR)/6_eco.odb
 mbr_chan-gds: $(CHAN_DIR)/final.gds
 mbr_chan-final: mbr_chan-gds mbr_chan-views
 mbr_chan-checks: $(CHAN_DIR)/reports/checks.txt
@@ -105,12 +106,20 @@ $(CHAN_DIR)/4_cts.inputs: $(CHAN_DIR)/3_place.odb FORCE
 $(CHAN_DIR)/4_cts.odb: $(CHAN_DIR)/4_cts.inputs
 	$(call chan_run,$(PNR) flow/mbr_chan/cts.tcl,4_cts)
 
-# global and detailed routing, fill, and the routed DEF ahead of any extraction
+# global and detailed routing with repair on the global routes
 $(CHAN_DIR)/5_route.inputs: $(CHAN_DIR)/4_cts.odb FORCE
 	$(call chan_inputs,$< $(CHAN_FLOW) flow/mbr_chan/route.tcl,$(PNR))
 
-$(CHAN_DIR)/5_route.odb $(CHAN_DIR)/final.def $(CHAN_DIR)/final.v &: $(CHAN_DIR)/5_route.inputs
+$(CHAN_DIR)/5_route.odb: $(CHAN_DIR)/5_route.inputs
 	$(call chan_run,$(PNR) flow/mbr_chan/route.tcl,5_route)
+
+# repair on extracted wires, the changed nets routed again, fill, and the routed DEF ahead of any
+# extraction
+$(CHAN_DIR)/6_eco.inputs: $(CHAN_DIR)/5_route.odb FORCE
+	$(call chan_inputs,$< $(CHAN_FLOW) flow/mbr_chan/eco.tcl,$(PNR))
+
+$(CHAN_DIR)/6_eco.odb $(CHAN_DIR)/final.def $(CHAN_DIR)/final.v &: $(CHAN_DIR)/6_eco.inputs
+	$(call chan_run,$(PNR) flow/mbr_chan/eco.tcl,6_eco)
 
 # layout, streamed from the routed DEF with the cells kept as instances
 $(CHAN_DIR)/final.inputs: $(CHAN_DIR)/final.def FORCE

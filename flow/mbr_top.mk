@@ -18,7 +18,7 @@ TOP_PNR = BUILD_DIR=$(TOP_DIR) CHAN_VIEWS=$(CHAN_VIEWS) $(PNR)
 TOP_SYNTH_OPTIONS = -top mbr_top -vt "R L SL" -sdc constraints/mbr_top.func.sdc \
   -lib $(CHAN_VIEWS)/mbr_chan_SS.lib -lib $(SRAM_LIB)
 
-.PHONY: mbr_chan-views mbr_top-synth mbr_top-floorplan mbr_top-place-global mbr_top-scan mbr_top-place mbr_top-cts mbr_top-route mbr_top-gds \
+.PHONY: mbr_chan-views mbr_top-synth mbr_top-floorplan mbr_top-place-global mbr_top-scan mbr_top-place mbr_top-cts mbr_top-route mbr_top-eco mbr_top-gds \
         early-mbr_top mbr_top-clean FORCE
 .DELETE_ON_ERROR:
 
@@ -30,6 +30,7 @@ mbr_top-scan: $(TOP_DIR)/3_scan.odb
 mbr_top-place: $(TOP_DIR)/3_place.odb
 mbr_top-cts: $(TOP_DIR)/4_cts.odb
 mbr_top-route: $(TOP_DIR)/5_route.odb
+mbr_top-eco: $(TOP_DIR)/6_eco.odb
 mbr_top-gds: $(TOP_DIR)/final.gds
 
 mbr_top-clean:
@@ -115,12 +116,20 @@ $(TOP_DIR)/4_cts.inputs: $(TOP_DIR)/3_place.odb $(CHAN_LATENCY_FILES) FORCE
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.inputs
 	$(call top_run,$(TOP_PNR) flow/mbr_top/cts.tcl,$(TOP_DIR)/logs/4_cts.log)
 
-# global and detailed routing with repair, fill, extraction
+# global and detailed routing with repair on the global routes
 $(TOP_DIR)/5_route.inputs: $(TOP_DIR)/4_cts.odb FORCE
 	$(call top_inputs,$< $(TOP_FLOW) flow/mbr_top/route.tcl,$(PNR))
 
-$(TOP_DIR)/5_route.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/5_route.inputs
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.inputs
 	$(call top_run,$(TOP_PNR) flow/mbr_top/route.tcl,$(TOP_DIR)/logs/5_route.log)
+
+# repair on extracted wires, the changed nets routed again, fill, and the routed DEF ahead of any
+# extraction
+$(TOP_DIR)/6_eco.inputs: $(TOP_DIR)/5_route.odb FORCE
+	$(call top_inputs,$< $(TOP_FLOW) flow/mbr_top/eco.tcl,$(PNR))
+
+$(TOP_DIR)/6_eco.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/6_eco.inputs
+	$(call top_run,$(TOP_PNR) flow/mbr_top/eco.tcl,$(TOP_DIR)/logs/6_eco.log)
 
 # layout merged with the partition's
 $(TOP_DIR)/final.inputs: $(TOP_DIR)/final.def $(CHAN_DIR)/final.gds $(CHAN_VIEWS)/mbr_chan.lef FORCE

@@ -15,7 +15,6 @@ report_stage 5_global_route
 # repair on global routes
 global_route -start_incremental
 repair_timing -setup
-set area_before_hold [cell_area]
 # RVT delay cells serve hold at about half the area of buffer chains
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5
@@ -25,42 +24,4 @@ global_route -end_incremental -congestion_report_file $reports/5_global_route_co
 # detailed route
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
 
-# Hold is repaired once more on extracted wires, because the global routes read it up to 4 ps
-# better than extraction does. Extraction drops the router's patches, so the changed nets and the
-# patches are routed again before anything is written.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_route_hold.spef
-read_spef $build/5_route_hold.spef
-global_route -start_incremental
-repair_timing -hold -hold_margin 5
-set hold_area [expr {[cell_area] - $area_before_hold}]
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
-check_antennas -report_file $reports/5_route_antenna.txt
-
-# fill every gap in the rows, each flavour with its own fillers; the taps stay
-set fillers {}
-foreach flavor {R L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$flavor
-  }
-}
-filler_placement $fillers
-check_placement
-global_connect
-
-# the database and the DEF are written ahead of extraction, which drops the router's patches
-save_stage 5_route final.def
-write_verilog $build/final.v
-
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
-report_stage 5_route
-report_clock_trees 5_route
-report_cell_counts $reports/5_route_counts.txt
-set out [open $reports/5_route_counts.txt a]
-puts $out [format "hold cells   %8.1f um2 added after the tree" $hold_area]
-close $out
+save_stage 5_route

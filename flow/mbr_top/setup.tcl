@@ -52,6 +52,9 @@ if {[info exists netlist]} {
 } else {
   read_db $build/$start_db
 }
+if {[llength [info procs design_loaded]]} {
+  design_loaded
+}
 
 # both modes, functional first, at every corner
 set modes {func shift}
@@ -79,4 +82,41 @@ proc read_constraints_on_tree {} {
     set_propagated_clock [all_clocks]
   }
   set_mode [lindex $modes 0]
+}
+
+# Detailed routing, then the nets that still have a violation are ripped up and routed again
+# from fresh guides, up to three times: a few pin wires at the srams' edges were left touching
+# the macros' supply stripes in one round out of several.
+proc route_detail {report} {
+  set block [ord::get_db_block]
+  detailed_route -output_drc $report -verbose 1
+  for {set round 0} {$round < 3} {incr round} {
+    set names {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*srcs:} $line]} {
+        foreach source [regexp -all -inline {net:\S+} $line] {
+          set name [string range $source 4 end]
+          if {$name ni {VDD VSS}} {
+            lappend names $name
+          }
+        }
+      }
+    }
+    close $file
+    set names [lsort -unique $names]
+    if {![llength $names]} {
+      return
+    }
+    puts "detailed route: [llength $names] nets with violations routed again"
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report -verbose 1
+  }
 }
