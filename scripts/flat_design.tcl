@@ -129,20 +129,179 @@ foreach mode {func shift} {
 read_parasitics $parasitics
 
 # parasitics annotation
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set section ""
+set unannotated_drivers {}
+set partial_drivers {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> unannotated]} {
+    set section unannotated_drivers
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
+    set section partial_drivers
+  } elseif {$section ne "" && [string trim $line] ne ""} {
+    lappend $section [string trim $line]
+  }
+}
+if {![info exists unannotated] || ![info exists partial]
+    || [llength $unannotated_drivers] != $unannotated || [llength $partial_drivers] != $partial} {
   error "the parasitics annotation report cannot be read"
 }
 set net_count [llength [get_nets -hierarchical *]]
-# A net that crosses a partition's edge is annotated in part when one level's file is missing or
-# does not fit its netlist.
-if {!$development && $partial > 0} {
-  error "$partial drivers have parasitics in part only, so a level's parasitics are missing or do not fit"
+
+# A net that crosses a partition's edge counts as annotated when either level's file holds a part
+# of it, so each side of every partition pin is looked up in its own level's file. A side that
+# connects to nothing else has no wire to extract.
+proc spef_nets {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set start [string first "\n*D_NET " $text]
+  set names {}
+  foreach {match id name} [regexp -all -inline -line {^\*(\d+)\s+(\S+)\s*$} [string range $text 0 $start]] {
+    dict set names *$id $name
+  }
+  set nets {}
+  foreach {match net} [regexp -all -inline -line {^\*D_NET\s+(\S+)} [string range $text $start end]] {
+    if {[dict exists $names $net]} {
+      set net [dict get $names $net]
+    }
+    dict set nets [string map {\\ {}} $net] 1
+  }
+  return $nets
 }
-# outputs that drive nothing, such as unused adder carries, have no wire to extract
-if {!$development && $unannotated > 0.05 * $net_count} {
-  error "$unannotated of $net_count nets have no parasitics"
+
+proc connections {net} {
+  set count 0
+  foreach kind {pin_iterator term_iterator} {
+    set iterator [$net $kind]
+    while {[$iterator has_next]} {
+      $iterator next
+      incr count
+    }
+    $iterator finish
+  }
+  return $count
+}
+
+proc flat_driver {pin} {
+  set driver $pin
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_driver] && ([$other is_leaf] || [$other is_top_level_port])} {
+      set driver $other
+    }
+  }
+  $iterator finish
+  return [get_full_name $driver]
+}
+
+set edge_gaps {}
+set edge_drivers {}
+if {!$development && [llength $partitions]} {
+  set file_nets {}
+  foreach {instance file} $parasitics {
+    if {![dict exists $file_nets $file]} {
+      dict set file_nets $file [spef_nets $file]
+    }
+  }
+  set top_nets [dict get $file_nets [dict get $parasitics ""]]
+  foreach instance $partitions {
+    set inner_nets [dict get $file_nets [dict get $parasitics $instance]]
+    foreach pin [get_pins $instance/*] {
+      set sides {}
+      set inner [sta::Term_net [$pin term]]
+      if {$inner ne "NULL" && [connections $inner] > 1} {
+        set name [string range [get_full_name $inner] [string length $instance/] end]
+        if {![dict exists $inner_nets [string map {\\ {}} $name]]} {
+          lappend sides inside
+        }
+      }
+      set outer [$pin net]
+      if {$outer ne "NULL" && [connections $outer] > 1} {
+        if {![dict exists $top_nets [string map {\\ {}} [get_full_name $outer]]]} {
+          lappend sides outside
+        }
+      }
+      if {[llength $sides]} {
+        lappend edge_gaps "[get_full_name $pin] [join $sides { and }]"
+        lappend edge_drivers [flat_driver $pin]
+      }
+    }
+  }
+}
+
+# Every driver without parasitics falls in one class. A supply or a constant (tie cell, or a net
+# that case analysis holds in both modes) is never timed, and an output that drives no pin, such
+# as an unused adder carry or an unread input port, has no wire to extract. Any other is a signal
+# net timed without its wire, and a name that cannot be found counts as one.
+proc leaf_loads {pin} {
+  set count 0
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+      incr count
+    }
+  }
+  $iterator finish
+  return $count
+}
+
+proc driver_class {name} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set port [get_ports -quiet $name]
+    if {[llength $port] != 1} {
+      return [list signal "not found"]
+    }
+    set pin [sta::get_port_pin $port]
+    set kind "input port"
+  } else {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set kind "[regsub {_ASAP7_75t_[A-Z]+$} $cell {}] [$pin port_name]"
+  }
+  set net [$pin net]
+  if {[$pin is_pwr_gnd] || ($net ne "NULL" && ([$net is_power] || [$net is_ground]))} {
+    return [list supply $kind]
+  }
+  if {[leaf_loads $pin] == 0} {
+    return [list "no load" $kind]
+  }
+  foreach mode {func shift} {
+    set_mode $mode
+    if {[sta::pin_sim_logic_value $pin] ni {0 1}} {
+      return [list signal $kind]
+    }
+  }
+  return [list constant $kind]
+}
+
+# a signal driver whose net lacks one part is listed as annotated in part
+set driver_classes [dict create constant {} supply {} "no load" {} signal {} "in part" {}]
+set classified {}
+foreach name $unannotated_drivers {
+  lassign [driver_class $name] class kind
+  dict lappend driver_classes $class [list $name $kind]
+  dict set classified $name 1
+}
+foreach name [concat $partial_drivers $edge_drivers] {
+  if {[dict exists $classified $name]} {
+    continue
+  }
+  lassign [driver_class $name] class kind
+  if {$class eq "signal"} {
+    set class "in part"
+  }
+  dict lappend driver_classes $class [list $name $kind]
+  dict set classified $name 1
+}
+set unexplained [expr {[llength [dict get $driver_classes signal]] + [llength [dict get $driver_classes "in part"]]}]
+
+# Flat timing reports the classes and judges them on a line of its own. The other checks that
+# read this file stop at a signal net without parasitics, because their figures would be early.
+if {!$development && $unexplained > 0 && ![info exists annotation_in_report]} {
+  error "$unexplained signal drivers have no parasitics or have them in part only"
 }
 
 # clocks and registers

@@ -10,6 +10,7 @@ set table {}
 set verdicts {}
 
 if {[catch {
+  set annotation_in_report 1
   source scripts/flat_design.tcl
 
   # inputs
@@ -27,7 +28,40 @@ if {[catch {
   dict for {mode file} $constraints {
     lappend table [format "  %-12s %-8s %s" constraints $mode $file]
   }
-  lappend table [format "  %d nets, %d drivers without parasitics, %d with them in part" $net_count $unannotated $partial]
+  lappend table [format "  %d nets, %d drivers without parasitics, %d with them in part, %d partition pins with a side unextracted" \
+    $net_count $unannotated $partial [llength $edge_gaps]]
+  lappend table ""
+
+  # drivers without parasitics by class, with one example of each kind of driver
+  lappend table [format "%-10s %8s  %s" class drivers "kinds of driver (example)"]
+  dict for {class drivers} $driver_classes {
+    set counts {}
+    set examples {}
+    foreach driver $drivers {
+      lassign $driver name kind
+      dict incr counts $kind
+      if {![dict exists $examples $kind]} {
+        dict set examples $kind $name
+      }
+    }
+    set kinds {}
+    dict for {kind count} $counts {
+      lappend kinds [list $count $kind]
+    }
+    set listed {}
+    foreach entry [lrange [lsort -integer -decreasing -index 0 $kinds] 0 5] {
+      lassign $entry count kind
+      lappend listed "$kind $count ([dict get $examples $kind])"
+    }
+    if {[llength $kinds] > 6} {
+      lappend listed "[expr {[llength $kinds] - 6}] more kinds"
+    }
+    lappend table [string trimright [format "%-10s %8d  %s" $class [llength $drivers] [join $listed ", "]]]
+  }
+  if {[llength $edge_gaps]} {
+    lappend table "" "partition pins with a side unextracted: [join [lrange $edge_gaps 0 5] {, }][expr {[llength $edge_gaps] > 6 ? ", ..." : ""}]"
+  }
+  lappend verdicts [list flat_parasitics.$design.$corner [expr {$unexplained == 0}] $unexplained ==0]
   lappend table ""
 
   # worst and total negative slack per capture clock
@@ -92,31 +126,25 @@ if {[catch {
 
   # setup is judged at the slow corner, hold at every corner
   if {$corner eq "SS"} {
-    lappend verdicts [list flat_setup.$design.$corner $worst_setup]
+    lappend verdicts [list flat_setup.$design.$corner [expr {$worst_setup >= 0}] [format %+.1fps $worst_setup] >=0ps]
   } else {
     lappend table [format "setup at %s: %.1f ps, reported and not judged" $corner $worst_setup]
   }
-  lappend verdicts [list flat_hold.$design.$corner $worst_hold]
+  lappend verdicts [list flat_hold.$design.$corner [expr {$worst_hold >= 0}] [format %+.1fps $worst_hold] >=0ps]
 } message]} {
   if {[regexp {^[A-Z]+-[0-9]+$} $message]} {
     append message ", see the run's log"
   }
   lappend table "" "ERROR $message"
-  set verdicts [list [list flat_timing.$design_name.$corner_name error $message]]
+  set verdicts [list [list flat_timing.$design_name.$corner_name 0 no-figure ">=0ps ($message)"]]
 }
 
 set failed 0
 foreach verdict $verdicts {
-  lassign $verdict name figure message
-  if {$figure eq "error"} {
-    set line "$label $name FAIL no-figure >=0ps ($message)"
+  lassign $verdict name passed figure limit
+  set line "$label $name [expr {$passed ? "PASS" : "FAIL"}] $figure $limit"
+  if {!$passed} {
     set failed 1
-  } else {
-    set result [expr {$figure >= 0 ? "PASS" : "FAIL"}]
-    set line [format "%s %s %s %+.1fps >=0ps" $label $name $result $figure]
-    if {$result eq "FAIL"} {
-      set failed 1
-    }
   }
   lappend table $line
   puts $line

@@ -28,7 +28,7 @@ CHECK_DEFS.mbr_chan ?= placed:$(CHAN_DIR)/3_place.def final:$(CHAN_DIR)/final.de
 CHECK_DEFS.mbr_top ?= placed:$(TOP_DIR)/3_place.def final:$(TOP_DIR)/final.def
 
 .PHONY: check-flat check-clocks check-cells check-dev test-checks test-check-cells test-check-flat \
-        test-check-clocks test-check-layouts
+        test-check-clocks test-check-layouts test-check-flat-edges
 
 # A run that stops before it writes its CHECK lines gets a FAIL line of its own: $(1) the check's
 # name, $(2) the run's report and log without their extension.
@@ -113,7 +113,7 @@ TEST_NETLIST ?= $(CHAN_DIR)/final.v
 TEST_SPEF ?= $(CHAN_DIR)/final.spef
 BAD_INPUTS = $(PYTHON3) tests/checks/bad_inputs.py
 
-test-checks: test-check-cells test-check-flat test-check-clocks
+test-checks: test-check-cells test-check-flat test-check-clocks test-check-scan
 	@cat $(foreach test,$^,$(TEST_DIR)/$(test).results) > $(TEST_DIR)/results.txt
 	@echo "test-checks: $$(grep -c '^TEST [^ ]* PASS' $(TEST_DIR)/results.txt) passed, $$(grep -c '^TEST [^ ]* FAIL' $(TEST_DIR)/results.txt) failed"
 	@! grep -q '^TEST [^ ]* FAIL' $(TEST_DIR)/results.txt
@@ -162,13 +162,14 @@ flat_test_run = FLAT_DESIGN=mbr_chan CORNER=SS CHAN_OUT=$(3) REPORT=$(1).txt $(4
   $(call kept_status,$(1))
 
 # sign-off output folders of the partition: as routed, with every second clock leaf buffer made a
-# delay cell, and without parasitics
+# delay cell, without parasitics, and without the parasitics of one signal net
 test-check-layouts:
 	@mkdir -p $(TEST_DIR)
 	@test -f $(TEST_NETLIST) -a -f $(TEST_SPEF) || { echo "$(TEST_NETLIST) or $(TEST_SPEF) is missing (make mbr_chan-route)"; exit 1; }
 	$(BAD_INPUTS) layout --netlist $(TEST_NETLIST) --spef $(TEST_SPEF) --output $(TEST_DIR)/chan_out
 	$(BAD_INPUTS) layout --netlist $(TEST_NETLIST) --spef $(TEST_SPEF) --output $(TEST_DIR)/slow_leaves_out --slow-clock-leaves
 	$(BAD_INPUTS) layout --netlist $(TEST_NETLIST) --spef $(TEST_SPEF) --output $(TEST_DIR)/bare_out --no-parasitics
+	$(BAD_INPUTS) layout --netlist $(TEST_NETLIST) --spef $(TEST_SPEF) --output $(TEST_DIR)/dropped_net_out --drop-signal-net
 
 test-check-flat: test-check-layouts
 	@rm -f $(TEST_DIR)/$@.results
@@ -178,9 +179,32 @@ test-check-flat: test-check-layouts
 	@$(call flat_test_run,$(TEST_DIR)/flat_short_period,flat_timing,$(TEST_DIR)/chan_out,FLAT_FUNC_SDC=$(TEST_DIR)/short_period.sdc)
 	@$(call flat_test_run,$(TEST_DIR)/flat_hold_margin,flat_timing,$(TEST_DIR)/chan_out,FLAT_FUNC_SDC=$(TEST_DIR)/hold_margin.sdc)
 	@$(call flat_test_run,$(TEST_DIR)/flat_no_parasitics,flat_timing,$(TEST_DIR)/bare_out)
+	@$(call flat_test_run,$(TEST_DIR)/flat_dropped_net,flat_timing,$(TEST_DIR)/dropped_net_out)
 	$(call expect_miss,flat_short_period,$(TEST_DIR)/flat_short_period,flat_setup\.mbr_chan\.SS,$(TEST_DIR)/flat_unchanged,flat_setup\.mbr_chan\.SS,$(TEST_DIR)/$@.results)
 	$(call expect_miss,flat_hold_margin,$(TEST_DIR)/flat_hold_margin,flat_hold\.mbr_chan\.SS,$(TEST_DIR)/flat_unchanged,flat_hold\.mbr_chan\.SS,$(TEST_DIR)/$@.results)
 	$(call expect_miss,flat_no_parasitics,$(TEST_DIR)/flat_no_parasitics,flat_timing\.mbr_chan\.SS,$(TEST_DIR)/flat_unchanged,flat_hold\.mbr_chan\.SS,$(TEST_DIR)/$@.results)
+	$(call expect_miss,flat_dropped_net,$(TEST_DIR)/flat_dropped_net,flat_parasitics\.mbr_chan\.SS,$(TEST_DIR)/flat_unchanged,flat_parasitics\.mbr_chan\.SS,$(TEST_DIR)/$@.results)
+	@cat $(TEST_DIR)/$@.results
+
+# The top read flat with its partitions, from the sign-off outputs, with one partition pin's net
+# unextracted on the partition's side (a request output) or the top's (a return input). These
+# need the routed top, so make signoff runs them and CI does not.
+EDGE_INPUTS = $(BAD_INPUTS) edge --top-netlist $(TOP_OUT)/layout/final.v --top-spef $(TOP_OUT)/parasitics/SS.spef \
+  --partition-netlist $(CHAN_OUT)/layout/final.v --partition-spef $(CHAN_OUT)/parasitics/SS.spef
+flat_top_test_run = FLAT_DESIGN=mbr_top CORNER=SS TOP_OUT=$(2) CHAN_OUT=$(3) REPORT=$(1).txt $(PNR) scripts/flat_timing.tcl \
+  $(call kept_status,$(1))
+
+test-check-flat-edges:
+	@mkdir -p $(TEST_DIR)
+	@rm -f $(TEST_DIR)/$@.results
+	@test -f $(TOP_OUT)/parasitics/SS.spef -a -f $(CHAN_OUT)/parasitics/SS.spef || { echo "the sign-off outputs of both levels are missing under $(TOP_OUT) and $(CHAN_OUT)"; exit 1; }
+	$(EDGE_INPUTS) --pin u_chan2/req_valid --side inside --output $(TEST_DIR)/edge_inside
+	$(EDGE_INPUTS) --pin u_chan1/ret_valid --side outside --output $(TEST_DIR)/edge_outside
+	@$(call flat_top_test_run,$(TEST_DIR)/flat_top_unchanged,$(TOP_OUT),$(CHAN_OUT))
+	@$(call flat_top_test_run,$(TEST_DIR)/flat_edge_inside,$(TEST_DIR)/edge_inside/top,$(TEST_DIR)/edge_inside/chan)
+	@$(call flat_top_test_run,$(TEST_DIR)/flat_edge_outside,$(TEST_DIR)/edge_outside/top,$(TEST_DIR)/edge_outside/chan)
+	$(call expect_miss,flat_edge_inside,$(TEST_DIR)/flat_edge_inside,flat_parasitics\.mbr_top\.SS,$(TEST_DIR)/flat_top_unchanged,flat_parasitics\.mbr_top\.SS,$(TEST_DIR)/$@.results)
+	$(call expect_miss,flat_edge_outside,$(TEST_DIR)/flat_edge_outside,flat_parasitics\.mbr_top\.SS,$(TEST_DIR)/flat_top_unchanged,flat_parasitics\.mbr_top\.SS,$(TEST_DIR)/$@.results)
 	@cat $(TEST_DIR)/$@.results
 
 test-check-clocks: test-check-layouts
@@ -194,3 +218,17 @@ test-check-clocks: test-check-layouts
 	$(call expect_miss,clocks_slow_leaves,$(TEST_DIR)/clocks_slow_leaves,clock_level_skew\.core_clk\.mbr_chan\.SS,$(TEST_DIR)/clocks_unchanged,clock_level_skew\.core_clk\.mbr_chan\.SS,$(TEST_DIR)/$@.results)
 	$(call expect_miss,clocks_no_parasitics,$(TEST_DIR)/clocks_no_parasitics,clock_trees\.mbr_chan\.SS,$(TEST_DIR)/clocks_unchanged,clock_level_skew\.core_clk\.mbr_chan\.SS,$(TEST_DIR)/$@.results)
 	@cat $(TEST_DIR)/$@.results
+
+# buffers and delay cells of the top by net class, at each stage's database
+REPAIR_STAGES ?= 3_place 4_cts 5_route 6_eco
+REPAIR_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(CHAN_VIEWS)/mbr_chan.lef
+
+.PHONY: repair-classes
+repair-classes: $(foreach stage,$(REPAIR_STAGES),$(TOP_DIR)/$(stage).odb)
+	@mkdir -p $(TOP_DIR)/reports/repair
+	@for stage in $(REPAIR_STAGES); do \
+	  DB=$(TOP_DIR)/$$stage.odb LEFS="$(REPAIR_LEFS)" REPORT=$(TOP_DIR)/reports/repair/$$stage.txt \
+	    $(PNR) scripts/repair_buffers.tcl > $(TOP_DIR)/reports/repair/$$stage.log 2>&1 || exit 1; \
+	done
+	$(PYTHON3) scripts/repair_classes.py $(foreach stage,$(REPAIR_STAGES),$(stage):$(TOP_DIR)/reports/repair/$(stage).txt) \
+	  | tee $(TOP_DIR)/reports/repair_classes.txt

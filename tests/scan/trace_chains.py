@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+from dataclasses import dataclass, field
 
 ESCAPED = r"\\\S+"
 PLAIN = r"[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?"
@@ -76,53 +77,82 @@ def base(master):
     return re.sub(r"_ASAP7_75t_[A-Z]+$", "", master)
 
 
+def to_port(netlist, net, stop):
+    """Inversions from net to the scan output stop through buffers and inverters alone, or None."""
+    frontier = [(net, 0)]
+    while frontier:
+        current, inverted = frontier.pop()
+        if current == stop:
+            return inverted
+        for name, pin in netlist.loads.get(current, []):
+            master, pins = netlist.cells[name]
+            kind = base(master)
+            if re.match(r"(BUF|HB)", kind) and pin == "A":
+                frontier.append((pins["Y"], inverted))
+            elif kind.startswith("INV") and pin == "A":
+                frontier.append((pins["Y"], inverted + 1))
+    return None
+
+
+@dataclass
+class Chain:
+    flops: int = 0
+    inversions: int = 0
+    lockups: int = 0
+    buffers: int = 0
+    delay_cells: int = 0
+    names: list = field(default_factory=list)
+
+
 def trace(netlist, start, stop, partition_chains):
-    """Follow one chain from net start to the scan output stop: (flops, inversions, lockups)."""
-    flops = 0
-    inversions = 0
-    lockups = 0
+    """Follow one chain from net start to the scan output stop."""
+    chain = Chain()
     net = start
     seen = set()
     while True:
         if net == stop:
-            return flops, inversions, lockups
+            return chain
         if net in seen:
             raise RuntimeError(f"loop at net {net}")
         seen.add(net)
         steps = []
-        frontier = [(net, 0)]
+        # each branch carries its inversions and the buffers and delay cells on it
+        frontier = [(net, 0, [])]
         while frontier:
-            current, inverted = frontier.pop()
+            current, inverted, repeaters = frontier.pop()
             if current == stop:
-                steps.append(("port", None, stop, inverted))
+                steps.append(("port", None, stop, inverted, repeaters))
                 continue
             for name, pin in netlist.loads.get(current, []):
                 master, pins = netlist.cells[name]
                 kind = base(master)
                 if kind.startswith("SDF") and pin == "SI":
-                    steps.append(("flop", name, pins["QN"], inverted))
+                    steps.append(("flop", name, pins["QN"], inverted, repeaters))
                 elif kind.startswith("DLL") and pin == "D" and name.startswith("scan_lockup"):
-                    steps.append(("lockup", name, pins["Q"], inverted))
-                elif kind.startswith("AND2") and pins.get("Y") == stop:
-                    steps.append(("end", name, stop, inverted))
+                    steps.append(("lockup", name, pins["Q"], inverted, repeaters))
+                elif kind.startswith("AND2") and (gated := to_port(netlist, pins["Y"], stop)) is not None:
+                    steps.append(("end", name, stop, inverted + gated, repeaters))
                 elif master == "mbr_chan" and pin.startswith("scan_in["):
-                    steps.append(("partition", name, pin, inverted))
+                    steps.append(("partition", name, pin, inverted, repeaters))
                 elif re.match(r"(BUF|HB)", kind) and pin == "A":
-                    frontier.append((pins["Y"], inverted))
+                    frontier.append((pins["Y"], inverted, repeaters + [kind]))
                 elif kind.startswith("INV") and pin == "A":
-                    frontier.append((pins["Y"], inverted + 1))
+                    frontier.append((pins["Y"], inverted + 1, repeaters + [kind]))
         if len(steps) != 1:
-            found = ", ".join(f"{kind} {name}" for kind, name, _, _ in steps) or "nothing"
-            raise RuntimeError(f"after {flops} flops the chain from {start} reaches {found}")
-        kind, name, output, inverted = steps[0]
-        inversions += inverted
+            found = ", ".join(f"{step[0]} {step[1]}" for step in steps) or "nothing"
+            raise RuntimeError(f"after {chain.flops} flops the chain from {start} reaches {found}")
+        kind, name, output, inverted, repeaters = steps[0]
+        chain.inversions += inverted
+        chain.delay_cells += sum(1 for cell in repeaters if cell.startswith("HB"))
+        chain.buffers += sum(1 for cell in repeaters if not cell.startswith("HB"))
         if kind == "flop":
             # SDFH has only QN, so every flop inverts
-            flops += 1
-            inversions += 1
+            chain.flops += 1
+            chain.inversions += 1
+            chain.names.append(name)
             net = output
         elif kind == "lockup":
-            lockups += 1
+            chain.lockups += 1
             net = output
         elif kind == "port":
             net = stop
@@ -131,23 +161,32 @@ def trace(netlist, start, stop, partition_chains):
             if partition_chains is None:
                 raise RuntimeError(f"chain enters {name}, and no partition netlist was given")
             index = int(output[len("scan_in["):-1])
-            inner_flops, inner_inversions, inner_lockups = partition_chains[index]
-            flops += inner_flops
-            inversions += inner_inversions
-            lockups += inner_lockups
+            inner = partition_chains[index]
+            chain.flops += inner.flops
+            chain.inversions += inner.inversions
+            chain.lockups += inner.lockups
+            chain.buffers += inner.buffers
+            chain.delay_cells += inner.delay_cells
+            chain.names += [f"{name}/{flop}" for flop in inner.names]
             net = netlist.cells[name][1][f"scan_out[{index}]"]
         else:
-            return flops, inversions, lockups
+            return chain
+
+
+def plain(name):
+    return name.replace("\\", "")
 
 
 def read_report(path):
-    lengths = []
+    """Length, first flop and last flop of each chain that stitching reported."""
+    chains = []
     with open(path) as handle:
         for line in handle:
             fields = line.split()
             if fields and fields[0].startswith("scan_in["):
-                lengths.append(int(fields[2]))
-    return lengths
+                ends = [plain(name) for name in fields[5:7]] if len(fields) >= 7 else [None, None]
+                chains.append((int(fields[2]), *ends))
+    return chains
 
 
 def trace_level(netlist_path, report_path, chains, partition_chains=None, partition_ports=None):
@@ -160,13 +199,21 @@ def trace_level(netlist_path, report_path, chains, partition_chains=None, partit
             result = trace(netlist, f"scan_in[{chain}]", f"scan_out[{chain}]", partition_chains)
         except RuntimeError as error:
             errors.append(f"{netlist_path} chain {chain}: {error}")
-            result = (0, 0, 0)
+            results.append(Chain())
+            continue
         results.append(result)
-        if partition_ports is None or chain not in partition_ports:
-            if chain >= len(expected):
-                errors.append(f"{report_path} has no chain {chain}")
-            elif result[0] != expected[chain]:
-                errors.append(f"{netlist_path} chain {chain}: {result[0]} flops traced, {expected[chain]} in {report_path}")
+        if partition_ports is not None and chain in partition_ports:
+            continue
+        if chain >= len(expected):
+            errors.append(f"{report_path} has no chain {chain}")
+            continue
+        length, first, last = expected[chain]
+        names = [plain(name) for name in result.names]
+        if result.flops != length:
+            errors.append(f"{netlist_path} chain {chain}: {result.flops} flops traced, {length} in {report_path}")
+        elif first is not None and names and (names[0], names[-1]) != (first, last):
+            errors.append(f"{netlist_path} chain {chain}: runs from {names[0]} to {names[-1]}, "
+                          f"from {first} to {last} in {report_path}")
     return results, errors
 
 
@@ -180,6 +227,7 @@ def main():
     parser.add_argument("--partition-chains", type=int, default=4)
     parser.add_argument("--output", required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--order", help="file for each chain's flops in shift order")
     arguments = parser.parse_args()
 
     errors = []
@@ -194,9 +242,15 @@ def main():
     errors += level_errors
 
     with open(arguments.table, "w") as table:
-        table.write(f"{'chain':<6} {'flops':>6} {'lockups':>8} {'inverts':>8}\n")
-        for chain, (flops, inversions, lockups) in enumerate(results):
-            table.write(f"{chain:<6} {flops:>6} {lockups:>8} {inversions % 2:>8}\n")
+        table.write(f"{'chain':<6} {'flops':>6} {'lockups':>8} {'inverts':>8} {'buffers':>8} {'delay cells':>12}\n")
+        for chain, result in enumerate(results):
+            table.write(f"{chain:<6} {result.flops:>6} {result.lockups:>8} {result.inversions % 2:>8} "
+                        f"{result.buffers:>8} {result.delay_cells:>12}\n")
+    if arguments.order:
+        with open(arguments.order, "w") as order:
+            for chain, result in enumerate(results):
+                for position, name in enumerate(result.names):
+                    order.write(f"{chain} {position} {name}\n")
 
     for error in errors:
         print(f"SCAN TRACE FAIL {error}")
@@ -205,8 +259,8 @@ def main():
 
     with open(arguments.output, "w") as output:
         output.write(f"localparam int CHAINS = {arguments.chains};\n")
-        output.write(f"localparam int CHAIN_FLOPS [CHAINS] = '{{{', '.join(str(r[0]) for r in results)}}};\n")
-        output.write(f"localparam bit CHAIN_INVERTS [CHAINS] = '{{{', '.join(str(r[1] % 2) for r in results)}}};\n")
+        output.write(f"localparam int CHAIN_FLOPS [CHAINS] = '{{{', '.join(str(r.flops) for r in results)}}};\n")
+        output.write(f"localparam bit CHAIN_INVERTS [CHAINS] = '{{{', '.join(str(r.inversions % 2) for r in results)}}};\n")
     return 0
 
 
