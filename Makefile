@@ -29,7 +29,8 @@ signoff: mbr_chan-final mbr_top-gds
 # continuous integration: every step runs, its log in build/ci, and the target fails if any did
 CI_STEPS := signoff-mbr_chan:ci-signoff-mbr_chan signoff-mbr_top:ci-signoff-mbr_top flow-mbr_chan:ci-mbr_chan \
   early-mbr_chan:ci-early-mbr_chan early-mbr_top:ci-early-mbr_top check-floorplan:ci-check-floorplan \
-  checks-fail-once:test-checks scan-shift:scan-mbr_chan+scan-mbr_top xcheck:xcheck
+  checks-fail-once:test-checks scan-shift:scan-mbr_chan+scan-mbr_top xcheck:xcheck bench-starts:bench-starts \
+  bench-proofs:bench-proofs
 
 .PHONY: ci
 ci:

@@ -19,7 +19,11 @@ the interface chapter alone. It uses no DPI, writes no files, overrides no param
    * - ``tb/mbr_tb_tests.svh``
      - the runs, included in the bench program
    * - ``tb/tb.mk``
-     - ``make bench`` (the simulator, four states) and ``make bench-verilator``
+     - ``make bench`` (the simulator, four states), ``make bench-verilator``, ``make bench-starts`` and
+       ``make bench-proofs``
+   * - ``tb/proofs/``
+     - formal harnesses for the states that no bench run can reach, with models of the kit cells that the wrappers
+       place
 
 Each run is chosen by ``+test=NAME`` and seeded by ``+seed=N``. ``+period_ns=N`` sets the ``core_clk`` period, and every
 ``rx_clk`` and ``tx_clk`` runs at the same period unless a run changes one on purpose. ``scan_mode`` and ``scan_en``
@@ -81,6 +85,12 @@ Around a reset the specification allows several outcomes, and the model accepts 
   missing reads less those the partition may have lost, and all missing reads.
 * A read issued before a core reset may be lost. The counters start again from zero.
 
+A core reset clears the counters and sticky bits but not the register file. A register read whose address is taken
+before ``core_rst_n`` falls must return the value from before the reset, and one taken at the fifth core edge after the
+fall or later must return zero for every counter, sticky bit and IRQ_STATUS. ID, BUSY_TIME and IRQ_ENABLE keep their
+values, and writes to them during the reset take effect. ``ctl_irq`` must be low from eight core cycles after the fall
+for as long as the reset is held.
+
 Counters and sticky bits are read over AXI4-Lite when the traffic has drained, and must equal the model's figures. The
 exceptions are DISCARD_COUNT, as above, and OVERFLOW_COUNT in an overflow phase. While an ``rx_clk`` runs 4% fast, the
 core side reads one flit in every cycle, so each overflow episode drops a single flit and loses the frame it belongs to.
@@ -117,6 +127,10 @@ Checks in every run
 Runs
 ----
 
+Runs 1 to 12 form the bench list of each level's design file, which the sign-off bench check runs. Run 13 is the
+extra bench of the top's sign-off configuration, which the mutant and coverage checks run and the bench check does not.
+``BENCH_RUNS`` in ``tb/tb.mk`` lists all thirteen.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 6 58 20
@@ -146,7 +160,8 @@ Runs
    * - ``reset_min``
      - 3
      - Every reset at its minimum length from power-up, alone and together, swept over the cycles of frames crossing
-       into and out of ``core_clk``.
+       into and out of ``core_clk``. BUSY_TIME and IRQ_ENABLE are changed before each reset of all domains together
+       and must read their reset values after it.
      - reset lengths
    * - ``tx_reset``
      - 4
@@ -172,22 +187,135 @@ Runs
      - R6
    * - ``phase``
      - 8
-     - Transmit and receive clocks within a few picoseconds of the core edges, with jitter on every clock.
-     - R7
+     - Transmit and receive clocks within a few picoseconds of the core edges, with jitter on every clock. Then every
+       ``rx_clk`` at a quarter of the core rate and every ``tx_clk`` at twice it for 800 cycles, so that the side that
+       reads each FIFO sees the write pointer soon after it moves.
+     - R7, FIFO data
    * - ``slot_phase``
      - 9
-     - A frame after an idle period in each slot phase on each channel, then all channels at random offsets.
-     - R13
+     - A frame after an idle period in each slot phase on each channel, then all channels at random offsets. Then, on
+       each channel in turn, a burst of 12 frames at twice the flit rate, started in each of the four slot phases. Each
+       burst overflows the receive FIFO, and all four must issue the same frames and count the same overflow episodes.
+     - R13, request handshake
    * - ``axil``
      - 10
      - Register access rules, strobes, write-one-to-clear, clearing by any write, SLVERR, a read and a write of one
-       register together, a core reset alone, a ctl reset with the core reset and a ctl reset alone.
-     - registers, R3
+       register together, a core reset alone, a ctl reset with the core reset and a ctl reset alone. Then every
+       register read and written while a core reset is held, and in the first cycle after it, and 16 core resets of the
+       minimum length, each swept by one cycle against a read of a non-zero counter, with ``ctl_irq`` watched during
+       each. Last, reads of READ_COUNT and BANK_CONFLICT swept from eight cycles before their event to ten cycles after
+       it.
+     - registers, counters, R3
    * - ``model``
      - 11
      - A tag reused as soon as the first return flit arrives, a write dropped for a held tag, a conflicting read holding
        its tag, and the review's transmit reset of 10 to 12 cycles.
      - tag rule, R1
+   * - ``saturation``
+     - 13
+     - FRAME_ERROR_COUNT of channels 0 and 2 (a flit with ``rx_sof`` in every cycle) and OVERFLOW_COUNT of channels 1
+       and 3 (stray flits at twice the rate) read 65,534, then 0xFFFF after one more event and after eight more, and
+       count again from zero after a clear.
+     - counters
+
+Power-up states
+---------------
+
+Every reset falls at the first bench event, before any clock edge, so each reset synchronizer clears at once. The
+bench judges nothing until the power-up reset is released, and the RTL's own assertions are off while their reset is
+low and start one cycle after it. After the power-up reset every run reads ID, BUSY_TIME and IRQ_ENABLE, which must
+hold their reset values. ``make bench`` starts the free-running ``ctl_clk`` divider from a random value, because a
+four-state divider never toggles. ``make bench-starts`` runs ``reset_min``, ``reset_alone``, ``tx_reset``,
+``write_reset`` and ``handshake_reset`` again from other power-up states: the whole bridge from random values in the
+simulator, and from three random starts and from all ones in Verilator. All 25 of these runs pass. A copy of the
+register file without the reset of IRQ_ENABLE failed ``reset_min`` from each of the five starts.
+
+Deliberate faults
+-----------------
+
+The sign-off crossing check finds each crossing's structure, but leaves Gray coding, pulse widths and the stability of
+the data to the bench. Each has a patch under ``tests/faults/``, listed as a ``[[fault]]`` of the partition's sign-off
+configuration, which the sign-off bench check must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Patch
+     - Fault
+     - Caught by
+   * - ``binary_pointer``
+     - the receive FIFO's pointers cross in plain binary
+     - the RTL's assertion that each pointer code changes in at most one bit per cycle, in every run; the pointers are
+       not visible at the pins
+   * - ``late_fifo_word``
+     - a receive FIFO entry is written one ``rx_clk`` cycle after the write pointer that covers it has moved
+     - ``phase``, while ``rx_clk`` runs at a quarter of the core rate: the core side reads the entry before it is
+       written, and the array sees commands that match no request
+   * - ``short_frame_pulse``
+     - the transmit FIFO announces each frame to the ``tx_clk`` side by a pulse of one core cycle
+     - ``conflict_reuse``, whose slow ``tx_clk`` misses pulses so that reads never return, and ``phase``, whose jitter
+       shortens a pulse below a ``tx_clk`` period
+
+Proofs
+------
+
+Survivors 92 and 97 of the top's mutant check, in its own draw, cannot be caught at the pins, and survivor 21, which the
+bursts of ``slot_phase`` catch, changes logic that this bridge never uses. ``make bench-proofs`` runs one formal harness
+for each claim below, from ``tb/proofs``, on a copy of the RTL without its concurrent assertions, which the formal front
+end does not read. The integrated clock gate is modelled as a latch and an AND gate, the core clock has an edge at every
+other step, and the core reset pin changes only between rising edges. Each harness also has a cover task, which must
+reach the case that the claim is about.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 50 16
+
+   * - Harness
+     - Survivor
+     - Claim
+     - Method
+   * - ``proof_retire``
+     - 97
+     - In every state that a reset of any length leads to, ``taken`` implies ``taken_valid`` in ``mbr_return``, so
+       ``retire`` is the same with ``taken_valid`` held at 1. Both registers load from ``ret_valid`` at the same edge.
+     - k-induction
+   * - ``proof_read_valid``
+     - 92
+     - With the core reset pin low for at least 10 cycles and released through the reset synchronizer, the design's
+       read pipeline and one whose ``read_valid`` is never cleared agree in every cycle outside the reset, and so do all
+       outputs of ``mbr_array_pipe``. Inside the reset ``entry_read`` is low from the first edge, so the mutant's
+       pipeline is empty after ten edges, and the synchronized reset lasts twelve.
+     - property directed reachability
+   * - ``proof_return_reset``
+     - 92
+     - Two copies of ``mbr_return`` that see the same inputs outside the reset, and reads that differ inside it, give
+       the same outputs outside the reset. Such a read reaches only registers that the reset clears, the status of the
+       first return stage, which is loaded again before it is used, and entry 0 of channel 0's queue, which is written
+       again before it is read.
+     - k-induction
+   * - ``proof_request_buffer``
+     - 21
+     - With the top's accept stage and the assembler taking any flits, the partition's ``full`` never rises, and the
+       spare entry of the request buffer is valid only in a cycle in which the head is taken.
+     - property directed reachability
+
+The read alignment memory is not in the harnesses of survivor 92. The mutant writes words into it during a reset, at the
+{channel, tag} entries of reads issued before the reset. After the reset a return uses a word from that memory only when
+its status is OK, and that word is the one its own read wrote at the alignment stage, one cycle earlier or more, with
+data that both pipelines agree on. The tag rule keeps the entry owned by that read until then, which the pipeline model
+of the Ordering rules chapter checks. A word written during a reset is therefore always written again before it is read.
+Together with the two harnesses this shows that survivor 92 changes no output under resets of the specified length.
+``proof_read_valid`` still passes with the reset pin held for 9 cycles and fails with 8, a length that the specification
+does not allow.
+
+Survivor 21 is not equivalent. It raises ``full`` while one request waits, so the assembler holds back a flit and the
+receive FIFO fills, which the bursts of ``slot_phase`` see as a changed overflow count. ``proof_request_buffer`` shows
+why the design's own hold is never used in this bridge: the assembler completes a frame at most once every four cycles,
+the top takes each request within one rotation, and the partition frees the head in the cycle after the take. The top
+holds its acceptance off only during a core reset, which also resets the partition's core side. The second entry and the
+hold stay in the partition because its interface allows any pattern of ``req_ready``, and a top that skips a slot would
+need them.
 
 Decisions where the specification leaves room
 ---------------------------------------------
@@ -200,6 +328,12 @@ Decisions where the specification leaves room
   new one, and anything in between may return either.
 * The latency limit does not apply while the receive FIFO overflows or while ``tx_clk`` runs slow, because the
   specification assumes equal frequencies.
+* The event of READ_COUNT is the tag check, in the core cycle before the read's command is on the array port, and the
+  event of BANK_CONFLICT is the conflicting request's tag check. A read address is taken at the ``ctl_clk_out`` edge of
+  its handshake, and an event counts as four cycles before it when the edge ends the fourth core cycle after the event
+  or a later one.
+* A read whose address is taken in the first four core cycles of a core reset may return either value, and
+  ``ctl_irq`` may take eight core cycles to follow the sticky bits that the reset clears.
 
 The same-cycle rule for a clear and an event cannot be told from an equally valid clear one cycle later at the pins. The
 sweep therefore checks that the read value steps from 0 through a single 1 to 2 as two back-to-back events move past the
@@ -210,13 +344,23 @@ release, and all three sweeps must step at the same trial.
 Not checked
 -----------
 
-Counter saturation at 0xFFFF needs 65,535 events of one kind and does not fit the run time. The rule that an event at
-least four cycles before a read's address is included is not checked, because event times are not visible at the pins.
-Scan shift is left to the project's scan simulation.
+* Saturation of READ_COUNT, WRITE_COUNT, CONFLICT_COUNT, CRC_ERROR_COUNT, TAG_ERROR_COUNT and DISCARD_COUNT. Their
+  events come at most once every four cycles on a channel, so each would take 262,140 cycles. The 32 counters are one
+  generate body, of which ``saturation`` saturates four instances.
+* The four-cycle rule for the partitions' events (CRC_ERROR, FRAME_ERROR, OVERFLOW) and for DISCARD, whose cycles are
+  not visible at the pins. It is checked for READ_COUNT and BANK_CONFLICT.
+* Gray coding at the pins. The RTL's own assertions check every pointer.
+* The all-ones start in the simulator, whose power-up option gives random values; Verilator runs it.
+* The read alignment memory in the proofs of survivor 92, which rests on the argument above.
+* Scan shift, which is left to the project's scan simulation.
 
 Running
 -------
 
 ``make bench`` runs every entry of ``BENCH_RUNS`` in the simulator, in four states. ``make bench-verilator`` builds the
 bench as the sign-off bench check does and runs the same entries. Both read the kit's models of the cells that the clock
-gate and clock mux wrappers place, where the kit keeps them. Logs are written to ``build/tb``.
+gate and clock mux wrappers place, where the kit keeps them. ``make bench-starts`` runs the reset runs from other
+power-up states, and ``make bench-proofs`` runs the proofs (about six minutes in all). Logs are written to
+``build/tb`` and ``build/proofs``.
+
+The twelve runs of the design's list take 7.1 s together in Verilator, and ``saturation`` 7.6 s.

@@ -93,3 +93,17 @@ load_ff = 5.0
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# The crossing check sees the structure of each crossing. Gray coding, pulse widths and the data's stability are
+# the bench's, so each has a deliberate fault that the bench must catch.
+[[fault]]
+patch = "tests/faults/binary_pointer.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/late_fifo_word.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/short_frame_pulse.patch"
+fails = "bench"

@@ -213,8 +213,10 @@ module mbr_tb;
   int           access_until = -1;
   int           access_count = 0;
   int           read_command_count [4] = '{default: 0};
+  int           read_command_cycle [4] = '{default: 0};
   int           write_command_cycle [4] = '{default: 0};
   int           write_command_history [4][$];
+  logic [23:0]  command_log [4][$];
 
   always @(posedge core_clk) begin
     cycle = cycle + 1;
@@ -259,6 +261,10 @@ module mbr_tb;
         access.address = arr_cmd_addr;
         access.withhold = array_error_mode && arr_cmd_addr[20];
         last_activity = cycle;
+        command_log[arr_cmd_addr[23:22]].push_back(arr_cmd_addr);
+        if (command_log[arr_cmd_addr[23:22]].size() > 64) begin
+          void'(command_log[arr_cmd_addr[23:22]].pop_front());
+        end
         if (cycle >= access_from && cycle < access_until) begin
           access_count++;
         end
@@ -272,6 +278,7 @@ module mbr_tb;
         end else begin
           read_due[cycle + 7] = access;
           read_command_count[arr_cmd_addr[23:22]]++;
+          read_command_cycle[arr_cmd_addr[23:22]] = cycle;
         end
       end
     end else begin
@@ -1037,6 +1044,7 @@ module mbr_tb;
       end
       expect_register(REG_ID, ID_VALUE, "ID after reset");
       expect_register(REG_BUSY_TIME, BUSY_TIME_RESET, "BUSY_TIME after reset");
+      expect_register(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after reset");
     endtask
 
 

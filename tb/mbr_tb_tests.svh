@@ -16,6 +16,9 @@ task automatic test_setup();
     jitter_ps[CORE] = 20;
     ctl_tolerance_ns = 0.045;
   end
+  if (test_name == "saturation") begin
+    watchdog_ps = 90000 * longint'(period_ps);
+  end
 endtask
 
 task automatic run_test();
@@ -29,9 +32,16 @@ task automatic run_test();
     "handshake_reset": test_handshake_reset();
     "conflict_reuse": test_conflict_reuse();
     "phase": test_phase();
-    "slot_phase": test_slot_phase();
-    "axil": test_axil();
+    "slot_phase": begin
+      test_slot_phase();
+      test_burst_phase();
+    end
+    "axil": begin
+      test_axil();
+      test_axil_reset();
+    end
     "model": test_model();
+    "saturation": test_saturation();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
@@ -315,6 +325,10 @@ task automatic test_errors();
   // entry that the core side reads next, and the flits that it drops must leave that entry alone
   set_busy_time(0, 0);
   for (int c = 0; c < 4; c++) begin
+    send_request(c, 1'b0, fresh_tag(c), 4 * c, channel_address(c, 1));
+  end
+  drain();
+  for (int c = 0; c < 4; c++) begin
     model.overflow_episodes[c] = 4;
     model.latency_exempt[c] = 1;
     half_ps[RX + c] = even_ps(0.125 * period_ns);
@@ -478,9 +492,14 @@ task automatic test_reset_min();
   end
 
   for (int d = 0; d < 4; d++) begin
+    write_register(REG_IRQ_ENABLE, 32'(d % 3 + 1));
+    irq_enable_value = 32'(d % 3 + 1);
+    set_busy_time(3, 3);
     wait_frame_start(d);
     wait_cycles(d);
     reset_pulse(1, 1, 4'hF, 4'hF, 10, 151 + 2 * random_range(0, 400));
+    expect_register(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after every reset at minimum length");
+    expect_register(REG_BUSY_TIME, BUSY_TIME_RESET, "BUSY_TIME after every reset at minimum length");
     wait_cycles(50);
     reset_pulse(1, 0, 4'(1 << d), 0, 10, 151 + 2 * random_range(0, 400));
     wait_cycles(50);
@@ -489,7 +508,6 @@ task automatic test_reset_min();
     reset_pulse(1, 0, 0, 4'(1 << d), 10, 151 + 2 * random_range(0, 400));
     wait_cycles(50);
   end
-  expect_register(REG_BUSY_TIME, BUSY_TIME_RESET, "BUSY_TIME after ctl reset at minimum length");
 endtask
 
 // run 5: transmit reset alone at full read rate, released in each phase of the slot counter
@@ -760,6 +778,27 @@ task automatic test_phase();
   wait_cycles(20);
   traffic(1, 80);
   wait_cycles(1000);
+
+  // Each rx_clk at a quarter of the core rate and each tx_clk at twice it. The side that reads a FIFO then
+  // samples the write pointer within a fraction of the writer's cycle, so a word written after its pointer has
+  // moved is read before it is there.
+  drain();
+  for (int c = 0; c < 4; c++) begin
+    jitter_ps[RX + c] = 0;
+    jitter_ps[TX + c] = 0;
+    half_ps[RX + c] = 4 * half_ps[CORE];
+    half_ps[TX + c] = half_ps[CORE] / 2;
+    model.latency_exempt[c] = 1;
+  end
+  wait_cycles(20);
+  traffic(1, 80);
+  wait_cycles(800);
+  drain();
+  for (int c = 0; c < 4; c++) begin
+    half_ps[RX + c] = half_ps[CORE];
+    half_ps[TX + c] = half_ps[CORE];
+    model.latency_exempt[c] = 0;
+  end
 endtask
 
 // run 10: a frame after an idle period, in each of the four slot phases and on each channel
@@ -994,4 +1033,334 @@ task automatic test_model();
   wait_cycles(150);
   gen_on[0] = 0;
   drain();
+endtask
+
+// run 11, second part: register accesses while the core is in reset, and the four-cycle rule for reads after events
+task automatic test_axil_reset();
+  logic [31:0]  value;
+  axil_result_t result;
+  int           fall_cycle;
+  int           c;
+  int           old_count;
+
+  // conflicts on banks 3 and 9 and errors on channels 1 and 2 set counters and sticky bits, and both interrupts
+  // are enabled
+  write_register(REG_IRQ_ENABLE, 32'h3);
+  irq_enable_value = 32'h3;
+  set_busy_time(6, 9);
+  send_request(0, 1'b0, fresh_tag(0), 0, channel_address(0, 1));
+  send_request(0, 1'b0, fresh_tag(0), 3, channel_address(0, 1));
+  send_request(0, 1'b0, fresh_tag(0), 3, channel_address(0, 2));
+  send_request(0, 1'b0, fresh_tag(0), 1, channel_address(0, 1));
+  send_request(2, 1'b1, fresh_tag(2), 8, channel_address(2, 1));
+  send_request(2, 1'b1, fresh_tag(2), 9, channel_address(2, 1));
+  send_request(2, 1'b1, fresh_tag(2), 9, channel_address(2, 2));
+  send_request(2, 1'b1, fresh_tag(2), 10, channel_address(2, 1));
+  send_crc_error(2);
+  send_request(1, 1'b0, fresh_tag(1), 4, channel_address(1, 1));
+  send_flit(1, 1'b1, 1'b0, random128());
+  send_request(1, 1'b0, fresh_tag(1), 5, channel_address(1, 1));
+  drain();
+  check_registers("before a long core reset");
+
+  // a long core reset: every register read and written while it is held
+  after_core_edge(151 + 2 * random_range(0, 400));
+  fall_cycle = cycle;
+  assert_resets(1, 0, 0, 0);
+  irq_low_during_core_reset(fall_cycle, 40);
+  expect_register(REG_ID, ID_VALUE, "ID during a core reset");
+  expect_register(REG_BUSY_TIME, 32'h0000_0906, "BUSY_TIME during a core reset");
+  expect_register(REG_IRQ_ENABLE, 32'h3, "IRQ_ENABLE during a core reset");
+  check_registers("during a core reset");
+  read_register(12'h0FC, value, RESP_SLVERR);
+  if (value !== 0) begin
+    fail($sformatf("unmapped 0x0FC reads 0x%08h during a core reset", value));
+  end
+  write_register(REG_BUSY_TIME, 32'h0000_0A03);
+  model.read_busy = 3;
+  model.write_busy = 10;
+  write_register(REG_IRQ_ENABLE, 32'h1);
+  irq_enable_value = 32'h1;
+  write_register(REG_BANK_CONFLICT, 32'h0000_FFFF);
+  write_register(REG_CHANNEL_ERROR, 32'h1F1F_1F1F);
+  write_register(counter_address(2, COUNT_CRC), 0);
+  write_register(12'h7FC, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+  expect_register(REG_BUSY_TIME, 32'h0000_0A03, "BUSY_TIME written during a core reset");
+  expect_register(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE written during a core reset");
+  check_registers("during a core reset, after writes");
+  release_resets(1, 0, 0, 0);
+  expect_register(REG_BUSY_TIME, 32'h0000_0A03, "BUSY_TIME in the first cycle after a core reset");
+  check_registers("after a long core reset");
+
+  // Core resets of the minimum length swept across a read of a non-zero counter. A read whose address is taken
+  // before the reset falls returns the count, and one taken at the fifth core edge after the fall or later returns
+  // zero.
+  write_register(REG_IRQ_ENABLE, 32'h2);
+  irq_enable_value = 32'h2;
+  set_busy_time(4, 4);
+  for (int trial = 0; trial < 16; trial++) begin
+    c = trial % 4;
+    send_crc_error(c);
+    send_crc_error(c);
+    drain();
+    old_count = model.count[c][COUNT_CRC];
+
+    // the register file last read this counter, so a read that returned a stale value would show the count
+    expect_register(counter_address(c, COUNT_CRC), 32'(old_count), "CRC_ERROR_COUNT before a core reset");
+    @(posedge ctl_clk_out);
+    fork
+      begin
+        wait_cycles(trial);
+        axil_read_op(counter_address(c, COUNT_CRC), trial % 2, result);
+      end
+      begin
+        wait_cycles(6);
+        #(151 + 2 * random_range(0, 300));
+        fall_cycle = cycle;
+        assert_resets(1, 0, 0, 0);
+        fork
+          irq_low_during_core_reset(fall_cycle, 10);
+        join_none
+        #(10 * period_ps);
+        release_resets(1, 0, 0, 0);
+      end
+    join
+    wait fork;
+    value = result.data;
+    if (result.address_cycle <= fall_cycle && value !== 32'(old_count)) begin
+      fail($sformatf("counter read taken %0d cycles before a core reset returned %0d, expected %0d",
+                     fall_cycle - result.address_cycle, value, old_count));
+    end
+    if (result.address_cycle >= fall_cycle + 5 && value !== 0) begin
+      fail($sformatf("counter read taken %0d cycles into a core reset returned %0d, expected 0",
+                     result.address_cycle - fall_cycle, value));
+    end
+    wait_cycles(20);
+    if (trial % 4 == 3) begin
+      check_registers($sformatf("after core reset %0d of the sweep", trial));
+    end
+  end
+
+  // events swept across a read: one taken four or more cycles after the event includes it
+  event_read_sweep(1'b0);
+  event_read_sweep(1'b1);
+endtask
+
+// ctl_irq must be low once the sticky bits have been cleared by the core reset, while that reset is held
+task automatic irq_low_during_core_reset(int fall_cycle, int held);
+  int reported = 0;
+  while (cycle < fall_cycle + held) begin
+    @(posedge ctl_clk_out);
+    if (cycle >= fall_cycle + 8 && core_rst_n === 1'b0 && ctl_irq !== 1'b0 && reported == 0) begin
+      fail($sformatf("ctl_irq high %0d cycles into a core reset", cycle - fall_cycle));
+      reported = 1;
+    end
+  end
+endtask
+
+// A read command on the array port in cycle t passed its tag check in cycle t - 1, the event that READ_COUNT
+// counts. A second read to the same bank one rotation later, with a read busy time of 8, conflicts in its own tag
+// check four cycles after that, the event that sets BANK_CONFLICT. A read of the register is swept across the
+// event, and one whose address is taken four or more cycles after it must include it.
+task automatic event_read_sweep(bit sticky);
+  axil_result_t result;
+  logic [11:0]  address = sticky ? REG_BANK_CONFLICT : counter_address(0, COUNT_READ);
+  logic [31:0]  expected = sticky ? 32'h4 : 32'h1;
+  int           event_cycle = 0;
+  int           base = 0;
+  int           distance = 0;
+  int           included = 0;
+  int           missed = 0;
+  set_busy_time(8, 4);
+  for (int trial = 0; trial < 16; trial++) begin
+    write_register(counter_address(0, COUNT_READ), 0);
+    write_register(REG_BANK_CONFLICT, 32'h0000_FFFF);
+    model.clear_counter(0, COUNT_READ);
+    for (int b = 0; b < 16; b++) begin
+      model.bank_conflict[b] = 0;
+    end
+    wait_cycles(4);
+    send_request(0, 1'b0, fresh_tag(0), 2, channel_address(0, 700 + 2 * trial));
+    if (sticky) begin
+      send_request(0, 1'b0, fresh_tag(0), 2, channel_address(0, 701 + 2 * trial));
+      send_request(0, 1'b0, fresh_tag(0), 3, channel_address(0, 701 + 2 * trial));
+    end
+    wait_frame_start(0);
+    base = cycle;
+    fork
+      begin
+        wait_cycles((model.min_latency[0] > 0 ? model.min_latency[0] : 20) + trial - 6 + (sticky ? 4 : 0));
+        axil_read_op(address, 0, result);
+      end
+      wait_read_command(0);
+    join
+    event_cycle = read_command_cycle[0] - 1 + (sticky ? 4 : 0);
+    distance = result.address_cycle - event_cycle;
+    if (distance >= 4 && result.data !== expected) begin
+      fail($sformatf("%s read %0d cycles after its event returned 0x%0h, expected 0x%0h",
+                     sticky ? "BANK_CONFLICT" : "READ_COUNT", distance, result.data, expected));
+    end
+    if (result.data === expected) begin
+      included++;
+    end else begin
+      missed++;
+    end
+    drain();
+  end
+  $display("event read sweep on %s: the event was included in %0d reads and not yet in %0d",
+           sticky ? "BANK_CONFLICT" : "READ_COUNT", included, missed);
+  if (included == 0 || missed == 0) begin
+    fail($sformatf("bench: the read sweep on %s did not cross its event", sticky ? "BANK_CONFLICT" : "READ_COUNT"));
+  end
+  set_busy_time(4, 4);
+endtask
+
+// run 10, second part: bursts at twice the flit rate overflow a receive FIFO while the request buffer takes one
+// frame every four cycles. The assembler reads one flit a cycle whatever the slot phase, because the top takes each
+// request within one rotation, so the same burst started in each of the four slot phases must lose the same flits.
+task automatic test_burst_phase();
+  int          issued [4][$];
+  int          overflows [4];
+  logic [31:0] value;
+
+  set_busy_time(0, 0);
+  for (int c = 0; c < 4; c++) begin
+    send_request(c, 1'b0, fresh_tag(c), 4 * c, channel_address(c, 1));
+  end
+  drain();
+  for (int c = 0; c < 4; c++) begin
+    model.overflow_episodes[c] = 4;
+    model.latency_exempt[c] = 1;
+    half_ps[RX + c] = half_ps[CORE] / 2;
+    wait_cycles(20);
+    for (int k = 0; k < 4; k++) begin
+      issued[k].delete();
+      command_log[c].delete();
+
+      // start the burst just after the edge of the chosen slot phase
+      do begin
+        @(posedge core_clk);
+      end while (model.mod4(cycle - c - model.slot_phase) != k);
+      #101;
+      for (int i = 0; i < 12; i++) begin
+        send_request(c, 1'b1, fresh_tag(c), 4 * c + i % 4, channel_address(c, 1000 + i));
+      end
+      wait_rx_empty(c);
+      wait_cycles(40);
+
+      // a last frame takes the mark of any flit dropped at the end of the burst
+      send_request(c, 1'b1, fresh_tag(c), 4 * c, channel_address(c, 1100 + k));
+      drain();
+      foreach (command_log[c][i]) begin
+        if (command_log[c][i][21:0] >= 1000 && command_log[c][i][21:0] < 1012) begin
+          issued[k].push_back(int'(command_log[c][i][21:0]) - 1000);
+        end
+      end
+      read_register(counter_address(c, COUNT_OVERFLOW), value);
+      overflows[k] = int'(value);
+      check_registers($sformatf("burst on channel %0d in slot phase %0d", c, k));
+      write_register(counter_address(c, COUNT_OVERFLOW), 0);
+      model.clear_counter(c, COUNT_OVERFLOW);
+      write_register(REG_CHANNEL_ERROR, 32'h1F << (8 * c));
+      model.channel_error[c][ERROR_OVERFLOW] = 0;
+      $display("burst on channel %0d in slot phase %0d: %0d overflow episodes, frames issued %p", c, k, overflows[k],
+               issued[k]);
+    end
+    for (int k = 1; k < 4; k++) begin
+      if (issued[k] != issued[0] || overflows[k] != overflows[0]) begin
+        fail($sformatf("channel %0d: a burst in slot phase %0d lost other frames (%p, %0d overflows) than in %s",
+                       c, k, issued[k], overflows[k], $sformatf("phase 0 (%p, %0d)", issued[0], overflows[0])));
+      end
+    end
+    if (overflows[0] == 0 || issued[0].size() == 12) begin
+      fail($sformatf("bench: the bursts on channel %0d did not overflow the receive FIFO", c));
+    end
+    half_ps[RX + c] = half_ps[CORE];
+    wait_cycles(20);
+    model.overflow_episodes[c] = 0;
+    model.latency_exempt[c] = 0;
+  end
+  set_busy_time(4, 4);
+endtask
+
+// run 13: FRAME_ERROR_COUNT on channels 0 and 2 and OVERFLOW_COUNT on channels 1 and 3 saturate at 0xFFFF
+task automatic test_saturation();
+  logic [31:0] value;
+  int          batch;
+
+  // Channels 0 and 2 take a flit with rx_sof in every cycle, each of which ends the frame that the previous one
+  // opened. Channels 1 and 3 send stray flits at twice the rate, so that their FIFOs overflow in every cycle and
+  // every flit written carries the mark.
+  for (int c = 1; c < 4; c += 2) begin
+    half_ps[RX + c] = half_ps[CORE] / 2;
+  end
+  for (int sent = 0; sent < 65535 + 400; sent += batch) begin
+    batch = 512;
+    for (int i = 0; i < batch; i++) begin
+      if (sent + i < 65535) begin
+        send_flit(0, 1'b1, 1'b1, random128());
+        send_flit(2, 1'b1, 1'b1, random128());
+      end
+      if (sent + i < 65535 + 400) begin
+        for (int c = 1; c < 4; c += 2) begin
+          send_flit(c, 1'b1, 1'b0, random128());
+          send_flit(c, 1'b1, 1'b0, random128());
+        end
+      end
+    end
+    while (rx_queue[1].size() > 128) begin
+      @(posedge core_clk);
+    end
+  end
+  wait_rx_empty(0);
+  wait_rx_empty(2);
+  wait_cycles(40);
+
+  // one below the top, then at the top, and no further
+  for (int c = 0; c < 4; c += 2) begin
+    read_register(counter_address(c, COUNT_FRAME), value);
+    if (value !== 32'd65534) begin
+      fail($sformatf("channel %0d FRAME_ERROR_COUNT reads %0d after 65534 frame errors", c, value));
+    end
+  end
+  for (int step = 0; step < 2; step++) begin
+    for (int i = 0; i < 1 + 7 * step; i++) begin
+      send_flit(0, 1'b1, 1'b1, random128());
+      send_flit(2, 1'b1, 1'b1, random128());
+    end
+    wait_rx_empty(0);
+    wait_rx_empty(2);
+    wait_cycles(40);
+    for (int c = 0; c < 4; c += 2) begin
+      read_register(counter_address(c, COUNT_FRAME), value);
+      if (value !== 32'h0000_FFFF) begin
+        fail($sformatf("channel %0d FRAME_ERROR_COUNT reads 0x%08h after %0d frame errors", c, value,
+                       step == 0 ? 65535 : 65542));
+      end
+    end
+  end
+  for (int c = 1; c < 4; c += 2) begin
+    wait_rx_empty(c);
+    read_register(counter_address(c, COUNT_OVERFLOW), value);
+    if (value !== 32'h0000_FFFF) begin
+      fail($sformatf("channel %0d OVERFLOW_COUNT reads 0x%08h after an overflow in every cycle for 65,535 cycles",
+                     c, value));
+    end
+    model.count[c][COUNT_OVERFLOW] = 16'hFFFF;
+    half_ps[RX + c] = half_ps[CORE];
+  end
+  check_registers("saturated");
+
+  // a clear starts every counter again from zero
+  for (int c = 0; c < 4; c++) begin
+    write_register(counter_address(c, c % 2 == 0 ? COUNT_FRAME : COUNT_OVERFLOW), 0);
+    model.clear_counter(c, c % 2 == 0 ? COUNT_FRAME : COUNT_OVERFLOW);
+  end
+  write_register(REG_CHANNEL_ERROR, 32'h0400_0400);
+  for (int c = 0; c < 4; c += 2) begin
+    send_flit(c, 1'b1, 1'b1, random128());
+    send_request(c, 1'b0, fresh_tag(c), 4 * c, channel_address(c, 1));
+  end
+  drain();
+  check_registers("after the clears");
 endtask

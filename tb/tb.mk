@@ -13,14 +13,15 @@ BENCH_CELLS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc
 BENCH_INCLUDES := tb/mbr_tb_tests.svh
 PERIOD_NS ?= 1.0
 
-# one entry a run, as test:seed; the sign-off bench list carries the same runs
+# one entry a run, as test:seed; the design's bench list carries the first twelve, and the extra bench of the top's
+# sign-off configuration the last
 BENCH_RUNS ?= workload:1 errors:1 reset_alone:2 reset_min:3 tx_reset:4 write_reset:5 handshake_reset:6 \
-  conflict_reuse:7 phase:8 slot_phase:9 axil:10 model:11
+  conflict_reuse:7 phase:8 slot_phase:9 axil:10 model:11 saturation:13
 
 VERILATOR ?= verilator
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb -j $(THREADS)
 
-.PHONY: bench bench-verilator bench-clean
+.PHONY: bench bench-verilator bench-starts bench-proofs bench-clean
 
 $(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCLUDES)
 	@mkdir -p $(@D)
@@ -59,5 +60,67 @@ bench-verilator: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 	printf 'all runs %0.1f s\n' $$total; \
 	if [ -n "$$failed" ]; then echo "bench failed:$$failed"; exit 1; fi
 
+# The reset runs from other power-up states: the whole bridge from random values in the simulator, and from
+# three random starts and from all ones in Verilator, whose build then leaves every register unset.
+BENCH_START_RUNS ?= reset_min:3 reset_alone:2 tx_reset:4 write_reset:5 handshake_reset:6
+BENCH_START_SEEDS ?= 1 2 3
+
+$(BENCH_DIR)/starts/$(BENCH_TOP): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCLUDES)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -Mdir $(@D) \
+	  -o $(BENCH_TOP) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+bench-starts: $(BENCH_DIR)/files.f $(BENCH_DIR)/starts/$(BENCH_TOP)
+	@failed=""; \
+	for run in $(BENCH_START_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; \
+	  for start in random ones $(addprefix random,$(BENCH_START_SEEDS)); do \
+	    log=$(BENCH_DIR)/starts/$$test.$$start.log; \
+	    case $$start in \
+	      random) $(SIM) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) $(SIM_POWER_UP) mbr_top --seed $$seed \
+	                +test=$$test +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1 ;; \
+	      ones) $(BENCH_DIR)/starts/$(BENCH_TOP) +verilator+rand+reset+1 +test=$$test +seed=$$seed \
+	              +period_ns=$(PERIOD_NS) > $$log 2>&1 ;; \
+	      *) $(BENCH_DIR)/starts/$(BENCH_TOP) +verilator+rand+reset+2 +verilator+seed+$${start#random} \
+	           +test=$$test +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1 ;; \
+	    esac; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then result=pass; \
+	    else result=FAIL; failed="$$failed $$test/$$start"; fi; \
+	    printf '%-16s %-8s %-4s %s\n' $$test $$start $$result $$log; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench starts failed:$$failed"; exit 1; fi
+
+# Proofs of what the bench cannot reach, one harness each in tb/proofs. The formal front end takes no
+# concurrent assertions, so it reads a copy of the RTL without them; the read pipeline's mutant is made from that
+# copy.
+SBY ?= sby
+PROOF_DIR ?= build/proofs
+PROOFS := proof_retire proof_read_valid proof_return_reset proof_request_buffer
+
+$(PROOF_DIR)/src/.copied: $(wildcard rtl/*.sv) $(wildcard tb/proofs/*)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@for file in rtl/*.sv; do \
+	  perl -0pe 's/^[ \t]*assert property\b.*?;[ \t]*\n//gms' $$file > $(@D)/$$(basename $$file); \
+	done
+	@perl -0pe "s/module mbr_array_pipe \(/module mbr_array_pipe_mutant (/; \
+	  s/(always_ff \@\(posedge clk\) begin\n    if \()!rst_n(\) begin\n      read_valid <= '0;)/\$${1}1'b0\$${2}/" \
+	  $(@D)/mbr_array_pipe.sv > $(@D)/mbr_array_pipe_mutant.sv
+	@grep -q "if (1'b0) begin" $(@D)/mbr_array_pipe_mutant.sv || { echo "read pipeline mutant not made"; exit 1; }
+	@cp tb/proofs/* $(@D)/
+	@touch $@
+
+bench-proofs: $(PROOF_DIR)/src/.copied
+	@failed=""; \
+	for proof in $(PROOFS); do \
+	  start=$$(date +%s); \
+	  if (cd $(PROOF_DIR)/src && $(SBY) -f $$proof.sby) > $(PROOF_DIR)/$$proof.log 2>&1; then result=pass; \
+	  else result=FAIL; failed="$$failed $$proof"; fi; \
+	  printf '%-24s %-4s %5d s  %s\n' $$proof $$result $$(( $$(date +%s) - start )) $(PROOF_DIR)/$$proof.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "proofs failed:$$failed"; exit 1; fi
+
 bench-clean:
-	rm -rf $(BENCH_DIR)
+	rm -rf $(BENCH_DIR) $(PROOF_DIR)
