@@ -232,3 +232,50 @@ repair-classes: $(foreach stage,$(REPAIR_STAGES),$(TOP_DIR)/$(stage).odb)
 	done
 	$(PYTHON3) scripts/repair_classes.py $(foreach stage,$(REPAIR_STAGES),$(stage):$(TOP_DIR)/reports/repair/$(stage).txt) \
 	  | tee $(TOP_DIR)/reports/repair_classes.txt
+
+# static drop of the top at moved bump maps and on the plan's 40 um map for each net, each judged
+# by the sign-off command's ir check on the final layout
+IR_SWEEP_DIR ?= build/ir_sweep
+IR_SWEEP_PARALLEL ?= 3
+
+.PHONY: ir-sweep
+ir-sweep: $(TOP_DIR)/final.def
+	@mkdir -p $(IR_SWEEP_DIR)
+	$(PYTHON3) scripts/ir_sweep.py --bumps $(TOP_DIR)/reports/bumps.txt --def $(TOP_DIR)/final.def \
+	  --die 213.246,250.02,129.276,112.05 --out $(IR_SWEEP_DIR) --parallel $(IR_SWEEP_PARALLEL) --cores 1 \
+	  > $(IR_SWEEP_DIR)/sweep.txt; status=$$?; cat $(IR_SWEEP_DIR)/sweep.txt; exit $$status
+
+# further draws of the sign-off command's drc windows, with its own seeds, and the windows judged
+# over those draws and the level's own sign-off run
+DRC_DRAWS_DIR ?= build/drc_draws
+DRC_SEEDS ?= 1 2 3 4 5 6
+DRC_CORES ?= 6
+DRC_OUTLINE.mbr_chan := 0,0,100.116,48.384
+DRC_OUTLINE.mbr_top := 0,0,213.246,250.02
+
+define drc_draws
+.PHONY: drc-draws-$(1)
+drc-draws-$(1):
+	@mkdir -p $(DRC_DRAWS_DIR)/$(1)
+	@for seed in $(DRC_SEEDS); do \
+	  $$(SIGNOFF) run signoff/$(1).toml --only drc --seed $$$$seed --out $(DRC_DRAWS_DIR)/$(1)/seed$$$$seed -j $(DRC_CORES) \
+	    > $(DRC_DRAWS_DIR)/$(1)/seed$$$$seed.log 2>&1; \
+	  tail -n 1 $(DRC_DRAWS_DIR)/$(1)/seed$$$$seed.log; \
+	done
+	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/$(1) $(addprefix $(DRC_DRAWS_DIR)/$(1)/seed,$(DRC_SEEDS)) \
+	  --outline $(DRC_OUTLINE.$(1)) --report $(DRC_DRAWS_DIR)/$(1)/windows.txt
+endef
+$(foreach level,mbr_chan mbr_top,$(eval $(call drc_draws,$(level))))
+
+# the 20 worst setup paths of each path group at SS, at the top on the partition's view as sign-off
+# times it and across the hierarchy, with what limits each
+WORST_DIR ?= build/worst
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(WORST_DIR)
+	@for view in top flat; do \
+	  VIEW=$$view CORNER=SS TOP_OUT=$(TOP_OUT) CHAN_OUT=$(CHAN_OUT) CHAN_VIEWS=$(CHAN_VIEWS) FLAT_DESIGN=mbr_top \
+	    REPORT=$(WORST_DIR)/$$view.json $(PNR) scripts/worst_paths.tcl > $(WORST_DIR)/$$view.log 2>&1 \
+	    || { tail -n 20 $(WORST_DIR)/$$view.log; exit 1; }; \
+	  $(PYTHON3) scripts/worst_paths.py $(WORST_DIR)/$$view.json --title "$$view, func at SS" || exit 1; \
+	done | tee $(WORST_DIR)/worst_paths.txt
