@@ -189,8 +189,10 @@ same amount, to keep the corridor at 24.84 um, and therefore 3.2 um wider than t
 The L covers 43,907 um², of which the partitions take 19,376 um² and the eight macros 2,247 um². The top's own cells
 take 2,771 um² placed, taps included, which is about 12% of the rest, because the outline is set by the partition stack
 and the notch and not by the top's logic. That logic is kept near the inside corner, where its buses meet. The placed
-top has 19,916 cells besides taps and macros, 7,306 of them timing repair buffers (placement report). The port buffers
-among them number 1,710, of which 1,044 stand at the PHY ports.
+top has 15,382 cells besides taps and macros, 2,185 of them buffers and delay cells, and 1,050 of those on the nets of
+the PHY strip, the buffers of the 1,044 PHY ports among them (run 028, ``make repair-classes``). The global placement
+only weights nets by their slack and keeps none of its own repair buffers, which had added 4,939 before the placement
+stage began.
 
 SRAM groups
 -----------
@@ -320,10 +322,11 @@ report (routing stage) is the check on these figures.
 modes, and a net under case analysis carries no transition in the flow's timing, so the repair at placement leaves it
 alone. Routed that way, it reached the lowest partition with a slew of 629 ps. At placement it therefore gets a chain of
 BUFx4 down the west arm, one 2 um east of each partition's ``scan_mode`` pin, and after global routing the slew and load
-of every net are mended once more on the routed lengths. That repair inserts 2,914 buffers on 2,857 nets (routing log).
-The routed top has 25,522 cells besides taps and fillers (routing stage counts), against 21,200 after the clock tree.
-Wire length is not made a cause of its own in that repair, because with it the repair buffered 3,866 nets and took 68
-ps of setup.
+of every net are mended once more on the routed lengths. That repair inserts 5 buffers on 4 nets (routing log), because
+the layout tool's noise cures, which sharpened every net into or over a hardened block and had inserted 2,901 buffers
+there, are off at the top (run 028). The routed top has 17,732 cells besides taps and fillers (ECO stage counts),
+against 16,967 after the clock tree. Wire length is not made a cause of its own in that repair, because with it the
+repair buffered 3,866 nets and took 68 ps of setup.
 
 Clock insertion and skew
 ------------------------
@@ -462,8 +465,11 @@ fed at two points (VDD) and three points (VSS).
 
 The pitch is chosen for the SRAMs. A grid of 40 um for each net left the east SRAM column 25 to 33 um from the nearest
 VDD strap on M9. A pitch of 25 um is at the fine end of the bump pitches of advanced packages, and the drop depends on
-where the array sits. In a development run, moves of the array by up to 3.5 um gave a VDD drop at the top of 1.22 to
-1.53%, so the analysis must be repeated on the chiplet's real bump map.
+where the map sits. Moved along the columns over one bump pitch, in steps of 2.5 um, the map gave a VDD drop at the top
+of 1.35 to 1.70% and a VSS drop of 0.96 to 1.30%, all within the top's share; a move across the columns feeds the same
+points (run 029, ``make ir-sweep``). On the plan's 40 um map for each net, with each pad fed on the nearest strap of its
+net, the drop is 2.92% on VDD and 1.32% on VSS, over the share. The analysis must be repeated on the chiplet's real bump
+map.
 
 .. list-table::
    :header-rows: 1

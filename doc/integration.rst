@@ -254,8 +254,9 @@ is fed on its M9 straps. The chiplet's bump map was not available, so the power 
 bumps on a 25 um square grid centred on the block, VDD and VSS alternating in both directions, each a 16 um pad. Every
 bump column has a VDD and a VSS strap on M9 under it, 8 um apart (Floorplan chapter, section Power grid and IR drop,
 gives the positions). A pitch of 25 um is at the fine end of the bump
-pitches of advanced packages, and the drop depends on where the array sits, so the analysis must be repeated on the
-chiplet's real bump map. The static drop is held to 2% of the supply, 0.25% inside each partition and 1.75% at the top.
+pitches of advanced packages, and the drop depends on where the map sits. Moved along the columns over one bump pitch,
+the map gave a VDD drop of 1.35 to 1.70% at the top (run 029); on the plan's 40 um map for each net it was 2.92%, over
+the top's share, so the analysis must be repeated on the chiplet's real bump map. The static drop is held to 2% of the supply, 0.25% inside each partition and 1.75% at the top.
 Each SRAM counts in the analysis with the power of its clock pin in its Liberty view, about 5.5 mW at the workload's
 activity, plus the specification's 3 mW, about 8.5 mW in all.
 

@@ -19,3 +19,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,ho
 024,2026-12-23,8f4e0c2,mbr_chan,signoff,157.1,0.0,11.6,0,0,2933.1,14065,109.3,3.73,BUFx12 on gated clocks without a tree; whole sign-off PASS; figures recorded
 025,2026-12-23,ab07575,mbr_top,signoff,24.2,0.0,12.4,0,0,2997.7,24709,,,partition edge vias in the abstract; FAIL drc (one V5 at a partition's south edge); 28 passed
 026,2026-12-23,5f43e0b,mbr_top,signoff,24.2,0.0,12.4,0,0,2997.7,24709,183.6,6.12,whole sign-off PASS (29 checks) with the partition of run 024; IR 1.497%; flat timing and project checks pass; figures recorded
+027,2026-12-23,3bf966e,mbr_chan,signoff,157.0,0.0,11.6,0,0,2934.5,14097,,,ECO stage of its own after routing; whole sign-off PASS (28 checks); IR 0.092%
+028,2026-12-23,3bf966e,mbr_top,signoff,75.4,0.0,12.6,0,0,2399.3,17720,,,placer keeps no repair buffers and noise cures off: 4536 buffers and delay cells routed (12115 in run 026); FAIL levels (partition run 027 still running) and record (figures moved); 28 passed
+029,2026-12-23,a775520,mbr_top,ir sweep,,,,,,,,,,bump map moved along the columns over one pitch: VDD 1.35 to 1.70% (share 1.75%); 40 um map per net 2.92% VDD (not judged)
+030,2026-12-23,a775520,both,drc draws,,,,,0,,,,,partition 55 of 55 windows over 4 draws; top at least 224 of 572 over 5 draws; no judged marker
+031,2026-12-23,db63005,both,bench,,,,,,,,,,top mutants 30/30 and 18/20 (92 and 97 proved equivalent); partition 30/30 and 20/20; faults 3 of 3 caught
