@@ -269,6 +269,7 @@ for {set step 0} {$step < 10 && [ctl_offset] < -25} {incr step} {
 foreach branch {core ctl partitions} {
   puts [format "%-10s %6.1f ps" $branch [branch_arrival $branch]]
 }
+
 set_dont_touch $spine
 detailed_placement
 estimate_parasitics -placement
