@@ -189,10 +189,9 @@ same amount, to keep the corridor at 24.84 um, and therefore 3.2 um wider than t
 The L covers 43,907 um², of which the partitions take 19,376 um² and the eight macros 2,247 um². The top's own cells
 take 2,771 um² placed, taps included, which is about 12% of the rest, because the outline is set by the partition stack
 and the notch and not by the top's logic. That logic is kept near the inside corner, where its buses meet. The placed
-top has 15,382 cells besides taps and macros, 2,185 of them buffers and delay cells, and 1,050 of those on the nets of
-the PHY strip, the buffers of the 1,044 PHY ports among them (run 028, ``make repair-classes``). The global placement
-only weights nets by their slack and keeps none of its own repair buffers, which had added 4,939 before the placement
-stage began.
+top has 15,423 cells besides taps and macros, 2,175 of them buffers and delay cells, and 1,048 of those on the nets of
+the PHY strip, the buffers of the 1,044 PHY ports among them (run 032, ``make repair-classes``). The global placement
+keeps 80 um² (4.1%) of its own repair, against 461 um² while the layout tool's noise cures were on (run 028).
 
 SRAM groups
 -----------
@@ -322,10 +321,10 @@ report (routing stage) is the check on these figures.
 modes, and a net under case analysis carries no transition in the flow's timing, so the repair at placement leaves it
 alone. Routed that way, it reached the lowest partition with a slew of 629 ps. At placement it therefore gets a chain of
 BUFx4 down the west arm, one 2 um east of each partition's ``scan_mode`` pin, and after global routing the slew and load
-of every net are mended once more on the routed lengths. That repair inserts 5 buffers on 4 nets (routing log), because
+of every net are mended once more on the routed lengths. That repair inserts 8 buffers on 8 nets (routing log), because
 the layout tool's noise cures, which sharpened every net into or over a hardened block and had inserted 2,901 buffers
-there, are off at the top (run 028). The routed top has 17,732 cells besides taps and fillers (ECO stage counts),
-against 16,967 after the clock tree. Wire length is not made a cause of its own in that repair, because with it the
+there, are off at the top (run 028). The routed top has 18,143 cells besides taps and fillers (ECO stage counts),
+against 17,034 after the clock tree (run 032). Wire length is not made a cause of its own in that repair, because with it the
 repair buffered 3,866 nets and took 68 ps of setup.
 
 Clock insertion and skew
@@ -345,6 +344,9 @@ levels them by hand, so no tree is made to wait for another.
 * Each SRAM gets a BUFx8 beside its clock pins, in the group's channel, fed from the net above the nearest leaf of the
   register tree, so that it takes the place of that leaf. Hung straight on a leaf, the 166 ps wire to the macro's pins
   cost up to 205 ps of hold.
+* Where that leaf hangs high in the tree, the SRAM's clock comes up to 62 ps ahead of the registers once routed, while
+  placement estimates put it level. The ECO stage therefore reads the arrivals on extracted wires and puts one BUFx8
+  ahead of the SRAM's clock buffer for every 20 ps beyond 10 ps by which it is more than 30 ps early (run 028).
 
 The clock multiplexers (AO22x2), the divider register (SDFHx4) and the ``ctl_clk`` root buffer (BUFx12) are upsized,
 because they sit ahead of every register's tree and their delay counts into all of ``ctl_clk``'s insertion. The

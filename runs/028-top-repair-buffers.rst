@@ -13,10 +13,10 @@ Two causes account for nearly all of them.
 
 - The timing-driven global placement keeps the buffers of its own repair once overflow is low (its log: "repair_design
   delta area: 461.224 um^2 (+23.73%)", then iterations with "virtual: false"). That repair runs before the port
-  buffers, the scan stitch and the project's repair options, on every class alike: 4,939 buffers stood in the stitched
-  netlist before the placement stage began, 1,365 of them on the return broadcast and 968 on the buses up the west arm.
-  The placer now only weights nets by slack (``-keep_resize_below_overflow 0``) and leaves the buffering to the
-  placement stage.
+  buffers, the scan stitch and the project's repair options: 4,939 buffers stood in the stitched netlist before the
+  placement stage began, 1,365 of them on the return broadcast and 968 on the buses up the west arm. This run had the
+  placer weight nets by slack alone (``-keep_resize_below_overflow 0``). Most of that repair came from the second
+  cause, and the placer keeps it again in the layout kept (see the end of this record).
 - The layout tool's repair also sharpens the edges of nets that run into or over hardened blocks and cuts long wires,
   as cures against crosstalk. At global route it reported "Found 2323 net(s) into or over blocks that need sharper
   edges" and "Found 1533 long wires", which is where the route stage's 2,901 buffers went: 1,130 on the return
@@ -104,6 +104,40 @@ buffer and the top's port buffer. The worst core_clk path runs from the core res
 the register of ``ctl_high`` in the control clock divider. The issue stage's read tags (+45.0 ps in run 026) and the
 register file's read address (+31.5 ps) are no longer among the worst. Wire delay is a few ps on every one of these
 paths, so none has a placement or routing cause left to fix.
+
+Project checks on this layout, and the layout kept
+--------------------------------------------------
+
+``make signoff`` from an empty build folder on this flow (commit a775520, 38.8 minutes) gave SIGNOFF PASS at both
+levels, but three project checks failed at the top: ``clock_insertion.ctl_clk`` 430.9 ps at SS (bar 420),
+``clock_sram_skew`` 88.0 ps at SS (bar 80) and ``hold_share.mbr_top.final`` 8.30% (bar 8%). The tree had changed with the
+placement. Variants from the same floorplan, each judged by the same checks on sign-off's extraction:
+
+.. code-block:: text
+
+   variant                                   setup (flow)  ctl_clk SS  SRAM skew SS  hold share  buffers routed
+   placer keeps no repair, cures on               +18.3       374.0         76.8        7.11%        11,953
+   placer keeps no repair, cures off (above)      +74.7       430.9         88.0        8.30%         4,536
+   placer keeps its repair, cures off             +63.1       364.1         86.6        7.54%
+   and SRAM clock buffers BUFx12                  +87.4       363.3         88.0        7.40%
+   and SRAM clock buffers BUFx16f                 +81.5       362.8         85.5        6.92%
+   placer keeps its repair, cures off, ECO
+   delays early SRAM clocks (kept)                +83.9       364.1         58.8        8.13%
+   the same with BUFx16f SRAM clock buffers       +84 (*)     362.8         40.9        8.05%
+
+   (*) not read separately; the ECO stage reported no setup miss
+
+With the noise cures off, the placer's kept repair is 80 um2 (+4.1% of area) instead of 461 um2 (+23.7%), and keeping
+it brings the divider of ``ctl_clk`` and the tree back within their bars, so the placer keeps it again. The SRAM clock
+skew comes from the SRAMs whose clock buffer hangs from a leaf high in the core tree: routed, they arrive up to 62 ps
+ahead of the top's registers, while placement estimates put them level, so the ECO stage now delays, on extracted
+wires, each SRAM clock buffer that is more than 30 ps early. That moves hold work onto the SRAMs' inputs, which need
+50 ps of hold against their own clock. In that development run the hold share read 8.13%, over its bar: the delay
+cells were about the same in area as in run 026 (197.0 um2 against 183.6 um2), but the cell area that the share is
+taken of fell by a fifth with the noise-cure buffers. The run from an empty build folder on the committed flow (run
+032), whose layout differs a little from the development run's, read 7.88%, within the bar by 0.12 points, and
+every other project check passed. The margin on the hold share is small, and it is listed among the weak points in the
+README.
 
 Not done: the repair classes were not measured on the partition, whose flow keeps the placer's repair and its noise
 cures (setup +157 ps at sign-off).

@@ -2,7 +2,10 @@ Report excerpts
 ===============
 
 Copies of the reports that decided the last runs, kept because the build folder is not part of the repository. They
-were copied unchanged from the build: the check tables that ``signoff run signoff/mbr_chan.toml --record`` (run 024)
-and ``signoff run signoff/mbr_top.toml --record`` (run 026) printed, and the reports that ``make check-flat``,
-``make check-clocks`` and ``make check-cells`` wrote under ``build/checks`` on the layouts of those runs. ``make signoff``
-writes them all again.
+were copied unchanged from the build of run 032 (``make signoff`` from an empty build folder at commit 4d5d7ea): the
+check tables that ``signoff run signoff/mbr_chan.toml --record`` and ``signoff run signoff/mbr_top.toml --record``
+printed, the reports that ``make check-flat``, ``make check-clocks`` and ``make check-cells`` wrote under
+``build/checks`` (flat timing and clock trees at SS), ``make repair-classes``, ``make worst-paths`` and ``make
+ir-sweep``. The DRC window reports are those of run 030 (``make drc-draws-mbr_chan`` and the head of ``make
+drc-draws-mbr_top``), on the partition's layout of runs 027 to 032 and the top's layout of run 028. ``make signoff``
+writes all but the DRC window reports again.
