@@ -1,7 +1,8 @@
 Sign-off from an empty build folder
 ===================================
 
-``make signoff SIGNOFF_CORES=10`` ran at commit 4d5d7ea with ``build/`` pointing at an empty folder. It built both
+``make signoff SIGNOFF_CORES=10`` ran at commit 4d5d7ea with ``build/`` pointing at an empty folder, in 2,416 s
+(40.3 minutes), a CI rehearsal on a clean clone running beside it for its first 12 minutes. It built both
 levels from synthesis to GDS, ran the sign-off command on the partition and then on the top, and then every project
 check. Both levels ended in SIGNOFF PASS on the revised limits: the partition with 28 checks (faults among them), the
 top with 29 (levels among them). Every project check passed, and so did each check's runs on bad inputs.
@@ -36,4 +37,9 @@ Power at the top is 94.1 mW, of which the SRAMs take 85.9 mW, against 76.5 and 6
 2,738 cycles against 2,730 after the bench changes of run 031; the cause of the SRAMs' higher figure was not traced,
 and the static drop read the same (1.498% against 1.497%).
 
-Not run here: further DRC draws of the top (see its record), and the release bars.
+The bump-map sweep on this layout read VDD 1.354 to 1.698% and VSS 0.985 to 1.298% along the columns, all within
+1.75%, and 2.927% (VDD) on the plan's 40 um map for each net (excerpt ``032-ir_sweep.txt``). Two further DRC draws of the
+top (``make drc-draws-mbr_top DRC_SEEDS="1 2"``) passed with no judged marker and brought the windows judged on this
+layout to at least 184 of 572 (excerpt ``032-drc_windows.mbr_top.txt``).
+
+Not run here: the release bars.

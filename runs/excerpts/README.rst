@@ -6,6 +6,6 @@ were copied unchanged from the build of run 032 (``make signoff`` from an empty 
 check tables that ``signoff run signoff/mbr_chan.toml --record`` and ``signoff run signoff/mbr_top.toml --record``
 printed, the reports that ``make check-flat``, ``make check-clocks`` and ``make check-cells`` wrote under
 ``build/checks`` (flat timing and clock trees at SS), ``make repair-classes``, ``make worst-paths`` and ``make
-ir-sweep``. The DRC window reports are those of run 030 (``make drc-draws-mbr_chan`` and the head of ``make
-drc-draws-mbr_top``), on the partition's layout of runs 027 to 032 and the top's layout of run 028. ``make signoff``
-writes all but the DRC window reports again.
+ir-sweep``. The DRC window reports are the heads of ``make drc-draws-mbr_chan`` (run 030, on the partition's layout
+of runs 027 to 032), of ``make drc-draws-mbr_top`` on the top's layout of run 028 (run 030) and on that of run 032.
+``make signoff`` writes all but the DRC window reports again.
