@@ -1,10 +1,12 @@
 include tools/tools.mk
 include flow/mbr_chan.mk
 include flow/mbr_top.mk
+include flow/handoff.mk
 include tb/tb.mk
 include formal/formal.mk
 include tests/tests.mk
 include scripts/scripts.mk
+include scripts/handoff.mk
 
 SIGNOFF ?= signoff
 
@@ -26,6 +28,15 @@ signoff: mbr_chan-final mbr_top-gds
 	$(MAKE) --no-print-directory -k scan-mbr_chan scan-mbr_top scan-mbr_chan-final scan-mbr_top-final xcheck || status=1; \
 	$(MAKE) --no-print-directory -k worst-paths ir-sweep || status=1; \
 	exit $$status
+
+# What chip integration takes: both levels' views, the black boxes of the neighbours, and a list
+# of every file with its checksum and the commit it was built from
+.PHONY: handoff
+handoff: handoff-views handoff-black-boxes
+	@cd $(HANDOFF_DIR) && find . -type f ! -name '*.log' ! -name '*.inputs' ! -name MANIFEST | sort | \
+	  { echo "# hand-off views of jhelum-mbr, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
+	    xargs sha256sum; } > MANIFEST
+	@echo "handoff: $$(grep -c -v '^#' $(HANDOFF_DIR)/MANIFEST) files in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/MANIFEST"
 
 # continuous integration: every step runs, its log in build/ci, and the target fails if any did
 CI_STEPS := signoff-mbr_chan:ci-signoff-mbr_chan signoff-mbr_top:ci-signoff-mbr_top flow-mbr_chan:ci-mbr_chan \
