@@ -12,7 +12,7 @@ SIGNOFF ?= signoff
 
 .DEFAULT_GOAL := all
 
-.PHONY: all signoff ci-signoff-mbr_chan ci-signoff-mbr_top ci-early-mbr_chan ci-early-mbr_top ci-check-floorplan pictures
+.PHONY: all signoff release ci-signoff-mbr_chan ci-signoff-mbr_top ci-early-mbr_chan ci-early-mbr_top ci-check-floorplan pictures
 
 all: mbr_chan-place mbr_top-place
 
@@ -27,6 +27,16 @@ signoff: mbr_chan-final mbr_top-gds
 	$(MAKE) --no-print-directory -k check-flat check-clocks check-cells test-checks test-check-flat-edges || status=1; \
 	$(MAKE) --no-print-directory -k scan-mbr_chan scan-mbr_top scan-mbr_chan-final scan-mbr_top-final xcheck || status=1; \
 	$(MAKE) --no-print-directory -k worst-paths ir-sweep || status=1; \
+	exit $$status
+
+# Release: the whole build with its checks, the hand-off views and their integration check, and
+# the sign-off command's release bars at both levels, which leave nothing open
+.PHONY: release
+release: signoff
+	@status=0; \
+	$(MAKE) --no-print-directory handoff handoff-check test-handoff-check || status=1; \
+	$(SIGNOFF) run signoff/mbr_chan.toml --release -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/mbr_top.toml --release -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status
 
 # What chip integration takes: both levels' views, the black boxes of the neighbours, and a list
