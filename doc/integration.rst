@@ -3,79 +3,157 @@ Integration
 
 jhelum-mbr is delivered as one L-shaped hard block, ``mbr_top``, that contains four copies of the hardened channel
 partition ``mbr_chan`` and eight SRAM macros. It abuts the four PHY channels on its west edge and the array sequencer in
-the notch at its southeast corner, and it reaches the chiplet manager across the die on its north edge.
+the notch at its southeast corner, and it reaches the chiplet manager across the die on its north edge. This chapter is
+the reference for placing the block in the chiplet. Figures name the run that produced them (runs table and records
+under ``runs/``).
 
 Hand-off views
 --------------
 
-The table lists the views that chip integration takes from the block. Those marked as not yet built are described as
-they are planned, and no make target writes them yet.
+``make handoff`` builds every view from a clean checkout into ``build/handoff`` and lists each file with its checksum
+and the commit in ``build/handoff/MANIFEST``. It builds both levels to GDS first if they are not built.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Level
-     - Contents
-     - Built by
+     - ``mbr_chan/``
+     - ``mbr_top/``
    * - Layout (GDS)
-     - ``mbr_chan``, ``mbr_top``
-     - the partition alone, and the top with the partition's layout copied into its cell, so that no library cell is
-       read twice (the kit has no layout of ``fakeregfile_128x64``, whose cell stays empty)
-     - ``make mbr_chan-gds mbr_top-gds``
+     - ``mbr_chan.gds``
+     - ``mbr_top.gds``, with the partition's layout merged into its cell; the kit has no layout of
+       ``fakeregfile_128x64``, so those cells stay empty
    * - Abstract (LEF)
-     - ``mbr_chan``
-     - outline, signal pins, supply pins and routing obstructions (the partition's supply pins are its M6 straps)
-     - ``make mbr_chan-views``
-   * - Abstract (LEF)
-     - ``mbr_top``
-     - the L with the notch cut out, obstructed on every layer
-     - not yet built
+     - ``mbr_chan.lef``: outline, signal pins, M6 supply pins, obstructions
+     - ``mbr_top.lef``: the L's bounding box as its size, signal pins, the M9 straps as supply pins, and every routing
+       and cut layer from V1 to M9 obstructed over the L except at the pins; the notch is left free
    * - Timing model (Liberty)
-     - ``mbr_chan``
-     - one file for each of the slow, typical and fast corners, each written in a session with that corner alone and from
-       constraints without driving cells, so that clock-to-output and hold figures belong to the corner, and the mean
-       clock arrival behind each clock pin at that corner, to which the top's trees are balanced
-     - ``make mbr_chan-views``
-   * - Timing model (Liberty)
-     - ``mbr_top``
-     - one file for each corner, written as the partition's are
-     - not yet built
-   * - Netlist and parasitics
-     - ``mbr_chan``, ``mbr_top``
-     - final Verilog netlist, and SPEF from the flow's own extraction (sign-off extracts every corner in
-       its own run); SPEF files for each corner are not yet written as views
-     - ``make mbr_chan-route mbr_top-route``
+     - ``mbr_chan_SS.lib``, ``_TT``, ``_FF``
+     - ``mbr_top_SS.lib``, ``_TT``, ``_FF``
+   * - Netlist
+     - ``mbr_chan.v``, final, with scan and the layout's buffers
+     - ``mbr_top.v``, final, with ``mbr_chan`` and ``fakeregfile_128x64`` as cells
+   * - Parasitics (SPEF)
+     - ``mbr_chan_SS.spef``, ``_TT``, ``_FF``
+     - ``mbr_top_SS.spef``, ``_TT``, ``_FF``
    * - Constraints (SDC)
-     - ``mbr_chan``, ``mbr_top``
-     - one file for each mode, ``func`` and ``shift``, in ps and fF
-     - committed under ``constraints/``
+     - ``mbr_chan.func.sdc``, ``mbr_chan.shift.sdc``
+     - ``mbr_top.func.sdc``, ``mbr_top.shift.sdc``
    * - Pin order
-     - ``mbr_chan``, ``mbr_top``
-     - every pin with its edge, layer and position, as the floorplan placed it
-     - not yet built
-   * - PHY channel black box
-     - outside
-     - LEF, Liberty and model of one PHY channel's side of the interface as the bridge sees it
-     - not yet built
-   * - Array sequencer black box
-     - outside
-     - LEF, Liberty and model of the sequencer's side of the array port, with the timing of the Interface chapter
-     - not yet built
+     - ``mbr_chan.pins``
+     - ``mbr_top.pins``
+   * - Clock arrival
+     - in the partition's views folder
+     - ``mbr_top_SS.latency``, ``_TT``, ``_FF``: mean, mean early and mean late arrival of ``core_clk`` and
+       ``ctl_clk`` at the top's registers, from an ideal edge at the pin
+
+Each timing model is written in a session with that corner's libraries alone, because with several corners loaded the
+fast model took the slow corner's clock-to-output and hid hold misses at the level above. The models are written from
+the functional constraints without their driving cells, which would otherwise be counted into every arc, and without
+case analysis, with ``scan_clk`` defined at 10 ns, so that they carry the scan arcs as well as the functional ones. The
+parasitics are extracted from the routed database in the same session. The top's functional constraints hold the
+partitions' scan outputs at 0, because a model cannot show that the partition gates them with ``scan_mode``.
+
+The hand-off constraints are the level's own, written out again with the routed layout and its parasitics loaded at all
+three corners. Each port budget that counts from a register clock's mean arrival then names the register at that
+arrival (``-reference_pin``), so the files need only the design. Times are in ps and capacitances in fF.
 
 The partition's abstract keeps its real shapes within 1 um of the edge, where the top's wires reach the pins, and
-closes the rest of every layer in use. Every pin shape is cut out of the obstructions, and the metal that touches a
-signal pin inside the partition is given to that pin, because the abstract writer lists a pin's own metal among the
-obstructions and the top's router would otherwise find no access point on it.
-
-The partition's timing views carry its scan arcs as well as its functional ones. They are written from the functional
-constraints without the driving cells and without the case analysis on ``scan_mode`` and ``scan_en``, with ``scan_clk``
-defined at its 10 ns period, so that the top's shift mode times the paths through the partitions. A view cannot show
-that the partition gates its scan outputs with ``scan_mode``, so the top's functional constraints take those outputs
-as constant 0 and hold ``scan_clk`` low.
+closes the rest of every layer in use. The top's abstract is closed over the whole L, because its own signals use M1 to
+M7 and the power mesh takes M8 and M9 everywhere, so the chip can route over the block on no layer.
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10% derate, so those figures in the top's views are
-estimates until a characterized memory is available.
+estimates until a characterized memory is available (section Estimates).
+
+Black boxes of the neighbours
+-----------------------------
+
+``make handoff`` also writes the models that the integration check connects to the block, in
+``build/handoff/phy_channel`` and ``build/handoff/array_sequencer``. They stand for the neighbours as the bridge sees
+them and contain nothing of their function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Black box
+     - Ports facing the bridge
+     - Timing arcs at each corner
+     - Abstract
+   * - ``mbr_phy_channel_bb``
+     - ``rx_clk``, ``rx_rst_n``, ``rx_valid``, ``rx_sof``, ``rx_data[127:0]`` out; ``tx_clk``, ``tx_rst_n`` out;
+       ``tx_valid``, ``tx_sof``, ``tx_data[127:0]`` in
+     - rx data valid from 0 to 350 ps after ``rx_clk`` at the pins; tx data captured 350 ps before the ``tx_clk``
+       edge, 0 hold
+     - east edge on the top's west edge, pins level with channel *i*'s, one view for the four channels
+   * - ``mbr_array_sequencer_bb``
+     - ``core_clk`` in; ``arr_cmd_*``, ``arr_wvalid``, ``arr_wdata[255:0]`` in; ``arr_rvalid``, ``arr_rdata[255:0]``
+       out
+     - 400 ps each way, counted from the mean arrival of ``core_clk`` at the bridge's registers at that corner
+     - the notch's outline, pins on its west and north edges facing the top's notch pins
+
+Each black box has two Liberty files at each corner, ``_CORNER_early.lib`` and ``_CORNER_late.lib``, which static
+timing reads with ``read_liberty -min`` and ``-max``. One table gives one delay, so a window of valid data (0 to 350 ps,
+0 to 400 ps) needs its opening in the early file and its closing in the late one. The PHY launches ``rx_clk``,
+``tx_clk`` and its rx data from a reference clock pin, ``ref_clk``, on its far edge. The sequencer's arcs refer to its
+``core_clk`` pin and carry the mean early and late arrival of ``core_clk`` at the top's registers at that corner
+(``mbr_top_CORNER.latency``), because its own tree is taken as balanced to the bridge's. Output slews and input pin
+capacitances are those of the BUFx4 driver and the 3 fF load of the port budgets.
+
+Integration check
+-----------------
+
+``make handoff-check`` connects the top's hand-off views to four PHY black boxes and the sequencer black box and checks
+that they fit:
+
+* The chip netlist is linked in static timing against the Liberty views and elaborated by the simulator with the black
+  boxes' and the final netlists, so a port that is missing or renamed on either side fails.
+* Every pin shape of each abstract must be the one in its pin order file. Every pair of abutting pins must then share
+  its layer, its size and the centre of its side on the common edge once each black box stands at its abutment point,
+  and every top pin on the west and notch edges needs a partner.
+* The boundary is timed in static timing at SS, TT and FF in the functional mode, on the top's Liberty and the black
+  boxes', and each boundary group's worst setup and hold slack (rx and tx of each channel, array inputs, array outputs)
+  must lie within 5 ps of the top's own slack for that group, taken from its final netlist, parasitics and constraints.
+  Each group must also have the same number of timed endpoints in both runs.
+
+The chip constraints define the PHYs' reference clocks and ``core_clk`` with ideal edges and the top's uncertainties,
+and derate the cell delays of the top's model by 5% early and late. The timing model's setup and hold arcs already
+carry the top's derates, but its clock-to-output arcs are written without them: a partition model written with derates
+of 0.5 and 2.0 had the same output arcs and different check arcs. The top derates its partitions' models in the same
+way. The black boxes are not derated, because their arcs are the budgets.
+
+The array budgets count from a register of the top (the constraints' reference pin), and the top's own analysis credits
+the clock path that this register shares with the launching or capturing register. The sequencer's tree shares none of
+it, so the check compares the chip with the top's slack without that credit, and prints the signed-off slack beside it.
+At SS the credit is 29.4 ps on the array outputs' setup and 21.1 ps on their hold, so at the chip level these slacks
+are 207.8 and 70.1 ps where the top's sign-off reads 237.2 and 91.2 ps. The inputs get no credit.
+
+.. list-table:: Boundary slack at SS, chip run against the top's own (run 034)
+   :header-rows: 1
+
+   * - Group
+     - Setup, chip and top (ps)
+     - Hold, chip and top (ps)
+   * - rx, worst channel
+     - 144.6, 144.2
+     - 160.4, 160.1
+   * - tx, worst channel
+     - 62.4, 63.1
+     - 375.6, 374.9
+   * - array inputs
+     - 183.7, 185.2
+     - 96.5, 97.7
+   * - array outputs
+     - 206.2, 207.8 (237.2 signed off)
+     - 68.3, 70.1 (91.2 signed off)
+
+Over all groups and corners the pairs agree within 1.9 ps. ``make test-handoff-check`` runs the check on copies of the
+views with one fault each (a PHY pin moved by one M6 track, a PHY port renamed, the ``rx_valid`` arcs taken out of the
+PHY's slow-corner Liberty) and passes only if each makes the check fail on its line: the pin pairs and the pin order for
+the moved pin, the link for the renamed port, and the count of timed endpoints for the dropped arc.
+
+The black boxes' positions are those of the top's floorplan: the PHY channels at the partitions' y (10.752, 69.888,
+129.024 and 188.16 um, a setting of the check) and the sequencer at the notch's origin. Resets have no arcs in the
+black boxes, so they are not timed at the chip level, and the black boxes have no supply pins.
 
 Abutment
 --------
@@ -91,23 +169,46 @@ Abutment
      - ``rx_*``\ *i* and ``tx_*``\ *i* on M4 and M6, level with the partition's own pins, which stand 4.32 um in
        from the edge, with a buffer at each port between the two
    * - Array sequencer
-     - notch west edge, x = 129.276, from the inside corner down
+     - notch west edge, x = 129.276 um, from the inside corner down
      - ``arr_cmd_*`` on M4, one every 0.144 um from y = 111.852 (``arr_cmd_valid``) to 107.676
    * - Array sequencer
-     - notch north edge, y = 112.05
+     - notch north edge, y = 112.05 um
      - on M5, one every 0.144 um: ``core_clk`` at x = 132.444, then ``arr_wvalid`` and ``arr_wdata`` under the
        write-staging SRAMs up to x = 169.452, then ``arr_rvalid`` and ``arr_rdata`` under the read-alignment SRAMs from
        x = 174.396 to 211.26
    * - Manager, reset and test
-     - north edge, east of the partition stack (x from 104.436)
+     - north edge, east of the partition stack (x from 104.436 um)
      - ``axil_*``, ``ctl_irq``, ``ctl_clk_out``, ``ctl_rst_n``, ``core_rst_n``, ``scan_*`` on M5 and M7, placed after
        the power grid and clear of its upright straps
 
-Positions are in um from the block's southwest corner, as placed by the top's floorplan, and the pin order file of the
-hand-off gives every pin. The block is 213.246 by 250.02 um, with the notch from x = 129.276 um and up to y = 112.05 um
-(Floorplan chapter, section Top outline). The notch is blocked for placement and routing on every layer, so the
-sequencer may use all of it. The block's signals stay on M1 to M7, and the top routes its clock trees on M4 to M7. M8
-and M9 carry the power mesh over the whole block, the partitions included.
+Positions are in um from the block's southwest corner. The block is 213.246 by 250.02 um, with the notch from x =
+129.276 um and up to y = 112.05 um (Floorplan chapter, section Top outline). The notch is blocked for placement and
+routing on every layer, so the sequencer may use all of it.
+
+Pin order
+~~~~~~~~~
+
+Each level's pin order file is written by ``scripts/pin_order.tcl`` from the routed database and says so in its first
+line. It has one line for each pin shape:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Content
+   * - ``pin``, ``direction``
+     - port name and direction
+   * - ``edge``
+     - ``west``, ``north``, ``east``, ``south``, and for the top ``notch_west`` and ``notch_north``
+   * - ``layer``
+     - metal layer of the shape
+   * - ``x_um``, ``y_um``, ``width_um``, ``height_um``
+     - centre and size of the shape, from the level's southwest corner
+   * - ``order``
+     - place along its edge, counted from the edge's south or west end
+
+The top has 1,754 signal pin shapes: 1,056 on the west edge, 153 on the north edge, 30 on the notch's west edge and 515
+on its north edge. The partition has 264 on its west edge and 573 on its east edge.
 
 Port budgets
 ------------
@@ -160,14 +261,12 @@ the same way.
      - BUFx4, 5 fF
 
 The budgets of the array and manager ports count from the registers' clock, so they compose only if the chip's clock
-tree delivers each clock to the neighbour's registers at the same mean arrival as to the bridge's. For ``core_clk`` the
-sequencer's registers must be balanced to the bridge's, which the clock-tree stage brings to about 385 ps after the
-``core_clk`` pin at the slow corner (Floorplan chapter, section Clock insertion and skew). The PHY budgets need no such
-balance. A PHY that launches its data on the ``rx_clk``\ *i* edge that it forwards only has to meet the budget at the
-pins, because the partition carries the delay of its own ``rx_clk`` and ``tx_clk`` trees on these paths and its hold
-repair pads the rx inputs. Counted from the registers' mean arrival instead, the rx budget left every rx input of the
-top 127 ps short of hold after the top's clock tree. The measured mean arrivals are in the sign-off reports of each
-level and in the timing models.
+tree delivers each clock to the neighbour's registers at the same mean arrival as to the bridge's. The top's
+``core_clk`` registers sit at a mean of 359.1 ps after the ``core_clk`` pin at SS, 250.9 ps at TT and 189.9 ps at FF
+(``mbr_top_CORNER.latency``, run 034), and the sequencer's tree must match them. The PHY budgets need no such balance. A
+PHY that launches its data on the ``rx_clk``\ *i* edge that it forwards only has to meet the budget at the pins, because
+the partition carries the delay of its own ``rx_clk`` and ``tx_clk`` trees on these paths and its hold repair pads the
+rx inputs.
 
 AXI4-Lite is checked twice, once against ``ctl_clk`` at the register file and once against ``ctl_clk_out`` at its port,
 with the same delays. The 1.1 ns each way must cover the wire across the die to the manager and back.
@@ -181,55 +280,71 @@ Clocks
    * - Clock
      - Frequency
      - Source and pin
+     - Insertion at SS, skew (run 034)
    * - ``core_clk``
      - 1.0 GHz
      - chiplet PLL, notch north edge at the inside corner
+     - 430.5 ps at the latest register, partitions included; 68.4 ps across the hierarchy, 28.6 ps within a level
+   * - ``ctl_clk``
+     - 500 MHz
+     - ``core_clk`` divided by two in the block, forwarded on ``ctl_clk_out`` (north edge)
+     - 364.1 ps from the ``core_clk`` pin, 2.3 ps
    * - ``rx_clk0`` to ``rx_clk3``
      - 1.0 GHz
      - forwarded by PHY channel *i*, west edge
+     - 278.6 ps, 9.7 ps
    * - ``tx_clk0`` to ``tx_clk3``
      - 1.0 GHz
      - PHY transmitter *i*, west edge
+     - 227.9 ps, 3.1 ps
    * - ``scan_clk``
      - 100 MHz
      - tester, north edge, used in scan shift and capture only, held low in functional mode
+     -
 
 ``core_clk``, the four ``rx_clk`` and the four ``tx_clk`` must come from one reference. Their phases may differ freely,
 but their FIFOs absorb phase only, so a frequency offset between them eventually overflows or starves a FIFO.
 
-``ctl_clk`` is made inside the block by dividing ``core_clk`` by two and is forwarded on ``ctl_clk_out`` (500 MHz) on
-the north edge. The manager launches and samples AXI4-Lite on the rising edge of ``ctl_clk_out``. The forwarded clock
-keeps running through a core reset and stops only when ``core_clk`` stops. Its arrival at the port is balanced to the
-register file's clock.
+The manager launches and samples AXI4-Lite on the rising edge of ``ctl_clk_out``. The forwarded clock keeps running
+through a core reset and stops only when ``core_clk`` stops. Its arrival at the port is balanced to the register file's
+clock, and the budgets above are met against both.
 
 Resets
 ------
 
-Every reset is active low and asynchronous in assertion, and its release is synchronized inside the block. The minimum
-lengths are those of the Interface chapter. Functional flops have synchronous resets, so the clocks named there must run
-for the whole minimum length. A reset applied while its clocks are stopped has no effect until they run.
+Every reset is active low and asynchronous in assertion, and its release is synchronized inside the block. Functional
+flops have synchronous resets, so the clocks named below must run for the whole minimum length. A reset applied while
+its clocks are stopped has no effect until they run.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Pin
+     - Minimum length
      - Clocks that must run during it
    * - ``core_rst_n``
      - north edge
+     - 10 ``core_clk`` cycles
      - ``core_clk``
    * - ``ctl_rst_n``
      - north edge
+     - 4 ``ctl_clk`` cycles
      - ``core_clk``, from which ``ctl_clk`` is divided
    * - ``rx_rst_n0`` to ``rx_rst_n3``
      - west edge
+     - 10 ``rx_clk``\ *i* cycles and 10 ``core_clk`` cycles
      - ``rx_clk``\ *i* and ``core_clk``
    * - ``tx_rst_n0`` to ``tx_rst_n3``
      - west edge
+     - 10 ``tx_clk``\ *i* cycles and 10 ``core_clk`` cycles
      - ``tx_clk``\ *i* and ``core_clk``
 
-Each reset may be applied alone. What each does at the ports is given in the Interface chapter and in the Architecture
-chapter's section on resets.
+At power-up every clock must be running before any reset is released, and every reset is held low together for at least
+its minimum length, which is how the testbench starts each run. ``core_rst_n`` clears the ``ctl_clk`` divider once when
+it takes effect, so the first core reset gives ``ctl_clk`` and ``ctl_clk_out`` a known phase. After power-up each
+reset may be applied alone and in any order. What each does at the ports is given in the Interface chapter and in the
+Architecture chapter's section on resets.
 
 Scan
 ----
@@ -249,20 +364,99 @@ The chain order and lengths are written by the stitching step of each level's fl
 Power
 -----
 
-The block has one supply pair, VDD and VSS, at 0.70 V nominal (0.63 V at the slow corner and 0.77 V at the fast one). It
-is fed on its M9 straps. The chiplet's bump map was not available, so the power grid and its IR-drop analysis assume
-bumps on a 25 um square grid centred on the block, VDD and VSS alternating in both directions, each a 16 um pad. Every
-bump column has a VDD and a VSS strap on M9 under it, 8 um apart (Floorplan chapter, section Power grid and IR drop,
-gives the positions). A pitch of 25 um is at the fine end of the bump
-pitches of advanced packages, and the drop depends on where the map sits. Moved along the columns over one bump pitch,
-the map gave a VDD drop of 1.35 to 1.70% at the top (run 029); on the plan's 40 um map for each net it was 2.92%, over
-the top's share, so the analysis must be repeated on the chiplet's real bump map. The static drop is held to 2% of the supply, 0.25% inside each partition and 1.75% at the top.
-Each SRAM counts in the analysis with the power of its clock pin in its Liberty view, about 5.5 mW at the workload's
-activity, plus the specification's 3 mW, about 8.5 mW in all.
+The block has one supply pair, VDD and VSS, at 0.70 V nominal (0.63 V at the slow corner and 0.77 V at the fast one),
+fed on its M9 straps, which are the supply pins of its abstract.
 
-Status
-------
+.. list-table::
+   :header-rows: 1
 
-Both levels are built by the flow through clock trees and routing to GDS. The top is built on the routed views of the
-partition, which carry its scan arcs, with a buffer at every PHY port and with its power grid laid out for the assumed
-bump grid of 25 um. The runs table in ``runs/`` records the sign-off state of each level.
+   * - Part
+     - Power at TT (run 034)
+   * - Top logic and clock trees
+     - 8.2 mW
+   * - Eight SRAMs, Liberty at the workload's activity (about 5.5 mW each)
+     - 44.3 mW
+   * - Eight SRAMs, the specification's 3 mW each
+     - 24.0 mW
+   * - Four partitions, 4.41 mW each from the partition's own sign-off
+     - 17.6 mW
+   * - Total
+     - 94.1 mW
+
+The figure comes from the sign-off power check on the final netlists with extracted parasitics, at the typical corner
+in the functional mode, with the activity of the testbench's workload run (``+test=workload +seed=1``), which keeps all
+four channels at full rate with a mix of reads and writes and reaches one array access per core cycle. It leaves out
+glitch power, because the activity comes from a run without cell delays. Before run 032 the sign-off run of the top did
+not find the partition's own run and counted the partitions as 0 mW (76.5 mW in run 028); the difference is exactly the
+four partitions.
+
+The chiplet's bump map was not available, so the power grid and its IR-drop analysis assume bumps on a 25 um square
+grid centred on the block, VDD and VSS alternating in both directions, each a 16 um pad. Every bump column has a VDD
+and a VSS strap on M9 under it, 8 um apart (Floorplan chapter, section Power grid and IR drop, gives the positions).
+The static drop is held to 2% of the supply, 0.25% inside each partition and 1.75% at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump map
+     - VDD drop at the top
+     - VSS drop at the top
+   * - 25 um grid as placed
+     - 1.498%
+     - 1.040%
+   * - 25 um grid moved along its columns over one pitch, in steps of 2.5 um (``make ir-sweep``)
+     - 1.354 to 1.698%
+     - 0.985 to 1.298%
+   * - 40 um grid for each net, as first planned
+     - 2.93% (over the share)
+     - 1.32%
+   * - Inside a partition, from its M6 pins
+     - 0.092%
+     -
+
+A move across the columns feeds the same points, so it gives the same figures. The drop must be analysed again on the
+chiplet's real bump map, because a coarser map than 25 um breaks the top's share.
+
+Estimates
+---------
+
+These figures rest on the SRAMs' typical-only Liberty view, which the constraints derate by 10% at every corner, or on
+the specification's allowance for the macros, and are estimates until a characterized memory is available:
+
+* every timing path that starts or ends at an SRAM pin, and the SRAM hold repair (the macros' 50 ps hold),
+* the SRAM clock pins' balance with the registers (58.8 ps at SS),
+* the SRAMs' 68.3 mW of the power figure and so the top's IR drop.
+
+The partition's 4.41 mW and drop figures do not depend on the SRAMs.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run on the release build (run 034)
+     - Not run or partly run
+   * - Sign-off, both levels, both modes, SS, TT and FF
+     - ``signoff run --release`` at each level
+     - crosstalk is not timed; the layout tool's noise cures are off at the top
+   * - DRC
+     - sign-off's draw of 10 um windows on each level
+     - of the top's 572 windows at least 184 were judged over three draws (run 033), 88 of them in the empty notch; the
+       partition's 55 were all judged (run 030)
+   * - LVS
+     - every cell's layout against its library, and the metal traced to every pin, supplies included
+     - the SRAMs are black boxes (no layout in the kit)
+   * - Flat timing across the hierarchy, every signal net annotated
+     - ``make check-flat``
+     -
+   * - Scan shift through every chain
+     - placed and routed netlists, zero delay
+     - capture and timed shift are not simulated
+   * - IR drop
+     - static, assumed bump map, offset sweep
+     - no dynamic drop; the real bump map is not known
+   * - Integration check
+     - ``make handoff-check`` at SS, TT and FF, functional mode
+     - shift mode at the chip level; the manager's side of AXI4-Lite (no black box)

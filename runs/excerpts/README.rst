@@ -9,3 +9,7 @@ printed, the reports that ``make check-flat``, ``make check-clocks`` and ``make 
 ir-sweep``. The DRC window reports are the heads of ``make drc-draws-mbr_chan`` (run 030, on the partition's layout
 of runs 027 to 032), of ``make drc-draws-mbr_top`` on the top's layout of run 028 (run 030) and on that of run 032.
 ``make signoff`` writes all but the DRC window reports again.
+
+The files named ``034-*`` come from the release build (run 034, ``make release`` on a clean clone of commit 2cc3f8e):
+the check tables of ``signoff run --release`` at each level, without the lock's line, and the table of boundary slacks
+at SS that ``make handoff-check`` wrote. The layouts of run 034 are those of run 032, so the other excerpts hold for it.
