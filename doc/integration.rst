@@ -443,8 +443,8 @@ What was run
      - crosstalk is not timed; the layout tool's noise cures are off at the top
    * - DRC
      - sign-off's draw of 10 um windows on each level
-     - of the top's 572 windows at least 184 were judged over three draws (run 033), 88 of them in the empty notch; the
-       partition's 55 were all judged (run 030)
+     - of the top's 572 windows at least 329 were judged over fifteen draws (runs 033 to 035), with no marker; 88
+       windows lie in the empty notch; the partition's 55 were all judged (run 030)
    * - LVS
      - every cell's layout against its library, and the metal traced to every pin, supplies included
      - the SRAMs are black boxes (no layout in the kit)

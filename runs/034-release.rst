@@ -34,5 +34,5 @@ clock path that it shares with the launching register (29.4 ps of setup, 21.1 ps
 which the sequencer's own tree cannot share, so the check compares with the top's slack without that credit and prints
 both.
 
-Not run here: further DRC draws (the top's windows judged stay at least 184 of 572), crosstalk, shift mode at the chip
-level.
+Not run here: crosstalk and shift mode at the chip level. Twelve further DRC draws on the release layout followed
+(run 035): at least 329 of the top's 572 windows are now judged, with no marker.

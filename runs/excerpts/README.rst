@@ -13,3 +13,6 @@ of runs 027 to 032), of ``make drc-draws-mbr_top`` on the top's layout of run 02
 The files named ``034-*`` come from the release build (run 034, ``make release`` on a clean clone of commit 2cc3f8e):
 the check tables of ``signoff run --release`` at each level, without the lock's line, and the table of boundary slacks
 at SS that ``make handoff-check`` wrote. The layouts of run 034 are those of run 032, so the other excerpts hold for it.
+
+``035-drc_windows.mbr_top.txt`` is the head of the window count after twelve further draws of sign-off's DRC windows on
+the release layout (run 035).
