@@ -9,3 +9,16 @@ set repair_design_options {-case_ports}
 proc design_loaded {} {
   set_signoff_parts -noise_cures 0
 }
+
+# The layout tool's estimate of crosstalk: slacks take what switching neighbours do to late and
+# early edges, and its cures go by timing windows. Its other terms of sign-off and its layout
+# parts stay off, so slacks differ from the plain tables by coupling alone. The setting is kept
+# in the database, so it is switched off before a database is written.
+proc coupling_terms {state} {
+  if {$state} {
+    set_signoff_aim
+    set_signoff_parts -layout 0 -fitted_terms 0
+  } else {
+    set_signoff_aim -off
+  }
+}
