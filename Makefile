@@ -24,7 +24,7 @@ signoff: mbr_chan-final mbr_top-gds
 	@status=0; \
 	$(SIGNOFF) run signoff/mbr_chan.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(SIGNOFF) run signoff/mbr_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	$(MAKE) --no-print-directory -k check-flat check-clocks check-cells test-checks test-check-flat-edges || status=1; \
+	$(MAKE) --no-print-directory -k check-flat check-xtalk check-clocks check-cells test-checks test-check-flat-edges || status=1; \
 	$(MAKE) --no-print-directory -k scan-mbr_chan scan-mbr_top scan-mbr_chan-final scan-mbr_top-final xcheck || status=1; \
 	$(MAKE) --no-print-directory -k worst-paths ir-sweep || status=1; \
 	exit $$status

@@ -27,8 +27,8 @@ CHECK_LEFS.mbr_top := $(CELL_LEFS) $(LEF_DIR)/fakeregfile_128x64.lef $(CHAN_VIEW
 CHECK_DEFS.mbr_chan ?= placed:$(CHAN_DIR)/3_place.def final:$(CHAN_DIR)/final.def
 CHECK_DEFS.mbr_top ?= placed:$(TOP_DIR)/3_place.def final:$(TOP_DIR)/final.def
 
-.PHONY: check-flat check-clocks check-cells check-dev test-checks test-check-cells test-check-flat \
-        test-check-clocks test-check-layouts test-check-flat-edges
+.PHONY: check-flat check-xtalk check-clocks check-cells check-dev test-checks test-check-cells test-check-flat \
+        test-check-clocks test-check-layouts test-check-flat-edges test-check-xtalk
 
 # A run that stops before it writes its CHECK lines gets a FAIL line of its own: $(1) the check's
 # name, $(2) the run's report and log without their extension.
@@ -61,6 +61,24 @@ endef
 # setup and hold across the hierarchy
 check-flat:
 	$(call flat_runs,flat_timing)
+
+# setup and hold with the layout tool's coupling terms beside the plain figures: the partition,
+# the top on the partition's views, and the two read flat
+XTALK_LEVELS ?= mbr_chan mbr_top flat
+check-xtalk:
+	@mkdir -p $(CHECKS_DIR)
+	@for level in $(XTALK_LEVELS); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    stem=$(CHECKS_DIR)/xtalk_timing.$$level.$$corner; \
+	    rm -f $$stem.txt; \
+	    start=$$(date +%s); \
+	    XTALK_LEVEL=$$level CORNER=$$corner TOP_OUT=$(TOP_OUT) CHAN_OUT=$(CHAN_OUT) CHAN_VIEWS=$(CHAN_VIEWS) \
+	      REPORT=$$stem.txt $(PNR) scripts/xtalk_timing.tcl > $$stem.log 2>&1; \
+	    $(call stopped,xtalk_timing.$$level.$$corner,$$stem); \
+	    echo "xtalk_timing $$level $$corner: $$(( $$(date +%s) - start )) s, report $$stem.txt"; \
+	  done; \
+	done
+	$(call check_summary,xtalk_timing,$(foreach level,$(XTALK_LEVELS),$(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/xtalk_timing.$(level).$(corner).txt)))
 
 # clock insertion and skew per domain and level
 check-clocks:
@@ -113,7 +131,7 @@ TEST_NETLIST ?= $(CHAN_DIR)/final.v
 TEST_SPEF ?= $(CHAN_DIR)/final.spef
 BAD_INPUTS = $(PYTHON3) tests/checks/bad_inputs.py
 
-test-checks: test-check-cells test-check-flat test-check-clocks test-check-scan
+test-checks: test-check-cells test-check-flat test-check-xtalk test-check-clocks test-check-scan
 	@cat $(foreach test,$^,$(TEST_DIR)/$(test).results) > $(TEST_DIR)/results.txt
 	@echo "test-checks: $$(grep -c '^TEST [^ ]* PASS' $(TEST_DIR)/results.txt) passed, $$(grep -c '^TEST [^ ]* FAIL' $(TEST_DIR)/results.txt) failed"
 	@! grep -q '^TEST [^ ]* FAIL' $(TEST_DIR)/results.txt
@@ -160,6 +178,19 @@ test-check-cells:
 # further variables in $(4)
 flat_test_run = FLAT_DESIGN=mbr_chan CORNER=SS CHAN_OUT=$(3) REPORT=$(1).txt $(4) $(PNR) scripts/$(2).tcl \
   $(call kept_status,$(1))
+
+# the partition alone at the slow corner with coupling, as routed and with every coupling
+# capacitance of its parasitics twenty times larger
+xtalk_test_run = XTALK_LEVEL=mbr_chan CORNER=SS CHAN_OUT=$(2) REPORT=$(1).txt $(PNR) scripts/xtalk_timing.tcl \
+  $(call kept_status,$(1))
+
+test-check-xtalk: test-check-layouts
+	@rm -f $(TEST_DIR)/$@.results
+	$(BAD_INPUTS) layout --netlist $(TEST_NETLIST) --spef $(TEST_SPEF) --output $(TEST_DIR)/coupled_out --coupling-scale 20
+	@$(call xtalk_test_run,$(TEST_DIR)/xtalk_unchanged,$(TEST_DIR)/chan_out)
+	@$(call xtalk_test_run,$(TEST_DIR)/xtalk_coupled,$(TEST_DIR)/coupled_out)
+	$(call expect_miss,xtalk_coupled,$(TEST_DIR)/xtalk_coupled,xtalk_setup\.mbr_chan\.SS,$(TEST_DIR)/xtalk_unchanged,xtalk_setup\.mbr_chan\.SS,$(TEST_DIR)/$@.results)
+	@cat $(TEST_DIR)/$@.results
 
 # sign-off output folders of the partition: as routed, with every second clock leaf buffer made a
 # delay cell, without parasitics, and without the parasitics of one signal net

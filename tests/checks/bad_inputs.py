@@ -142,11 +142,34 @@ def drop_signal_net(source, target):
     sys.exit(f"{source}: no net driven by a logic cell into a load")
 
 
+def scale_coupling(source, target, factor):
+    """A copy of a SPEF with every coupling capacitance (a *CAP line that names two nodes)
+    multiplied by a factor; returns how many were scaled."""
+    lines = read_lines(source)
+    scaled = 0
+    in_caps = False
+    for index, line in enumerate(lines):
+        if line.startswith("*CAP"):
+            in_caps = True
+            continue
+        if line.startswith("*"):
+            in_caps = False
+            continue
+        words = line.split()
+        if in_caps and len(words) == 4:
+            lines[index] = f"{words[0]} {words[1]} {words[2]} {float(words[3]) * factor:g}\n"
+            scaled += 1
+    if not scaled:
+        sys.exit(f"{source}: no coupling capacitance")
+    write_lines(target, lines)
+    return scaled
+
+
 def layout(args):
     """A sign-off output folder (layout/final.v, parasitics/CORNER.spef) from the flow's routed
     netlist and parasitics, without the physical cells that the timing views lack; optionally
-    with every second clock leaf buffer made a delay cell, without parasitics, or without the
-    parasitics of one signal net."""
+    with every second clock leaf buffer made a delay cell, without parasitics, without the
+    parasitics of one signal net, or with its coupling capacitances scaled."""
     lines = read_lines(args.netlist)
     kept = []
     slowed = 0
@@ -170,6 +193,10 @@ def layout(args):
     if args.drop_signal_net:
         spef = os.path.join(os.path.abspath(parasitics), "dropped_net.spef")
         dropped = drop_signal_net(args.spef, spef)
+    scaled = 0
+    if args.coupling_scale:
+        spef = os.path.join(os.path.abspath(parasitics), "scaled_coupling.spef")
+        scaled = scale_coupling(args.spef, spef, args.coupling_scale)
     for corner in ("SS", "TT", "FF"):
         link = os.path.join(parasitics, f"{corner}.spef")
         if os.path.lexists(link):
@@ -178,7 +205,8 @@ def layout(args):
             os.symlink(spef, link)
     print(f"{args.output}: {len(lines) - len(kept)} physical cells left out, {slowed} clock leaf buffers slowed"
           + (", no parasitics" if args.no_parasitics else "")
-          + (f", no parasitics on net {dropped}" if dropped else ""))
+          + (f", no parasitics on net {dropped}" if dropped else "")
+          + (f", {scaled} coupling capacitances scaled by {args.coupling_scale:g}" if scaled else ""))
 
 
 def edge(args):
@@ -282,6 +310,7 @@ def main():
     command.add_argument("--slow-clock-leaves", action="store_true")
     command.add_argument("--no-parasitics", action="store_true")
     command.add_argument("--drop-signal-net", action="store_true")
+    command.add_argument("--coupling-scale", type=float, metavar="FACTOR")
     command.set_defaults(function=layout)
     command = commands.add_parser("edge", help=edge.__doc__)
     command.add_argument("--top-netlist", required=True)
