@@ -27,4 +27,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,ho
 032,2026-12-23,4d5d7ea,both,signoff,62.7,0.0,12.0,0,0,2409.4,18131,,7.88,make signoff from an empty build folder: SIGNOFF PASS at both levels (partition 28 checks; top 29); every project check passes; partition setup +157.0 hold +11.6
 033,2026-12-23,4d5d7ea,mbr_top,drc draws,,,,,0,,,,,two further draws on the layout of run 032: at least 184 of 572 windows judged over three draws; no judged marker
 034,2026-12-23,2cc3f8e,both,release,62.7,0.0,12.0,0,0,2409.4,18131,,7.88,make release on a clean clone (53 min): SIGNOFF PASS under --release at both levels (partition 28 checks; top 29); make handoff and handoff-check pass (boundary slacks within 1.9 ps of the top own); layouts as run 032
+034,2026-12-23,2cc3f8e,mbr_chan,release,157.0,0.0,11.6,0,0,2934.5,14097,112.2,3.82,per-level row added later: hold-buffer area and share of the final layout from make check-cells of this build (the layouts of run 032, excerpt 032-cell_shares)
+034,2026-12-23,2cc3f8e,mbr_top,release,62.7,0.0,12.0,0,0,2409.4,18131,189.7,7.88,per-level row added later: hold-buffer area and share of the final layout from make check-cells of this build (the layouts of run 032, excerpt 032-cell_shares)
 035,2026-12-23,ae1fce2,mbr_top,drc draws,,,,,0,,,,,twelve further draws (seeds 3 to 14) on the release layout: at least 329 of 572 windows judged over fifteen draws; no judged marker
