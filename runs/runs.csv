@@ -30,3 +30,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,ho
 034,2026-12-23,2cc3f8e,mbr_chan,release,157.0,0.0,11.6,0,0,2934.5,14097,112.2,3.82,per-level row added later: hold-buffer area and share of the final layout from make check-cells of this build (the layouts of run 032, excerpt 032-cell_shares)
 034,2026-12-23,2cc3f8e,mbr_top,release,62.7,0.0,12.0,0,0,2409.4,18131,189.7,7.88,per-level row added later: hold-buffer area and share of the final layout from make check-cells of this build (the layouts of run 032, excerpt 032-cell_shares)
 035,2026-12-23,ae1fce2,mbr_top,drc draws,,,,,0,,,,,twelve further draws (seeds 3 to 14) on the release layout: at least 329 of 572 windows judged over fifteen draws; no judged marker
+036,2026-12-23,916d39f,mbr_chan,crosstalk check,55.3,,-3.1,,,,,,,make check-xtalk on the release 1.0 layouts (2cc3f8e): setup SS and worst hold with the layout tool's coupling terms (plain +156.5 and +11.6); hold FF fails
+036,2026-12-23,916d39f,mbr_top,crosstalk check,-101.3,,-0.2,,,,,,,make check-xtalk on the release 1.0 layouts: the top on the partition's views with coupling (plain +96.6 and +12.0); setup SS and hold FF fail
+036,2026-12-23,916d39f,flat,crosstalk check,-190.1,,-14.5,,,,,,,make check-xtalk on the release 1.0 layouts: the hierarchy read flat with coupling (plain +96.6 and +11.6); setup SS and hold SS and FF fail

@@ -16,3 +16,6 @@ at SS that ``make handoff-check`` wrote. The layouts of run 034 are those of run
 
 ``035-drc_windows.mbr_top.txt`` is the head of the window count after twelve further draws of sign-off's DRC windows on
 the release layout (run 035).
+
+``036-xtalk_timing.txt`` holds the verdicts and tables of ``make check-xtalk`` on the layouts and sign-off parasitics of
+release 1.0 (run 036), which is the baseline of the crosstalk work.
