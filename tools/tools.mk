@@ -17,6 +17,9 @@ SIM = poppy sim
 # register does at power-up
 SIM_POWER_UP = --two-state=random:1 --two-state-module
 
+# the same part starting from all ones
+SIM_ALL_ONES = --two-state=1 --two-state-module
+
 # eqcheck, behind a script that writes the reference and the job
 EQUIV = tclsh tools/eqcheck/equiv.tcl -threads $(THREADS)
 EQUIV_FILES = tools/eqcheck/equiv.tcl tools/eqcheck/job.yaml.in
