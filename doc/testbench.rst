@@ -3,7 +3,9 @@ Testbench
 
 The testbench ``mbr_tb`` drives the top (instance ``dut``) at its pins and checks it against a reference model of the
 whole bridge. The partitions are tested where they stand, through the PHY pins of the top. The bench was written from
-the interface chapter alone. It uses no DPI, writes no files, overrides no parameter and never reaches inside ``dut``.
+the interface chapter alone. It uses no DPI, writes no files and overrides no parameter. The sign-off bench never
+reaches inside ``dut``. Only ``event_timing`` needs the cycles of events that the pins do not show, and it takes them
+from an event probe that is bound into a build of its own.
 
 .. list-table::
    :header-rows: 1
@@ -18,9 +20,12 @@ the interface chapter alone. It uses no DPI, writes no files, overrides no param
      - clocks, PHY drivers and monitors, array model, AXI4-Lite manager and its checks
    * - ``tb/mbr_tb_tests.svh``
      - the runs, included in the bench program
+   * - ``tb/mbr_tb_probe.sv``
+     - the event probe: the partitions' ``evt_*`` outputs and the return stage's discard strobe, bound into the bench
+       of ``make bench-counters`` only
    * - ``tb/tb.mk``
-     - ``make bench`` (the simulator, four states), ``make bench-verilator``, ``make bench-starts`` and
-       ``make bench-proofs``
+     - ``make bench`` (the simulator, four states), ``make bench-verilator``, ``make bench-starts``,
+       ``make bench-counters``, ``make test-bench-faults`` and ``make bench-proofs``
    * - ``tb/proofs/``
      - formal harnesses for the states that no bench run can reach, with models of the kit cells that the wrappers
        place
@@ -98,6 +103,11 @@ OVERFLOW_COUNT must then lie between 1 and the number of frames lost. While an `
 can hold up to four dropped flits, and the upper limit is four episodes for each frame lost. CRC_ERROR_COUNT and
 FRAME_ERROR_COUNT stay exact in both, because the mark on the next flit drops every frame that lost a flit.
 
+Two settings serve the long runs. While the bench holds a transmit reset until the channel's traffic has stopped,
+every read issued in it must be discarded, so the model counts the discard at once and frees the tag by the latency
+limit. When the bench stops a ``tx_clk``, it can also tell the model that a read's tag stays held until the clock runs
+again, because no return of that channel can be taken after its transmit FIFO has filled.
+
 Checks in every run
 -------------------
 
@@ -129,7 +139,8 @@ Runs
 
 Runs 1 to 12 form the bench list of each level's design file, which the sign-off bench check runs. Run 13 is the
 extra bench of the top's sign-off configuration, which the mutant and coverage checks run and the bench check does not.
-``BENCH_RUNS`` in ``tb/tb.mk`` lists all thirteen.
+``BENCH_RUNS`` in ``tb/tb.mk`` lists all thirteen. Runs 14 and 15 take too long for the repeated runs of the mutant
+and coverage checks, and run 15 needs the event probe, so ``make bench-counters`` runs both (``BENCH_COUNTER_RUNS``).
 
 .. list-table::
    :header-rows: 1
@@ -203,8 +214,8 @@ extra bench of the top's sign-off configuration, which the mutant and coverage c
        register together, a core reset alone, a ctl reset with the core reset and a ctl reset alone. Then every
        register read and written while a core reset is held, and in the first cycle after it, and 16 core resets of the
        minimum length, each swept by one cycle against a read of a non-zero counter, with ``ctl_irq`` watched during
-       each. Last, reads of READ_COUNT and BANK_CONFLICT swept from eight cycles before their event to ten cycles after
-       it.
+       each. Last, reads of READ_COUNT and BANK_CONFLICT swept from six cycles before their event to eight cycles
+       after it.
      - registers, counters, R3
    * - ``model``
      - 11
@@ -217,6 +228,27 @@ extra bench of the top's sign-off configuration, which the mutant and coverage c
        and 3 (stray flits at twice the rate) read 65,534, then 0xFFFF after one more event and after eight more, and
        count again from zero after a clear.
      - counters
+   * - ``saturation_long``
+     - 14
+     - The other six kinds, one channel each at full rate for 307,000 cycles. Channel 0 reads bank 0 with its transmit
+       side held in reset, so that each read counts in READ_COUNT and DISCARD_COUNT, and with a read busy time of 15
+       keeps bank 0 busy. Channel 1 writes to bank 0 and conflicts in every slot, with a write to bank 5 after every
+       seven whose command places the conflicts. Channel 2 sends CRC errors. Channel 3 stops its ``tx_clk`` after 20
+       reads, so that the return of tag 19 waits in the top, and reuses tag 19 seven times in eight. READ_COUNT,
+       DISCARD_COUNT, WRITE_COUNT and CRC_ERROR_COUNT read 65,534 and then 0xFFFF after one more event, then
+       CONFLICT_COUNT and TAG_ERROR_COUNT do the same while the others stay at 0xFFFF, all six stay there after about
+       1,000 more events, and count again from zero after a clear. Every counter and sticky bit is checked against the
+       model at each step.
+     - counters
+   * - ``event_timing``
+     - 15
+     - The four-cycle rule for CRC_ERROR, FRAME_ERROR, OVERFLOW and DISCARD on every channel, for each counter and for
+       its bit of CHANNEL_ERROR, in 16 trials each. A CRC error, a bad opcode or a burst of 48 stray flits at twice
+       the flit rate moves one core cycle later in each trial against a fixed register read. A read discarded during a
+       transmit reset stays in its slot while the read moves. A counter must read at least the number of events that
+       came four or more cycles before the read's address, and no more than there were. Each sweep must cross its
+       event, and each register must be read exactly four cycles after an event at least once.
+     - counters, CHANNEL_ERROR
 
 Power-up states
 ---------------
@@ -226,9 +258,12 @@ bench judges nothing until the power-up reset is released, and the RTL's own ass
 low and start one cycle after it. After the power-up reset every run reads ID, BUSY_TIME and IRQ_ENABLE, which must
 hold their reset values. ``make bench`` starts the free-running ``ctl_clk`` divider from a random value, because a
 four-state divider never toggles. ``make bench-starts`` runs ``reset_min``, ``reset_alone``, ``tx_reset``,
-``write_reset`` and ``handshake_reset`` again from other power-up states: the whole bridge from random values in the
-simulator, and from three random starts and from all ones in Verilator. All 25 of these runs pass. A copy of the
-register file without the reset of IRQ_ENABLE failed ``reset_min`` from each of the five starts.
+``write_reset`` and ``handshake_reset`` again from other power-up states: the whole bridge from random values and from
+all ones in the simulator, and from three random starts and from all ones in Verilator. The simulator starts the bridge
+from all ones by running ``mbr_top`` in two states from ones, an option that ``tools/tools.mk`` holds, and the run
+fails where it is not set. All 30 runs pass. A copy of the register file without the reset of IRQ_ENABLE failed
+``reset_min`` from each of the five earlier starts, and from the simulator's all-ones start it reads 0x00000003 after
+the power-up reset.
 
 Deliberate faults
 -----------------
@@ -256,6 +291,38 @@ configuration, which the sign-off bench check must fail.
      - the transmit FIFO announces each frame to the ``tx_clk`` side by a pulse of one core cycle
      - ``conflict_reuse``, whose slow ``tx_clk`` misses pulses so that reads never return, and ``phase``, whose jitter
        shortens a pulse below a ``tx_clk`` period
+
+The checks that no sign-off run holds have faults of their own under ``tests/faults/``, which are not listed in the
+sign-off configurations. ``make test-bench-faults`` applies each to a copy of the RTL in the build folder, runs the
+named run on it, and passes only when that run fails with failure lines that name the given registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Patch
+     - Fault
+     - Caught by
+   * - ``counters_wrap``
+     - READ_COUNT, WRITE_COUNT, CONFLICT_COUNT, CRC_ERROR_COUNT, TAG_ERROR_COUNT and DISCARD_COUNT wrap to zero past
+       0xFFFF, while the two kinds of ``saturation`` still saturate
+     - ``saturation_long``, where each of the six reads a small count where 0xFFFF is expected (14 failed checks)
+   * - ``late_partition_events``
+     - the status unit takes the partitions' events through four more registers
+     - ``event_timing``, whose reads exactly four cycles after an event miss it, in the counters and in the
+       CHANNEL_ERROR bits
+   * - ``late_discard``
+     - the status unit takes the discards through four more registers
+     - ``event_timing``, on channels 1 and 3, whose discards fall four cycles before a read (8 failed checks)
+   * - ``late_pipeline_events``
+     - the status unit takes the pipeline's events (READ, WRITE, CONFLICT) through four more registers
+     - ``axil``, whose READ_COUNT and BANK_CONFLICT sweeps miss the event at a distance of four
+   * - ``irq_enable_no_reset``
+     - IRQ_ENABLE keeps its power-up value through the ctl reset
+     - ``reset_min`` from the simulator's all-ones start, which reads IRQ_ENABLE as 0x00000003
+
+With three more registers in place of four, ``event_timing`` passes, as the rule allows: the design counts an event
+in a read whose address is taken one core cycle after it or later.
 
 Proofs
 ------
@@ -329,9 +396,10 @@ Decisions where the specification leaves room
 * The latency limit does not apply while the receive FIFO overflows or while ``tx_clk`` runs slow, because the
   specification assumes equal frequencies.
 * The event of READ_COUNT is the tag check, in the core cycle before the read's command is on the array port, and the
-  event of BANK_CONFLICT is the conflicting request's tag check. A read address is taken at the ``ctl_clk_out`` edge of
-  its handshake, and an event counts as four cycles before it when the edge ends the fourth core cycle after the event
-  or a later one.
+  event of BANK_CONFLICT is the conflicting request's tag check. The event of CRC_ERROR, FRAME_ERROR and OVERFLOW is
+  the cycle of the partition's ``evt_*`` pulse, and that of DISCARD is the cycle in which the return stage drops the
+  return. A read address is taken at the ``ctl_clk_out`` edge of its handshake, and an event counts as four cycles
+  before it when the edge ends the fourth core cycle after the event or a later one.
 * A read whose address is taken in the first four core cycles of a core reset may return either value, and
   ``ctl_irq`` may take eight core cycles to follow the sticky bits that the reset clears.
 
@@ -344,13 +412,17 @@ release, and all three sweeps must step at the same trial.
 Not checked
 -----------
 
-* Saturation of READ_COUNT, WRITE_COUNT, CONFLICT_COUNT, CRC_ERROR_COUNT, TAG_ERROR_COUNT and DISCARD_COUNT. Their
-  events come at most once every four cycles on a channel, so each would take 262,140 cycles. The 32 counters are one
-  generate body, of which ``saturation`` saturates four instances.
-* The four-cycle rule for the partitions' events (CRC_ERROR, FRAME_ERROR, OVERFLOW) and for DISCARD, whose cycles are
-  not visible at the pins. It is checked for READ_COUNT and BANK_CONFLICT.
+* Saturation of each kind on one channel only: ``saturation`` and ``saturation_long`` drive 10 of the 32 counters to
+  0xFFFF. The 32 are one generate body, and every channel's counters are read against the model in every run.
+* The cycles of the partitions' events and of the discards in ``event_timing`` come from the RTL's own strobes. A fault
+  that moves a strobe itself, rather than the counter behind it, is not seen there. The DISCARD sweep uses returns
+  that arrive during a transmit reset, not returns already waiting in a queue.
+* The held tag of ``saturation_long`` rests on the partition taking fewer than 20 returns while its ``tx_clk`` is
+  stopped (its transmit FIFO holds four frames). A partition that took more would issue a read on the held tag, which
+  fails the run.
+* The four-cycle rule gives a bound only. An event counted earlier than four cycles before the read is allowed, so no
+  run checks the cycle in which a counter actually changes.
 * Gray coding at the pins. The RTL's own assertions check every pointer.
-* The all-ones start in the simulator, whose power-up option gives random values; Verilator runs it.
 * The read alignment memory in the proofs of survivor 92, which rests on the argument above.
 * Scan shift, which is left to the project's scan simulation.
 
@@ -360,7 +432,35 @@ Running
 ``make bench`` runs every entry of ``BENCH_RUNS`` in the simulator, in four states. ``make bench-verilator`` builds the
 bench as the sign-off bench check does and runs the same entries. Both read the kit's models of the cells that the clock
 gate and clock mux wrappers place, where the kit keeps them. ``make bench-starts`` runs the reset runs from other
-power-up states, and ``make bench-proofs`` runs the proofs (about six minutes in all). Logs are written to
-``build/tb`` and ``build/proofs``.
+power-up states, and ``make bench-proofs`` runs the proofs (about six minutes in all). ``make bench-counters`` builds
+the bench in Verilator with the event probe and runs ``saturation_long`` and ``event_timing``. ``make
+test-bench-faults`` runs the faults of the last table above, with a build of its own for each. Logs are written to
+``build/tb`` and ``build/proofs``, and those of the faults to ``build/tb/faults``.
 
-The twelve runs of the design's list take 7.1 s together in Verilator, and ``saturation`` 7.6 s.
+The twelve runs of the design's list take 7.1 s together in Verilator, and ``saturation`` 7.6 s. Measured with
+``THREADS=4`` while other jobs shared the machine, the twelve took 9.1 s and ``saturation`` 11.0 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target or run
+     - Verilator
+     - Simulator, four states
+   * - ``saturation_long`` (307,458 cycles)
+     - 34 to 44 s
+     - 106 s
+   * - ``event_timing`` (69,796 cycles)
+     - 7 to 11 s
+     - 19 s
+   * - ``make bench-counters``, build included
+     - 57 to 61 s
+     -
+   * - ``make bench-starts``, build included (30 runs)
+     - 34 s
+     -
+   * - ``make test-bench-faults`` (four builds and runs, and one run in the simulator)
+     - 105 s
+     -
+   * - ``make bench`` (13 runs)
+     -
+     - 50 s

@@ -91,6 +91,9 @@ package mbr_ref_pkg;
     int tx_assert_cycle[4];
     bit tx_release_known[4];
     int tx_release_cycle[4];
+    // set while the bench holds a transmit reset until its traffic has stopped, so that every read issued in it
+    // must be discarded
+    bit tx_held[4];
 
     bit  latency_exempt[4];
     int  return_delay_min[4];
@@ -120,6 +123,7 @@ package mbr_ref_pkg;
         tx_assert_cycle[c] = 0;
         tx_release_known[c] = 0;
         tx_release_cycle[c] = 0;
+        tx_held[c] = 0;
         latency_exempt[c] = 0;
         return_delay_min[c] = 0;
         return_delay_max[c] = 0;
@@ -278,6 +282,7 @@ package mbr_ref_pkg;
     // a read issued at least 9 cycles before the release is still queued when the top sees the reset
     function void tx_reset_release(int channel, int cycle);
       tx_in_reset[channel] = 0;
+      tx_held[channel] = 0;
       tx_release_known[channel] = 1;
       tx_release_cycle[channel] = cycle;
       for (int i = 0; i < returns[channel].size(); i++) begin
@@ -306,6 +311,14 @@ package mbr_ref_pkg;
         e.may_miss = 1;
         e.discard_candidate = cycle >= tx_assert_cycle[channel];
         e.must_discard = tx_release_known[channel] && e.discard_candidate && cycle <= tx_release_cycle[channel] - 9;
+      end
+
+      // Discarded for certain, so the return is counted now and its tag freed by the latency limit, which lets a
+      // long run reuse tags while the transmit side stays in reset.
+      if (tx_held[channel] && tx_in_reset[channel] && cycle >= tx_assert_cycle[channel]) begin
+        missing[channel]++;
+        release_tag(channel, id, cycle + LATENCY_LIMIT);
+        return;
       end
       returns[channel].push_back(e);
     endfunction
@@ -340,6 +353,16 @@ package mbr_ref_pkg;
         end
       end
       return 0;
+    endfunction
+
+    // the bench knows that a read's tag stays held until a later cycle, because no return of its channel can be
+    // taken before then
+    function void extend_hold(int channel, logic [4:0] tag, int cycle);
+      for (int i = 0; i < holds[channel].size(); i++) begin
+        if (holds[channel][i].tag == tag && holds[channel][i].free_max < 0) begin
+          holds[channel][i].free_min = cycle;
+        end
+      end
     endfunction
 
     function void release_tag(int channel, int id, int cycle);
@@ -422,7 +445,9 @@ package mbr_ref_pkg;
           h.free_max = -1;
           holds[channel].push_back(h);
           new_return(channel, id, STATUS_CONFLICT, candidates[0]);
-          returns[channel][returns[channel].size() - 1].exact_cycle = candidates.size() == 1;
+          if (returns[channel].size() > 0 && returns[channel][returns[channel].size() - 1].id == id) begin
+            returns[channel][returns[channel].size() - 1].exact_cycle = candidates.size() == 1;
+          end
         end
         return;
       end
@@ -660,6 +685,8 @@ package mbr_ref_pkg;
       if (counter == COUNT_DISCARD) begin
         low = missing[channel] - missing_lostable[channel];
         high = missing[channel];
+        low = low > 16'hFFFF ? 16'hFFFF : low;
+        high = high > 16'hFFFF ? 16'hFFFF : high;
       end
       if (counter == COUNT_OVERFLOW && overflow_limit[channel] > 0) begin
         low = count[channel][counter] + 1;

@@ -138,6 +138,7 @@ module mbr_tb;
   int   phase_ps [10] = '{default: 0};
   int   jitter_ps [10] = '{default: 0};
   int   shift_ps [10] = '{default: 0};
+  bit   clock_stopped [10] = '{default: 0};
   bit   clocks_run = 0;
 
   assign core_clk = clock_bit[CORE];
@@ -165,8 +166,11 @@ module mbr_tb;
       clock_bit[i] = 1'b0;
       wait (clocks_run && half_ps[i] > 0);
       #(phase_ps[i]);
+      // a stopped clock finishes its high phase and then stays low
       forever begin
-        clock_bit[i] = ~clock_bit[i];
+        if (!(clock_stopped[i] && clock_bit[i] == 1'b0)) begin
+          clock_bit[i] = ~clock_bit[i];
+        end
         next_offset = jitter_ps[i] > 0 ? 2 * random_range(-jitter_ps[i] / 2, jitter_ps[i] / 2) : 0;
         #(half_ps[i] + shift_ps[i] + next_offset - offset);
         shift_ps[i] = 0;
@@ -196,6 +200,15 @@ module mbr_tb;
   bit  ctl_stopped_reported = 0;
   logic [31:0] irq_enable_value = 0;
 
+  // Strobes of the RTL's events, driven only where tb/mbr_tb_probe.sv is bound into the bench. The sign-off bench
+  // leaves them undriven, because it may not reach inside dut.
+  wire        probe_present;
+  wire  [3:0] probe_crc_error;
+  wire  [3:0] probe_frame_error;
+  wire  [3:0] probe_overflow;
+  wire  [3:0] probe_discard;
+  int         probe_cycles [4][8][$];
+
   // array model
   typedef struct {
     int          id;
@@ -223,6 +236,9 @@ module mbr_tb;
     if (error_count > 200) begin
       finish_run();
     end
+    if (probe_present === 1'b1) begin
+      record_probe();
+    end
     core_edges_since_ctl++;
     if (checks_on && core_edges_since_ctl > 4 && !ctl_stopped_reported) begin
       fail($sformatf("ctl_clk_out stopped toggling, at %b", ctl_clk_out));
@@ -238,6 +254,29 @@ module mbr_tb;
     end
     core_rst_prev = core_rst_n;
   end
+
+  // each strobe sampled at this edge names the core cycle that the edge ends; the last 1,024 of each are kept
+  function automatic void record_probe();
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (probe_cycles[c][k].size() >= 1024) begin
+          void'(probe_cycles[c][k].pop_front());
+        end
+      end
+      if (probe_crc_error[c] === 1'b1) begin
+        probe_cycles[c][COUNT_CRC].push_back(cycle);
+      end
+      if (probe_frame_error[c] === 1'b1) begin
+        probe_cycles[c][COUNT_FRAME].push_back(cycle);
+      end
+      if (probe_overflow[c] === 1'b1) begin
+        probe_cycles[c][COUNT_OVERFLOW].push_back(cycle);
+      end
+      if (probe_discard[c] === 1'b1) begin
+        probe_cycles[c][COUNT_DISCARD].push_back(cycle);
+      end
+    end
+  endfunction
 
   task automatic array_step();
     array_access_t access;

@@ -19,6 +19,12 @@ task automatic test_setup();
   if (test_name == "saturation") begin
     watchdog_ps = 90000 * longint'(period_ps);
   end
+  if (test_name == "saturation_long") begin
+    watchdog_ps = 400000 * longint'(period_ps);
+  end
+  if (test_name == "event_timing") begin
+    watchdog_ps = 200000 * longint'(period_ps);
+  end
 endtask
 
 task automatic run_test();
@@ -42,6 +48,8 @@ task automatic run_test();
     end
     "model": test_model();
     "saturation": test_saturation();
+    "saturation_long": test_saturation_long();
+    "event_timing": test_event_timing();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
@@ -1167,6 +1175,7 @@ task automatic event_read_sweep(bit sticky);
   logic [11:0]  address = sticky ? REG_BANK_CONFLICT : counter_address(0, COUNT_READ);
   logic [31:0]  expected = sticky ? 32'h4 : 32'h1;
   int           event_cycle = 0;
+  int           command_cycle = 0;
   int           base = 0;
   int           distance = 0;
   int           included = 0;
@@ -1192,9 +1201,13 @@ task automatic event_read_sweep(bit sticky);
         wait_cycles((model.min_latency[0] > 0 ? model.min_latency[0] : 20) + trial - 6 + (sticky ? 4 : 0));
         axil_read_op(address, 0, result);
       end
-      wait_read_command(0);
+      // taken at once, because the third read's command moves read_command_cycle on
+      begin
+        wait_read_command(0);
+        command_cycle = read_command_cycle[0];
+      end
     join
-    event_cycle = read_command_cycle[0] - 1 + (sticky ? 4 : 0);
+    event_cycle = command_cycle - 1 + (sticky ? 4 : 0);
     distance = result.address_cycle - event_cycle;
     if (distance >= 4 && result.data !== expected) begin
       fail($sformatf("%s read %0d cycles after its event returned 0x%0h, expected 0x%0h",
@@ -1363,4 +1376,422 @@ task automatic test_saturation();
   end
   drain();
   check_registers("after the clears");
+endtask
+
+// run 14: READ_COUNT, WRITE_COUNT, CONFLICT_COUNT, CRC_ERROR_COUNT, TAG_ERROR_COUNT and DISCARD_COUNT saturate in one
+// run, one channel each at full rate. Channel 0 reads bank 0 with its transmit side held in reset, so that every read
+// is counted and discarded, and with a read busy time of 15 it keeps bank 0 busy in every slot of channel 1. Channel
+// 1 writes to bank 0, with a write to bank 5 after every seven whose command places the conflicts before it. Channel
+// 2 sends CRC errors. Channel 3 stops its transmit clock, so that the return of its read with tag 19 waits in the top
+// and holds the tag, and reuses that tag seven times in eight.
+int saturation_plan [4][$];
+int saturation_serial [4] = '{default: 0};
+
+localparam int SATURATION_READ = 0;
+localparam int SATURATION_LAST_READ = 1;
+localparam int SATURATION_WRITE = 2;
+localparam int SATURATION_CONFLICT = 3;
+localparam int SATURATION_CRC = 4;
+localparam int SATURATION_TAG = 5;
+localparam int SATURATION_TAG_WRITE = 6;
+localparam int HELD_TAG = 19;
+
+function automatic void send_saturation_frame(int c, int kind);
+  int serial = saturation_serial[c]++;
+  case (kind)
+    SATURATION_READ: send_request(c, 1'b0, fresh_tag(c), 0, channel_address(c, serial));
+    SATURATION_LAST_READ: send_request(c, 1'b0, fresh_tag(c), 1, channel_address(c, serial));
+    SATURATION_WRITE: send_request(c, 1'b1, fresh_tag(c), 5, channel_address(c, serial));
+    SATURATION_CONFLICT: send_request(c, 1'b1, fresh_tag(c), 0, channel_address(c, serial));
+    SATURATION_CRC: send_crc_error(c);
+    SATURATION_TAG: send_request(c, serial % 2 == 1, HELD_TAG, 12 + serial % 4, channel_address(c, serial));
+    default: send_request(c, 1'b1, 20 + serial % 12, 13, channel_address(c, serial));
+  endcase
+endfunction
+
+// reads of bank 0, the last one of bank 1, whose command places the conflicts before it
+function automatic void plan_reads(int frames);
+  for (int i = 0; i < frames; i++) begin
+    saturation_plan[0].push_back(i == frames - 1 ? SATURATION_LAST_READ : SATURATION_READ);
+  end
+endfunction
+
+// conflicting writes between four writes of bank 5 on each side, so that they all meet the busy bank, and further
+// writes of bank 5 at the end
+function automatic void plan_writes(int conflicts, int extra);
+  for (int i = 0; i < (conflicts > 0 ? 4 : 0); i++) begin
+    saturation_plan[1].push_back(SATURATION_WRITE);
+  end
+  for (int i = 1; i <= conflicts; i++) begin
+    saturation_plan[1].push_back(SATURATION_CONFLICT);
+    if (i % 7 == 0) begin
+      saturation_plan[1].push_back(SATURATION_WRITE);
+    end
+  end
+  for (int i = 0; i < (conflicts > 0 ? 4 : 0) + extra; i++) begin
+    saturation_plan[1].push_back(SATURATION_WRITE);
+  end
+endfunction
+
+function automatic void plan_crc_errors(int frames);
+  for (int i = 0; i < frames; i++) begin
+    saturation_plan[2].push_back(SATURATION_CRC);
+  end
+endfunction
+
+function automatic void plan_tag_errors(int errors);
+  for (int i = 1; i <= errors; i++) begin
+    saturation_plan[3].push_back(SATURATION_TAG);
+    if (i % 7 == 0 || i == errors) begin
+      saturation_plan[3].push_back(SATURATION_TAG_WRITE);
+    end
+  end
+endfunction
+
+// all four plans in step, a batch at a time so that the driver queues never run dry
+task automatic run_saturation_plans(string where);
+  int longest = 0;
+  for (int c = 0; c < 4; c++) begin
+    if (saturation_plan[c].size() > longest) begin
+      longest = saturation_plan[c].size();
+    end
+  end
+  while (saturation_plan[0].size() + saturation_plan[1].size() + saturation_plan[2].size() +
+         saturation_plan[3].size() > 0) begin
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 64 && saturation_plan[c].size() > 0; i++) begin
+        send_saturation_frame(c, saturation_plan[c].pop_front());
+      end
+    end
+    while (rx_queue[0].size() > 128 || rx_queue[1].size() > 128 || rx_queue[2].size() > 128 ||
+           rx_queue[3].size() > 128) begin
+      @(posedge core_clk);
+    end
+  end
+  wait_all_sent();
+  wait_cycles(80);
+  for (int c = 0; c < 4; c++) begin
+    if (model.pending[c].size() > 0) begin
+      fail($sformatf("bench: %0d requests of channel %0d still undecided %s", model.pending[c].size(), c, where));
+    end
+  end
+  $display("saturation_long: %0d frames a channel %s, cycle %0d", longest, where, cycle);
+endtask
+
+// the figure that the model expects, which the stimulus was planned to reach
+task automatic expect_planned(int c, int counter, int value, string where);
+  int low;
+  int high;
+  model.counter_range(c, counter, low, high);
+  if (low != value || high != value) begin
+    fail($sformatf("bench: channel %0d %s is %0d to %0d in the model %s, planned %0d", c, counter_name(counter), low,
+                   high, where, value));
+  end
+endtask
+
+task automatic test_saturation_long();
+  int conflicts;
+  int tags;
+  int keeper;
+  int issued;
+
+  set_busy_time(15, 3);
+
+  // a stopped transmit clock fills the partition's transmit FIFO, so that the returns of the later reads wait in
+  // the top, each holding its tag
+  model.latency_exempt[3] = 1;
+  clock_stopped[TX + 3] = 1;
+  wait_cycles(8);
+  issued = read_command_count[3];
+  for (int i = 0; i <= HELD_TAG; i++) begin
+    send_request(3, 1'b0, i, 12 + i % 4, channel_address(3, 1 << 20 | i));
+  end
+  wait_rx_empty(3);
+  wait_cycles(60);
+  if (read_command_count[3] - issued != HELD_TAG + 1) begin
+    fail($sformatf("bench: %0d of the %0d reads of channel 3 were issued", read_command_count[3] - issued,
+                   HELD_TAG + 1));
+  end
+  model.extend_hold(3, HELD_TAG, 1 << 30);
+
+  after_core_edge();
+  assert_resets(0, 0, 0, 4'h1);
+  model.tx_held[0] = 1;
+  wait_cycles(20);
+
+  // one below the top for READ_COUNT, DISCARD_COUNT, WRITE_COUNT and CRC_ERROR_COUNT
+  conflicts = (65534 - 8) * 7 / 8;
+  plan_reads(65534);
+  plan_writes(conflicts, 65534 - 8 - conflicts - conflicts / 7);
+  plan_crc_errors(65534);
+  plan_tag_errors(conflicts);
+  run_saturation_plans("to 65,534");
+  expect_planned(0, COUNT_READ, 65534, "at 65,534");
+  expect_planned(0, COUNT_DISCARD, 65534, "at 65,534");
+  expect_planned(1, COUNT_WRITE, 65534, "at 65,534");
+  expect_planned(2, COUNT_CRC, 65534, "at 65,534");
+  check_registers("saturation_long at 65,534");
+
+  // one more of each reaches the top
+  plan_reads(1);
+  plan_writes(0, 1);
+  plan_crc_errors(1);
+  run_saturation_plans("to 65,535");
+  expect_planned(0, COUNT_READ, 65535, "at 65,535");
+  expect_planned(0, COUNT_DISCARD, 65535, "at 65,535");
+  expect_planned(1, COUNT_WRITE, 65535, "at 65,535");
+  expect_planned(2, COUNT_CRC, 65535, "at 65,535");
+  check_registers("saturation_long at 65,535");
+
+  // CONFLICT_COUNT and TAG_ERROR_COUNT one below the top, while the others stay there
+  conflicts = 65534 - model.count[1][COUNT_CONFLICT];
+  tags = 65534 - model.count[3][COUNT_TAG];
+  plan_writes(conflicts, 0);
+  plan_tag_errors(tags);
+  keeper = saturation_plan[1].size() + 8;
+  plan_reads(keeper);
+  plan_crc_errors(keeper);
+  run_saturation_plans("to 65,534 conflicts and tag errors");
+  expect_planned(1, COUNT_CONFLICT, 65534, "at 65,534");
+  expect_planned(3, COUNT_TAG, 65534, "at 65,534");
+  check_registers("saturation_long at 65,534 conflicts and tag errors");
+
+  // one more, then a thousand more of every kind
+  for (int step = 0; step < 2; step++) begin
+    plan_writes(step == 0 ? 1 : 1000, 0);
+    plan_tag_errors(step == 0 ? 1 : 1000);
+    keeper = saturation_plan[1].size() + 8;
+    plan_reads(keeper);
+    plan_crc_errors(keeper);
+    run_saturation_plans(step == 0 ? "to 65,535 conflicts and tag errors" : "a thousand more");
+    expect_planned(1, COUNT_CONFLICT, 65535, "at the top");
+    expect_planned(3, COUNT_TAG, 65535, "at the top");
+    check_registers(step == 0 ? "saturation_long at 65,535 conflicts and tag errors" :
+                    "saturation_long after a thousand more");
+  end
+
+  // a clear starts each again from zero
+  write_register(counter_address(0, COUNT_READ), 0);
+  write_register(counter_address(0, COUNT_DISCARD), 0);
+  write_register(counter_address(1, COUNT_WRITE), 0);
+  write_register(counter_address(1, COUNT_CONFLICT), 0);
+  write_register(counter_address(2, COUNT_CRC), 0);
+  write_register(counter_address(3, COUNT_TAG), 0);
+  model.clear_counter(0, COUNT_READ);
+  model.clear_counter(0, COUNT_DISCARD);
+  model.clear_counter(1, COUNT_WRITE);
+  model.clear_counter(1, COUNT_CONFLICT);
+  model.clear_counter(2, COUNT_CRC);
+  model.clear_counter(3, COUNT_TAG);
+  plan_writes(14, 0);
+  plan_tag_errors(14);
+  keeper = saturation_plan[1].size() + 8;
+  plan_reads(keeper);
+  plan_crc_errors(keeper);
+  run_saturation_plans("after the clears");
+  check_registers("saturation_long after the clears");
+
+  // the waiting returns leave, and channel 0 leaves its reset
+  clock_stopped[TX + 3] = 0;
+  model.extend_hold(3, HELD_TAG, cycle);
+  wait_cycles(40);
+  after_core_edge();
+  release_resets(0, 0, 0, 4'h1);
+  drain();
+  model.latency_exempt[3] = 0;
+  set_busy_time(4, 4);
+endtask
+
+// run 15: the four-cycle rule for CRC_ERROR, FRAME_ERROR, OVERFLOW and DISCARD, on every channel, for each counter and
+// its CHANNEL_ERROR bit. The event probe gives each event's cycle, and a read whose address is taken four or more
+// cycles after an event must include it.
+function automatic int error_bit_of(int counter);
+  case (counter)
+    COUNT_CRC: return ERROR_CRC;
+    COUNT_FRAME: return ERROR_FRAME;
+    COUNT_OVERFLOW: return ERROR_OVERFLOW;
+    default: return ERROR_DISCARD;
+  endcase
+endfunction
+
+// One event, or for OVERFLOW a burst of stray flits at twice the flit rate that overflows the receive FIFO a few
+// times. FRAME_ERROR comes from a bad opcode, so that it ends a whole frame as a CRC error does.
+function automatic void send_event(int c, int counter);
+  frame_t frame;
+  case (counter)
+    COUNT_CRC: send_crc_error(c);
+    COUNT_FRAME: begin
+      frame = directed_frame(c, 1'b0, fresh_tag(c), 4 * c, random_range(0, 63));
+      frame[0][7:0] = 8'h00;
+      send_frame(c, recrc(frame));
+    end
+    COUNT_OVERFLOW: begin
+      for (int i = 0; i < 48; i++) begin
+        send_flit(c, 1'b1, 1'b0, random128());
+      end
+    end
+    default: send_request(c, 1'b0, fresh_tag(c), 4 * c, channel_address(c, random_range(0, 1023)));
+  endcase
+endfunction
+
+// Trial -1 measures where the event and the read fall. The partitions' events then move one core cycle later in
+// each trial against a fixed read, and a discard, which falls in its channel's slot, stays where it is while the
+// read moves. Against ctl_clk a discard keeps the same parity, so only two channels can meet a distance of exactly 4.
+task automatic timing_sweep(input int c, input int counter, input bit sticky, inout int tight);
+  axil_result_t result;
+  logic [11:0]  address = sticky ? REG_CHANNEL_ERROR : counter_address(c, counter);
+  int           error_bit = error_bit_of(counter);
+  bit           move_event = counter != COUNT_DISCARD;
+  int           edges_per_cycle = counter == COUNT_OVERFLOW ? 2 : 1;
+  int           event_offset = 0;
+  int           read_offset = 0;
+  int           base_shift = 0;
+  int           base_delay = 0;
+  int           included = 0;
+  int           missed = 0;
+  string        name = sticky ? $sformatf("CHANNEL_ERROR bit %0d", 8 * c + error_bit) : counter_name(counter);
+  string        trials = "";
+
+  for (int trial = -1; trial < 16; trial++) begin
+    int shift = trial < 0 ? 0 : base_shift + (move_event ? trial : 0);
+    int delay = trial < 0 ? 0 : base_delay + (move_event ? 0 : trial);
+    int reference;
+    int first;
+    int distance;
+    int required = 0;
+    int value;
+
+    write_register(counter_address(c, counter), 0);
+    write_register(REG_CHANNEL_ERROR, 32'h1 << (8 * c + error_bit));
+    model.clear_counter(c, counter);
+    model.channel_error[c][error_bit] = 0;
+    wait_cycles(8);
+    probe_cycles[c][counter].delete();
+
+    @(posedge ctl_clk_out);
+    reference = cycle;
+    fork
+      begin
+        repeat (shift * edges_per_cycle) wait_rx_edge(c);
+        #101;
+        send_event(c, counter);
+      end
+      begin
+        wait_cycles(delay);
+        axil_read_op(address, 0, result);
+      end
+    join
+    drain();
+
+    // a flit dropped at the end of the burst marks the next flit written, which would start the next burst
+    if (counter == COUNT_OVERFLOW) begin
+      send_flit(c, 1'b1, 1'b0, random128());
+      drain();
+    end
+
+    if (probe_cycles[c][counter].size() == 0) begin
+      fail($sformatf("bench: no %s event on channel %0d in trial %0d", counter_name(counter), c, trial));
+      continue;
+    end
+    first = probe_cycles[c][counter][0];
+    if (trial < 0) begin
+      event_offset = first - reference;
+      read_offset = result.address_cycle - reference;
+      if (move_event) begin
+        base_delay = event_offset - read_offset + 10;
+        if (base_delay < 0) begin
+          base_shift = -base_delay;
+          base_delay = 0;
+        end
+      end else begin
+        base_delay = event_offset - read_offset - 6;
+      end
+    end
+
+    // the rule, and no more events than there were
+    foreach (probe_cycles[c][counter][i]) begin
+      if (probe_cycles[c][counter][i] <= result.address_cycle - 4) begin
+        required++;
+      end
+      if (probe_cycles[c][counter][i] == result.address_cycle - 4 && (!sticky || i == 0)) begin
+        tight++;
+      end
+    end
+    value = sticky ? int'(result.data[8 * c + error_bit]) : int'(result.data[15:0]);
+    distance = result.address_cycle - first;
+    if (sticky && required > 0 && value != 1) begin
+      fail($sformatf("channel %0d %s read %0d cycles after its event is clear", c, name, distance));
+    end
+    if (!sticky && value < required) begin
+      fail($sformatf("channel %0d %s read %0d cycles after the first event returned %0d, expected at least %0d", c,
+                     name, distance, value, required));
+    end
+    if (!sticky && value > probe_cycles[c][counter].size()) begin
+      fail($sformatf("channel %0d %s returned %0d after %0d events", c, name, value,
+                     probe_cycles[c][counter].size()));
+    end
+    if (value > 0) begin
+      included++;
+    end else begin
+      missed++;
+    end
+    trials = {trials, $sformatf(" %0d%s", distance, value > 0 ? "+" : "-")};
+  end
+
+  write_register(counter_address(c, counter), 0);
+  write_register(REG_CHANNEL_ERROR, 32'h1 << (8 * c + error_bit));
+  model.clear_counter(c, counter);
+  model.channel_error[c][error_bit] = 0;
+  $display("event timing on channel %0d %s, distance of the read from the first event:%s", c, name, trials);
+  if (included == 0 || missed == 0) begin
+    fail($sformatf("bench: the timing sweep of channel %0d %s did not cross its event", c, name));
+  end
+endtask
+
+task automatic test_event_timing();
+  int    counters [4] = '{COUNT_CRC, COUNT_FRAME, COUNT_OVERFLOW, COUNT_DISCARD};
+  string bits [4] = '{"CRC_ERROR", "FRAME_ERROR", "OVERFLOW", "DISCARD"};
+  int    tight [4][2] = '{default: '{default: 0}};
+  string name;
+
+  if (probe_present !== 1'b1) begin
+    fail("bench: event_timing needs the event probe of tb/mbr_tb_probe.sv, which this build does not have");
+    return;
+  end
+  for (int c = 0; c < 4; c++) begin
+    for (int k = 0; k < 4; k++) begin
+      if (counters[k] == COUNT_OVERFLOW) begin
+        half_ps[RX + c] = half_ps[CORE] / 2;
+        model.overflow_episodes[c] = 4;
+        model.latency_exempt[c] = 1;
+      end
+      if (counters[k] == COUNT_DISCARD) begin
+        after_core_edge();
+        assert_resets(0, 0, 0, 4'(1 << c));
+        wait_cycles(20);
+      end
+      for (int sticky = 0; sticky < 2; sticky++) begin
+        timing_sweep(c, counters[k], sticky, tight[k][sticky]);
+      end
+      if (counters[k] == COUNT_OVERFLOW) begin
+        half_ps[RX + c] = half_ps[CORE];
+        model.overflow_episodes[c] = 0;
+        model.latency_exempt[c] = 0;
+      end
+      if (counters[k] == COUNT_DISCARD) begin
+        after_core_edge();
+        release_resets(0, 0, 0, 4'(1 << c));
+        wait_cycles(40);
+      end
+    end
+  end
+  for (int k = 0; k < 4; k++) begin
+    for (int sticky = 0; sticky < 2; sticky++) begin
+      name = sticky ? $sformatf("the %s bits of CHANNEL_ERROR", bits[k]) : counter_name(counters[k]);
+      $display("event timing: %0d reads of %s came exactly four cycles after an event", tight[k][sticky], name);
+      if (tight[k][sticky] == 0) begin
+        fail($sformatf("bench: no read of %s came exactly four cycles after an event", name));
+      end
+    end
+  end
 endtask

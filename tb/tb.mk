@@ -21,7 +21,7 @@ BENCH_RUNS ?= workload:1 errors:1 reset_alone:2 reset_min:3 tx_reset:4 write_res
 VERILATOR ?= verilator
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb -j $(THREADS)
 
-.PHONY: bench bench-verilator bench-starts bench-proofs bench-clean
+.PHONY: bench bench-verilator bench-starts bench-counters bench-proofs bench-clean test-bench-faults
 
 $(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCLUDES)
 	@mkdir -p $(@D)
@@ -60,8 +60,9 @@ bench-verilator: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 	printf 'all runs %0.1f s\n' $$total; \
 	if [ -n "$$failed" ]; then echo "bench failed:$$failed"; exit 1; fi
 
-# The reset runs from other power-up states: the whole bridge from random values in the simulator, and from
-# three random starts and from all ones in Verilator, whose build then leaves every register unset.
+# The reset runs from other power-up states: the whole bridge from random values and from all ones in the
+# simulator, and from three random starts and from all ones in Verilator, whose build then leaves every register
+# unset. The simulator's all-ones start comes from tools/tools.mk, and a run without it fails.
 BENCH_START_RUNS ?= reset_min:3 reset_alone:2 tx_reset:4 write_reset:5 handshake_reset:6
 BENCH_START_SEEDS ?= 1 2 3
 
@@ -74,11 +75,15 @@ bench-starts: $(BENCH_DIR)/files.f $(BENCH_DIR)/starts/$(BENCH_TOP)
 	@failed=""; \
 	for run in $(BENCH_START_RUNS); do \
 	  test=$${run%%:*}; seed=$${run##*:}; \
-	  for start in random ones $(addprefix random,$(BENCH_START_SEEDS)); do \
+	  for start in sim-random sim-ones ones $(addprefix random,$(BENCH_START_SEEDS)); do \
 	    log=$(BENCH_DIR)/starts/$$test.$$start.log; \
 	    case $$start in \
-	      random) $(SIM) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) $(SIM_POWER_UP) mbr_top --seed $$seed \
-	                +test=$$test +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1 ;; \
+	      sim-random) $(SIM) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) $(SIM_POWER_UP) mbr_top --seed $$seed \
+	                    +test=$$test +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1 ;; \
+	      sim-ones) if [ -n "$(SIM_ALL_ONES)" ]; then \
+	                  $(SIM) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) $(SIM_ALL_ONES) mbr_top --seed $$seed \
+	                    +test=$$test +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	                else echo "no all-ones start: SIM_ALL_ONES is not set" > $$log; false; fi ;; \
 	      ones) $(BENCH_DIR)/starts/$(BENCH_TOP) +verilator+rand+reset+1 +test=$$test +seed=$$seed \
 	              +period_ns=$(PERIOD_NS) > $$log 2>&1 ;; \
 	      *) $(BENCH_DIR)/starts/$(BENCH_TOP) +verilator+rand+reset+2 +verilator+seed+$${start#random} \
@@ -87,10 +92,82 @@ bench-starts: $(BENCH_DIR)/files.f $(BENCH_DIR)/starts/$(BENCH_TOP)
 	    status=$$?; \
 	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then result=pass; \
 	    else result=FAIL; failed="$$failed $$test/$$start"; fi; \
-	    printf '%-16s %-8s %-4s %s\n' $$test $$start $$result $$log; \
+	    printf '%-16s %-10s %-4s %s\n' $$test $$start $$result $$log; \
 	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bench starts failed:$$failed"; exit 1; fi
+
+# Runs beyond the sign-off bench: the six counter kinds that saturate in about 300,000 cycles, and the four-cycle rule
+# for events that the pins do not show. The event probe reaches inside dut, which the sign-off bench may not, so it
+# is bound into this build alone.
+BENCH_COUNTER_RUNS ?= saturation_long:14 event_timing:15
+BENCH_PROBE := tb/mbr_tb_probe.sv
+
+$(BENCH_DIR)/counters/$(BENCH_TOP): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_PROBE)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(@D) -o $(BENCH_TOP) \
+	  $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) $(BENCH_PROBE) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+bench-counters: $(BENCH_DIR)/counters/$(BENCH_TOP)
+	@failed=""; \
+	for run in $(BENCH_COUNTER_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; log=$(BENCH_DIR)/counters/$$test.log; \
+	  start=$$(date +%s.%N); \
+	  $< +test=$$test +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then result=pass; \
+	  else result=FAIL; failed="$$failed $$test"; fi; \
+	  printf '%-16s %-4s %6.1f s  %s\n' $$test $$result $$seconds $$log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench failed:$$failed"; exit 1; fi
+
+# The checks of bench-counters and the simulator's all-ones start, each on a deliberate fault of tests/faults applied
+# to a copy of the RTL: the run must fail, and its failure lines must name each of the given words.
+BENCH_FAULT_DIR ?= $(BENCH_DIR)/faults
+bench_fault_rtl = $(patsubst rtl/%,$(BENCH_FAULT_DIR)/$(1)/rtl/%,$(BENCH_RTL))
+
+define bench_fault_copy
+	@rm -rf $(BENCH_FAULT_DIR)/$(1)
+	@mkdir -p $(BENCH_FAULT_DIR)/$(1)
+	@cp -r rtl $(BENCH_FAULT_DIR)/$(1)/
+	@patch -s -p1 -d $(BENCH_FAULT_DIR)/$(1) < tests/faults/$(1).patch
+endef
+
+define bench_fault_verdict
+	@log=$(BENCH_FAULT_DIR)/$(1)/$(2).log; missing=""; \
+	for word in $(4); do grep 'BENCH FAIL' $$log | grep -q -- "$$word" || missing="$$missing $$word"; done; \
+	if grep -q '^BENCH PASS$$' $$log; then echo "$(1): $(2) passed, so the fault was not caught"; exit 1; \
+	elif [ -n "$$missing" ]; then echo "$(1): $(2) failed without naming$$missing, log $$log"; exit 1; \
+	else echo "$(1): caught by $(2) ($$(grep -c '^BENCH FAIL at' $$log) failed checks shown), log $$log"; fi
+endef
+
+# $(1) fault, $(2) run, $(3) seed, $(4) words, in the build of bench-counters
+define bench_fault_counters
+	$(call bench_fault_copy,$(1))
+	@$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(BENCH_FAULT_DIR)/$(1)/obj -o $(BENCH_TOP) \
+	  $(BENCH_CELLS) $(call bench_fault_rtl,$(1)) $(BENCH_FILES) $(BENCH_PROBE) > $(BENCH_FAULT_DIR)/$(1)/build.log 2>&1 || \
+	  { tail -n 30 $(BENCH_FAULT_DIR)/$(1)/build.log; exit 1; }
+	@$(BENCH_FAULT_DIR)/$(1)/obj/$(BENCH_TOP) +test=$(2) +seed=$(3) +period_ns=$(PERIOD_NS) \
+	  > $(BENCH_FAULT_DIR)/$(1)/$(2).log 2>&1 || true
+	$(call bench_fault_verdict,$(1),$(2),$(3),$(4))
+endef
+
+# the same from the simulator's all-ones start
+define bench_fault_ones
+	$(call bench_fault_copy,$(1))
+	@test -n "$(SIM_ALL_ONES)" || { echo "$(1): no all-ones start, SIM_ALL_ONES is not set"; exit 1; }
+	@$(SIM) --timescale 1ns/1ps +incdir+tb $(BENCH_CELLS) $(call bench_fault_rtl,$(1)) $(BENCH_FILES) --top $(BENCH_TOP) \
+	  $(SIM_ALL_ONES) mbr_top --seed $(3) +test=$(2) +seed=$(3) +period_ns=$(PERIOD_NS) \
+	  > $(BENCH_FAULT_DIR)/$(1)/$(2).log 2>&1 || true
+	$(call bench_fault_verdict,$(1),$(2),$(3),$(4))
+endef
+
+test-bench-faults: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_PROBE)
+	$(call bench_fault_counters,counters_wrap,saturation_long,14,READ_COUNT WRITE_COUNT CONFLICT_COUNT CRC_ERROR_COUNT TAG_ERROR_COUNT DISCARD_COUNT)
+	$(call bench_fault_counters,late_partition_events,event_timing,15,CRC_ERROR_COUNT FRAME_ERROR_COUNT OVERFLOW_COUNT CHANNEL_ERROR)
+	$(call bench_fault_counters,late_discard,event_timing,15,DISCARD_COUNT CHANNEL_ERROR)
+	$(call bench_fault_counters,late_pipeline_events,axil,10,READ_COUNT BANK_CONFLICT)
+	$(call bench_fault_ones,irq_enable_no_reset,reset_min,3,IRQ_ENABLE 0x00000003)
 
 # Proofs of what the bench cannot reach, one harness each in tb/proofs. The formal front end takes no
 # concurrent assertions, so it reads a copy of the RTL without them; the read pipeline's mutant is made from that
