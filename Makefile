@@ -27,6 +27,7 @@ signoff: mbr_chan-final mbr_top-gds
 	$(MAKE) --no-print-directory -k check-flat check-xtalk check-clocks check-cells test-checks test-check-flat-edges || status=1; \
 	$(MAKE) --no-print-directory -k scan-mbr_chan scan-mbr_top scan-mbr_chan-final scan-mbr_top-final xcheck || status=1; \
 	$(MAKE) --no-print-directory -k worst-paths ir-sweep || status=1; \
+	$(MAKE) --no-print-directory -k test-bench-faults || status=1; \
 	exit $$status
 
 # Release: the whole build with its checks, the hand-off views and their integration check, and
@@ -52,7 +53,7 @@ handoff: handoff-views handoff-black-boxes
 CI_STEPS := signoff-mbr_chan:ci-signoff-mbr_chan signoff-mbr_top:ci-signoff-mbr_top flow-mbr_chan:ci-mbr_chan \
   early-mbr_chan:ci-early-mbr_chan early-mbr_top:ci-early-mbr_top check-floorplan:ci-check-floorplan \
   checks-fail-once:test-checks scan-shift:scan-mbr_chan+scan-mbr_top xcheck:xcheck bench-starts:bench-starts \
-  bench-proofs:bench-proofs
+  bench-proofs:bench-proofs bench-counters:bench-counters
 
 .PHONY: ci
 ci:
