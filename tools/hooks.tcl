@@ -3,6 +3,11 @@
 # buffer ports under case analysis too (scan_en, scan_mode), which else keep all their loads
 set repair_design_options {-case_ports}
 
+# Hold repair pads only the ends that miss the margin: by default it also pads ends that meet
+# it, to keep slack in hand, which at the top was most of the delay cells on the array port and
+# the write path into the srams.
+set repair_hold_options {-hold_missed_only}
+
 # The layout tool's noise cures sharpen the edges of nets into and over hardened blocks and cut
 # long wires, against crosstalk that sign-off does not time and no limit asks for. At the top
 # they took about 7,400 buffers and 50 ps of setup (see the runs table), so they are off there.

@@ -9,6 +9,8 @@ SYNTH = gatesyn tools/synth.tcl -threads $(THREADS)
 # matches nothing, or where anything else is dropped or guessed
 PNR = PNR_HOOKS=tools/hooks.tcl laypnr -threads $(THREADS) -exit
 PNR_CHECKED = PNR_HOOKS=tools/hooks.tcl laypnr --no-guess -threads $(THREADS) -exit
+# the hooks that both commands source, among each layout stage's inputs
+PNR_HOOK_FILES = tools/hooks.tcl
 
 # poppy runs testbenches in four states
 SIM = poppy sim
