@@ -7,7 +7,7 @@ CHAN_DIR ?= build/mbr_chan
 CHAN_VIEW_DB ?= $(CHAN_DIR)/6_eco.odb
 CHAN_RTL := $(shell tclsh flow/common/rtl_files.tcl mbr_chan $(wildcard rtl/*.sv))
 CHAN_SDC := constraints/mbr_chan.func.sdc constraints/mbr_chan.shift.sdc
-CHAN_FLOW := $(sort $(wildcard flow/common/*.tcl)) flow/mbr_chan/setup.tcl $(CHAN_SDC)
+CHAN_FLOW := $(sort $(wildcard flow/common/*.tcl)) flow/mbr_chan/setup.tcl $(CHAN_SDC) $(PNR_HOOK_FILES)
 CHAN_CLOCKS := core_clk rx_clk tx_clk scan_clk
 KLAYOUT ?= klayout -zz
 

@@ -6,11 +6,20 @@ proc cell_area {} {
   return $area
 }
 
+# The layout tool keeps its coupling terms in the database, so they are switched off before a
+# database is written (the views and sign-off read it plain) and on again for the stage's rest.
 proc save_stage {name {def ""}} {
-  global build
+  global build coupling
+  set coupling [expr {[info exists coupling] && $coupling}]
+  if {$coupling} {
+    coupling_terms 0
+  }
   write_db $build/$name.odb
   if {$def ne ""} {
     write_def $build/$def
+  }
+  if {$coupling} {
+    coupling_terms 1
   }
 }
 

@@ -1,5 +1,6 @@
 set start_db 3_place.odb
 set corners {ss tt ff}
+set coupling 1
 source flow/mbr_chan/setup.tcl
 
 # trees
@@ -34,7 +35,7 @@ repair_timing -setup
 set area_before_hold [cell_area]
 # RVT delay cells serve hold at about half the area of buffer chains
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$repair_hold_options
 set hold_area [expr {[cell_area] - $area_before_hold}]
 detailed_placement
 check_placement

@@ -1,5 +1,6 @@
 set start_db 5_route.odb
 set corners {ss tt ff}
+set coupling 1
 source flow/mbr_chan/setup.tcl
 read_constraints_on_tree
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -18,7 +19,7 @@ global_route -start_incremental
 repair_design {*}$repair_design_options
 repair_timing -setup
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$repair_hold_options
 set eco_area [expr {[cell_area] - $area_before}]
 detailed_placement
 global_route -end_incremental

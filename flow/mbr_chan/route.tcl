@@ -1,5 +1,6 @@
 set start_db 4_cts.odb
 set corners {ss tt ff}
+set coupling 1
 source flow/mbr_chan/setup.tcl
 estimate_parasitics -placement
 read_constraints_on_tree
@@ -17,7 +18,7 @@ global_route -start_incremental
 repair_timing -setup
 # RVT delay cells serve hold at about half the area of buffer chains
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$repair_hold_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_route_congestion.rpt
 

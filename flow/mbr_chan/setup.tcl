@@ -5,12 +5,13 @@ file mkdir $reports
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
-foreach script {scan reports checks} {
+foreach script {scan reports checks hold} {
   source flow/common/$script.tcl
 }
 
 # the layout tool's own options, where it has any
 set repair_design_options {}
+set repair_hold_options {}
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }
@@ -58,6 +59,27 @@ foreach mode $modes {
 }
 set_mode func
 
+# The transmit outputs leave the partition with 130 ps more in hand than their budget (350 ps
+# of 1000) during layout: at the top each lane passes the tx_clk root buffer and a port buffer,
+# about 90 ps, and the lanes that run beside the return broadcast lose up to 40 ps more to
+# crosstalk, which the budget does not hold. Layout only; sign-off and the views keep the budget.
+proc transmit_margin {} {
+  set_mode func
+  set_output_delay -clock tx_clk -max 480 [get_ports {tx_valid tx_sof tx_data[*]}]
+}
+transmit_margin
+
+# Stages that repair timing set coupling: their timing then takes the layout tool's estimate of
+# what switching neighbours do (its coupling terms), where the tool has them, so that repair
+# leaves margin for crosstalk. Sign-off's tables have no such terms.
+if {![info exists coupling]} {
+  set coupling 0
+}
+set coupling [expr {$coupling && [llength [info procs coupling_terms]]}]
+if {$coupling} {
+  coupling_terms 1
+}
+
 source $platform/setRC.tcl
 # flops stay RVT, and DFFHQx4 has no scan twin
 set_dont_use {*DFFHQx4_ASAP7* *x1p*_ASAP7* *xp*_ASAP7* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL}
@@ -74,4 +96,8 @@ proc read_constraints_on_tree {} {
     set_propagated_clock [all_clocks]
   }
   set_mode [lindex $modes 0]
+  transmit_margin
+  if {$::coupling} {
+    coupling_terms 1
+  }
 }

@@ -1,5 +1,6 @@
 set start_db 3_place.odb
 set corners {ss tt ff}
+set coupling 1
 source flow/mbr_top/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -304,7 +305,7 @@ foreach corner $corners {
 close $out
 # RVT delay cells serve hold at about half the area of buffer chains
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$repair_hold_options
 
 # scan inputs of the partitions
 # Flat timing in shift mode read these up to 93 ps short of hold at the slow corner, because the

@@ -1,5 +1,6 @@
 set start_db 5_route.odb
 set corners {ss tt ff}
+set coupling 1
 source flow/mbr_top/setup.tcl
 read_constraints_on_tree
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -15,10 +16,13 @@ report_stage 6_eco_before
 set area_before [cell_area]
 global_route -start_incremental
 
-# An sram whose clock buffer hangs from a leaf high in the tree reads up to 60 ps ahead of the
-# registers once routed, while placement estimates put it level, which takes the skew at the
-# slow corner past its bar. Each sram more than 30 ps early gets one delay buffer ahead of its
-# clock buffer for every 20 ps beyond 10 ps, at most three.
+# The srams' clocks are set against the registers once routed, where placement estimates put
+# them level. An sram more than 30 ps ahead of the registers' mean arrival at the slow corner
+# gets a delay buffer ahead of its clock buffer for each 35 ps beyond 20 ps, at most three. One
+# more than 10 ps behind gets a stronger clock buffer, step by step, and if it is still more
+# than 15 ps behind, its clock buffer moves one level up the tree where that leaves it no more
+# than 30 ps ahead. A late sram costs hold on its inputs (delay cells) and setup on its read
+# data, and both ends of the window count in the skew bar.
 proc rise_arrival {pin} {
   with_output_to_variable text {report_arrival -scene func_ss -digits 3 $pin}
   set head "(core_clk ^) r "
@@ -28,21 +32,62 @@ proc rise_arrival {pin} {
   }
   return [expr {($early + $late) / 2}]
 }
+proc net_driver {pin} {
+  get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
 set register_mean [mean_clock_arrival core_clk func_ss]
 foreach clock_pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] -filter "name == rclk"] {
   set early [expr {$register_mean - [rise_arrival $clock_pin]}]
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
-  set count [expr {$early > 30 ? min(3, round(($early - 10) / 20.0)) : 0}]
+  set driver [net_driver $clock_pin]
+  set driver_input [get_pins [get_full_name $driver]/A]
+  set count [expr {$early > 30 ? min(3, round(($early - 20) / 35.0)) : 0}]
   for {set step 0} {$step < $count} {incr step} {
-    insert_buffer -load_pins [get_pins [get_full_name $driver]/A] -buffer_cell BUFx8_ASAP7_75t_R \
+    insert_buffer -load_pins $driver_input -buffer_cell BUFx8_ASAP7_75t_R \
       -buffer_name clock_delay_sram -net_name clock_delay_sram
   }
-  puts [format "%s %.1f ps ahead of the registers, %d delay buffers" [get_full_name $clock_pin] $early $count]
+  # a late sram first gets a stronger clock buffer, which drives its two clock pins sooner
+  set sized ""
+  foreach cell {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} {
+    if {$early >= -10} {
+      break
+    }
+    replace_cell $driver $cell
+    set sized $cell
+    set early [expr {$register_mean - [rise_arrival $clock_pin]}]
+  }
+  set moved 0
+  if {$early < -15} {
+    set upper [net_driver $driver_input]
+    set upper_input [get_pins -quiet [get_full_name $upper]/A]
+    if {[llength $upper_input]} {
+      set stage [expr {[rise_arrival $driver_input] - [rise_arrival $upper_input]}]
+      if {$early + $stage <= 30} {
+        disconnect_pin [get_nets -of_objects $driver_input] $driver_input
+        connect_pin [get_nets -of_objects $upper_input] $driver_input
+        set moved 1
+      }
+    }
+  }
+  puts [format "%s %.1f ps ahead of the registers, %d delay buffers%s%s" [get_full_name $clock_pin] $early $count \
+    [expr {$sized ne "" ? ", clock buffer now $sized" : ""}] [expr {$moved ? ", clock buffer moved one level up" : ""}]]
 }
 repair_design {*}$repair_design_options
-repair_timing -setup
+# setup keeps 15 ps in hand for the hold cells that follow and for crosstalk on the long buses
+repair_timing -setup -setup_margin 15
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5
+# Flat timing with the layout tool's coupling terms asks up to 15 ps more hold of the srams'
+# inputs, and up to 10 ps more of the registers, than the top on its partitions' views, which is
+# all that the repair here sees: hold aims 15 ps past the bar, and 20 ps at the srams, whose
+# clock pins take 5 ps more hold uncertainty than the constraints' 10 ps while it runs. Then the
+# delay cells that earlier stages added and extracted wires no longer need go.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] \
+  -filter "name == rclk || name == wclk"]
+set_mode func
+set_clock_uncertainty -hold 15 $sram_clock_pins
+repair_timing -hold -hold_margin 15 {*}$repair_hold_options
+recover_hold_cells 17
+set_mode func
+unset_clock_uncertainty -hold $sram_clock_pins
 set eco_area [expr {[cell_area] - $area_before}]
 detailed_placement
 global_route -end_incremental

@@ -1,5 +1,6 @@
 set start_db 3_scan.odb
 set corners {ss tt ff}
+set coupling 1
 source flow/mbr_top/setup.tcl
 
 # lockups and scan output gates stand where the stitch put them

@@ -1,5 +1,6 @@
 set start_db 4_cts.odb
 set corners {ss tt ff}
+set coupling 1
 source flow/mbr_top/setup.tcl
 estimate_parasitics -placement
 read_constraints_on_tree
@@ -16,11 +17,11 @@ report_stage 5_global_route
 # Slew and load are mended once more on routed lengths, because nets under case analysis such as
 # scan_mode carried no transition at placement and came out slow. Wire length alone is no cause
 # here: left to it, the repair buffered 3,866 nets and took 68 ps of setup.
+# Hold waits for the ECO stage, on extracted wires and the srams' final clocks: repaired here,
+# it took about a thousand delay cells that extraction then showed were not needed.
 global_route -start_incremental
 repair_design {*}$repair_design_options -max_wire_length 1000
 repair_timing -setup
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_route_congestion.rpt
 

@@ -6,12 +6,13 @@ file mkdir $reports
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
-foreach script {scan reports checks} {
+foreach script {scan reports checks hold} {
   source flow/common/$script.tcl
 }
 
 # the layout tool's own options, where it has any
 set repair_design_options {}
+set repair_hold_options {}
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }
@@ -66,6 +67,17 @@ foreach mode $modes {
 }
 set_mode func
 
+# Stages that repair timing set coupling: their timing then takes the layout tool's estimate of
+# what switching neighbours do (its coupling terms), where the tool has them, so that repair
+# leaves margin for crosstalk. Sign-off's tables have no such terms.
+if {![info exists coupling]} {
+  set coupling 0
+}
+set coupling [expr {$coupling && [llength [info procs coupling_terms]]}]
+if {$coupling} {
+  coupling_terms 1
+}
+
 source $platform/setRC.tcl
 # flops stay RVT, and DFFHQx4 has no scan twin
 set_dont_use {*DFFHQx4_ASAP7* *x1p*_ASAP7* *xp*_ASAP7* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL}
@@ -82,6 +94,9 @@ proc read_constraints_on_tree {} {
     set_propagated_clock [all_clocks]
   }
   set_mode [lindex $modes 0]
+  if {$::coupling} {
+    coupling_terms 1
+  }
 }
 
 # Detailed routing, then the nets that still have a violation are ripped up and routed again
