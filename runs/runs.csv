@@ -27,9 +27,13 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,ho
 032,2026-12-23,4d5d7ea,both,signoff,62.7,0.0,12.0,0,0,2409.4,18131,,7.88,make signoff from an empty build folder: SIGNOFF PASS at both levels (partition 28 checks; top 29); every project check passes; partition setup +157.0 hold +11.6
 033,2026-12-23,4d5d7ea,mbr_top,drc draws,,,,,0,,,,,two further draws on the layout of run 032: at least 184 of 572 windows judged over three draws; no judged marker
 034,2026-12-23,2cc3f8e,both,release,62.7,0.0,12.0,0,0,2409.4,18131,,7.88,make release on a clean clone (53 min): SIGNOFF PASS under --release at both levels (partition 28 checks; top 29); make handoff and handoff-check pass (boundary slacks within 1.9 ps of the top own); layouts as run 032
-034,2026-12-23,2cc3f8e,mbr_chan,release,157.0,0.0,11.6,0,0,2934.5,14097,112.2,3.82,per-level row added later: hold-buffer area and share of the final layout from make check-cells of this build (the layouts of run 032, excerpt 032-cell_shares)
-034,2026-12-23,2cc3f8e,mbr_top,release,62.7,0.0,12.0,0,0,2409.4,18131,189.7,7.88,per-level row added later: hold-buffer area and share of the final layout from make check-cells of this build (the layouts of run 032, excerpt 032-cell_shares)
+034,2026-12-23,2cc3f8e,mbr_chan,release,157.0,0.0,11.6,0,0,2934.5,14097,112.2,3.82,per-level row added later: hold-buffer area and share of the final layout from make check-cells of this build (the layouts of run 032; excerpt 032-cell_shares)
+034,2026-12-23,2cc3f8e,mbr_top,release,62.7,0.0,12.0,0,0,2409.4,18131,189.7,7.88,per-level row added later: hold-buffer area and share of the final layout from make check-cells of this build (the layouts of run 032; excerpt 032-cell_shares)
 035,2026-12-23,ae1fce2,mbr_top,drc draws,,,,,0,,,,,twelve further draws (seeds 3 to 14) on the release layout: at least 329 of 572 windows judged over fifteen draws; no judged marker
 036,2026-12-23,916d39f,mbr_chan,crosstalk check,55.3,,-3.1,,,,,,,make check-xtalk on the release 1.0 layouts (2cc3f8e): setup SS and worst hold with the layout tool's coupling terms (plain +156.5 and +11.6); hold FF fails
 036,2026-12-23,916d39f,mbr_top,crosstalk check,-101.3,,-0.2,,,,,,,make check-xtalk on the release 1.0 layouts: the top on the partition's views with coupling (plain +96.6 and +12.0); setup SS and hold FF fail
 036,2026-12-23,916d39f,flat,crosstalk check,-190.1,,-14.5,,,,,,,make check-xtalk on the release 1.0 layouts: the hierarchy read flat with coupling (plain +96.6 and +11.6); setup SS and hold SS and FF fail
+037,2026-12-23,05e12be,mbr_chan,development,119.0,0.0,10.7,0,,2948.5,14119,106.9,3.62,build F: flow with coupling-aware repairs (record 037); signoff --only slack electrical pass; make check-xtalk partition setup SS +41.8 hold FF +3.3 with coupling
+037,2026-12-23,05e12be,mbr_top,development,103.3,0.0,14.0,0,,2395.3,17427,150.2,6.27,build F: signoff --only slack electrical pass; check-xtalk top on views setup SS +69.0 hold FF +14.1 with coupling; sram skew 50.1 ps at SS
+037,2026-12-23,05e12be,flat,development,103.1,,10.7,,,,,,,build F: make check-flat plain figures; with coupling (check-xtalk) setup SS +32.8 and hold SS/TT/FF +13.0/+9.1/+1.8
+037,2026-12-23,05e12be,mbr_top,development,111.5,0.0,14.9,0,,3073.7,24644,143.3,4.66,build G: build F with the top's noise cures on (record 037): 7200 more cells; check-xtalk flat setup SS +3.0 (tx_data3); cures kept off

@@ -19,3 +19,8 @@ the release layout (run 035).
 
 ``036-xtalk_timing.txt`` holds the verdicts and tables of ``make check-xtalk`` on the layouts and sign-off parasitics of
 release 1.0 (run 036), which is the baseline of the crosstalk work.
+
+``037-xtalk_timing.txt`` holds the verdicts and flat tables of ``make check-xtalk`` on two development builds of run 037
+(build F, the flow of commit 05e12be, and build G, the same with the top's noise cures on), each read on the sign-off
+outputs of ``signoff run --only slack,electrical`` of that build, and the top's buffers by net class from ``make
+repair-classes`` on each build's final layout.
