@@ -84,19 +84,19 @@ levels at commit 1425f1b; run numbers are those of the runs table.
      - ``core_clk`` enters at the inside corner. Insertion is planned at about 400 ps at every register, with about
        150 ps to the partition pins and at most 250 ps inside.
      - clock-tree stage at both levels (runs 014, 017); the insertion and skew check across the hierarchy
-       (``make check-clocks`` on the release build, run 034: core_clk 430.5 ps at SS, 68.4 ps across the hierarchy and
-       28.6 ps within a level, ctl_clk 364.1 ps, pass) and flat timing (``make check-flat``, pass at SS, TT and FF in
-       both modes, run 034)
+       (``make check-clocks`` on the release build, run 038: core_clk 394.6 ps at SS, 51.6 ps across the hierarchy and
+       28.0 ps within a level, ctl_clk 369.3 ps, pass) and flat timing (``make check-flat``, pass at SS, TT and FF in
+       both modes, run 038)
    * - R10
      - major
      - Meeting the macros' 50 ps hold with an early SRAM clock needs 32 ps at the fast corner, which becomes 50 to 58 ps
        at the slow corner and uses most of the 80 ps skew budget.
      - SRAM clock pins are balanced with the registers, and the hold is met with a delay cell on each short SRAM input
        net (about 300 nets, about 2% of the top's cell area).
-     - the cell-share check at the top (``make check-cells``: hold buffers 7.88% of the top's cell area, pass, run 034)
-       and the clock check's SRAM table (SRAM clock pins and the top's registers within 58.8 ps at SS, against 80 ps,
-       pass, run 034); each SRAM has a clock buffer of its own off the register tree, which the ECO stage delays where
-       it comes over 30 ps early (run 027)
+     - the cell-share check at the top (``make check-cells``: hold buffers 6.27% of the top's cell area, pass, run 038)
+       and the clock check's SRAM table (SRAM clock pins and the top's registers within 50.1 ps at SS, against 80 ps,
+       pass, run 038); each SRAM has a clock buffer of its own off the register tree, which the ECO stage delays where
+       it comes over 30 ps early (run 027) and strengthens where it comes over 10 ps late (run 037)
    * - R11
      - minor
      - M5 and M7 both run north-south, so the east-west legs around the inside corner cannot use them. Over an SRAM only
@@ -124,16 +124,16 @@ levels at commit 1425f1b; run numbers are those of the runs table.
        differs between the four instances.
      - M7 strap segments over the partitions, and a stack pitch that is a multiple of the partition's M6 strap pitch.
      - the grid check of sign-off at the top (pass, runs 019 to 034); the IR check failed at 2.80% VDD on the 40 um
-       bump grid (run 021) and passes at 1.498% on an assumed 25 um bump grid with the SRAMs' own M7 straps, and at 1.354
-       to 1.698% with that grid moved along its columns (release build, run 034)
+       bump grid (run 021) and passes at 1.497% on an assumed 25 um bump grid with the SRAMs' own M7 straps, and at 1.353
+       to 1.699% with that grid moved along its columns (release build, run 038)
    * - R15
      - minor
      - If WS drives ``arr_wdata`` straight from the macro, its clock-to-output of 218 ps (typical only, with the 10%
        derate) and the 400 ps output budget leave the macro's clock almost no room.
      - WS is read 4 cycles after the accept, and every array output comes from a register.
      - port budgets of sign-off for the ``arr_*`` outputs at the slow corner (slack pass, runs 020 to 034), and the
-       integration check against the sequencer's black box (207.8 ps of setup slack at SS without the top's clock
-       credit, run 034)
+       integration check against the sequencer's black box (251.4 ps of setup slack at SS without the top's clock
+       credit, run 038)
    * - R16
      - critical
      - Channel 0 sends a read every four cycles and ``tx_rst_n0`` is released in mid-traffic. The top stops discarding
@@ -159,5 +159,5 @@ levels at commit 1425f1b; run numbers are those of the runs table.
        input delay of 0 ns from the ``core_clk`` edge at the port. Port budgets count from the mean clock arrival at the
        registers, so the data changes at about the capture clock's own arrival and needs no 400 ps of padding.
      - No change.
-     - the cell-share check at the top after routing (``make check-cells``: hold buffers 7.88% of the top's cell
-       area, pass, run 034)
+     - the cell-share check at the top after routing (``make check-cells``: hold buffers 6.27% of the top's cell
+       area, pass, run 038)

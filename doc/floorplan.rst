@@ -323,7 +323,7 @@ alone. Routed that way, it reached the lowest partition with a slew of 629 ps. A
 BUFx4 down the west arm, one 2 um east of each partition's ``scan_mode`` pin, and after global routing the slew and load
 of every net are mended once more on the routed lengths. That repair inserts 8 buffers on 8 nets (routing log), because
 the layout tool's noise cures, which sharpened every net into or over a hardened block and had inserted 2,901 buffers
-there, are off at the top (run 028). The routed top has 18,143 cells besides taps and fillers (ECO stage counts),
+there, are off at the top (run 028; measured again with the coupling-aware repairs of run 037, they stay off). The routed top has 18,143 cells besides taps and fillers (ECO stage counts),
 against 17,034 after the clock tree (run 032). Wire length is not made a cause of its own in that repair, because with it the
 repair buffered 3,866 nets and took 68 ps of setup.
 
@@ -505,7 +505,12 @@ Hold buffers must stay under 8% of each level's cell area. That allows about 220
 and partitions. At placement the top puts one delay cell in front of the macros on each SRAM input net that misses their
 50 ps hold at the fast corner. The placed top has 9 such nets and 0.9 um² of delay cells, 0.03% of its cell area
 (placement hold report). Hold on the partition ports, the divided ``ctl_clk`` and the scan paths is repaired with RVT
-delay cells (HB1xp67 to HB4xp67) after the clock tree, and again on extracted wires after routing. The rx inputs of the
+delay cells (HB1xp67 to HB4xp67) after the clock tree, and again on extracted wires after routing. Every hold repair
+pads only the ends that miss its margin, with the layout tool's coupling terms on. The top repairs no hold on global
+routes; its ECO stage, on extracted wires, aims at 15 ps (20 ps at the SRAMs' clock pins, for what the hierarchy read
+flat adds to their hold) and then takes out each delay cell whose worst hold path keeps 17 ps without it in every mode
+and corner (run 037). The top's share fell from 7.88% (run 034) to 6.27%, 150.2 um², and the partition's from 3.82% to
+3.62%, 106.9 um² (run 038). The rx inputs of the
 partition are padded by the partition's own hold repair, because its PHY budgets count from the clock at the pin.
 
 At the top every scan input of a partition gets three HB4xp67 delay cells after the clock tree. Flat timing in shift

@@ -124,29 +124,29 @@ way. The black boxes are not derated, because their arcs are the budgets.
 The array budgets count from a register of the top (the constraints' reference pin), and the top's own analysis credits
 the clock path that this register shares with the launching or capturing register. The sequencer's tree shares none of
 it, so the check compares the chip with the top's slack without that credit, and prints the signed-off slack beside it.
-At SS the credit is 29.4 ps on the array outputs' setup and 21.1 ps on their hold, so at the chip level these slacks
-are 207.8 and 70.1 ps where the top's sign-off reads 237.2 and 91.2 ps. The inputs get no credit.
+At SS the credit is 38.4 ps on the array outputs' setup and 21.3 ps on their hold, so at the chip level these slacks
+are 251.4 and 75.6 ps where the top's sign-off reads 289.8 and 96.9 ps (run 038). The inputs get no credit.
 
-.. list-table:: Boundary slack at SS, chip run against the top's own (run 034)
+.. list-table:: Boundary slack at SS, chip run against the top's own (run 038)
    :header-rows: 1
 
    * - Group
      - Setup, chip and top (ps)
      - Hold, chip and top (ps)
    * - rx, worst channel
-     - 144.6, 144.2
-     - 160.4, 160.1
+     - 160.4, 160.0
+     - 108.0, 107.8
    * - tx, worst channel
-     - 62.4, 63.1
-     - 375.6, 374.9
+     - 155.7, 156.2
+     - 348.8, 348.1
    * - array inputs
-     - 183.7, 185.2
-     - 96.5, 97.7
+     - 239.7, 241.0
+     - 82.0, 83.1
    * - array outputs
-     - 206.2, 207.8 (237.2 signed off)
-     - 68.3, 70.1 (91.2 signed off)
+     - 250.0, 251.4 (289.8 signed off)
+     - 74.2, 75.6 (96.9 signed off)
 
-Over all groups and corners the pairs agree within 1.9 ps. ``make test-handoff-check`` runs the check on copies of the
+Over all groups and corners the pairs agree within 1.5 ps. ``make test-handoff-check`` runs the check on copies of the
 views with one fault each (a PHY pin moved by one M6 track, a PHY port renamed, the ``rx_valid`` arcs taken out of the
 PHY's slow-corner Liberty) and passes only if each makes the check fail on its line: the pin pairs and the pin order for
 the moved pin, the link for the renamed port, and the count of timed endpoints for the dropped arc.
@@ -262,8 +262,8 @@ the same way.
 
 The budgets of the array and manager ports count from the registers' clock, so they compose only if the chip's clock
 tree delivers each clock to the neighbour's registers at the same mean arrival as to the bridge's. The top's
-``core_clk`` registers sit at a mean of 359.1 ps after the ``core_clk`` pin at SS, 250.9 ps at TT and 189.9 ps at FF
-(``mbr_top_CORNER.latency``, run 034), and the sequencer's tree must match them. The PHY budgets need no such balance. A
+``core_clk`` registers sit at a mean of 341.0 ps after the ``core_clk`` pin at SS, 240.6 ps at TT and 183.6 ps at FF
+(``mbr_top_CORNER.latency``, run 038), and the sequencer's tree must match them. The PHY budgets need no such balance. A
 PHY that launches its data on the ``rx_clk``\ *i* edge that it forwards only has to meet the budget at the pins, because
 the partition carries the delay of its own ``rx_clk`` and ``tx_clk`` trees on these paths and its hold repair pads the
 rx inputs.
@@ -280,23 +280,23 @@ Clocks
    * - Clock
      - Frequency
      - Source and pin
-     - Insertion at SS, skew (run 034)
+     - Insertion at SS, skew (run 038)
    * - ``core_clk``
      - 1.0 GHz
      - chiplet PLL, notch north edge at the inside corner
-     - 430.5 ps at the latest register, partitions included; 68.4 ps across the hierarchy, 28.6 ps within a level
+     - 394.6 ps at the latest register, partitions included; 51.6 ps across the hierarchy, 28.0 ps within a level
    * - ``ctl_clk``
      - 500 MHz
      - ``core_clk`` divided by two in the block, forwarded on ``ctl_clk_out`` (north edge)
-     - 364.1 ps from the ``core_clk`` pin, 2.3 ps
+     - 369.3 ps from the ``core_clk`` pin, 2.3 ps
    * - ``rx_clk0`` to ``rx_clk3``
      - 1.0 GHz
      - forwarded by PHY channel *i*, west edge
-     - 278.6 ps, 9.7 ps
+     - 288.4 ps, 5.9 ps
    * - ``tx_clk0`` to ``tx_clk3``
      - 1.0 GHz
      - PHY transmitter *i*, west edge
-     - 227.9 ps, 3.1 ps
+     - 239.5 ps, 3.4 ps
    * - ``scan_clk``
      - 100 MHz
      - tester, north edge, used in scan shift and capture only, held low in functional mode
@@ -371,17 +371,17 @@ fed on its M9 straps, which are the supply pins of its abstract.
    :header-rows: 1
 
    * - Part
-     - Power at TT (run 034)
+     - Power at TT (run 038)
    * - Top logic and clock trees
      - 8.2 mW
    * - Eight SRAMs, Liberty at the workload's activity (about 5.5 mW each)
      - 44.3 mW
    * - Eight SRAMs, the specification's 3 mW each
      - 24.0 mW
-   * - Four partitions, 4.41 mW each from the partition's own sign-off
+   * - Four partitions, 4.39 mW each from the partition's own sign-off
      - 17.6 mW
    * - Total
-     - 94.1 mW
+     - 94.0 mW
 
 The figure comes from the sign-off power check on the final netlists with extracted parasitics, at the typical corner
 in the functional mode, with the activity of the testbench's workload run (``+test=workload +seed=1``), which keeps all
@@ -395,23 +395,23 @@ grid centred on the block, VDD and VSS alternating in both directions, each a 16
 and a VSS strap on M9 under it, 8 um apart (Floorplan chapter, section Power grid and IR drop, gives the positions).
 The static drop is held to 2% of the supply, 0.25% inside each partition and 1.75% at the top.
 
-.. list-table::
+.. list-table:: Static drop (run 038)
    :header-rows: 1
 
    * - Bump map
      - VDD drop at the top
      - VSS drop at the top
    * - 25 um grid as placed
-     - 1.498%
-     - 1.040%
+     - 1.497%
+     - 1.056%
    * - 25 um grid moved along its columns over one pitch, in steps of 2.5 um (``make ir-sweep``)
-     - 1.354 to 1.698%
-     - 0.985 to 1.298%
+     - 1.353 to 1.699%
+     - 1.001 to 1.296%
    * - 40 um grid for each net, as first planned
-     - 2.93% (over the share)
-     - 1.32%
+     - 2.925% (over the share)
+     - 1.317%
    * - Inside a partition, from its M6 pins
-     - 0.092%
+     - 0.078%
      -
 
 A move across the columns feeds the same points, so it gives the same figures. The drop must be analysed again on the
@@ -424,10 +424,10 @@ These figures rest on the SRAMs' typical-only Liberty view, which the constraint
 the specification's allowance for the macros, and are estimates until a characterized memory is available:
 
 * every timing path that starts or ends at an SRAM pin, and the SRAM hold repair (the macros' 50 ps hold),
-* the SRAM clock pins' balance with the registers (58.8 ps at SS),
+* the SRAM clock pins' balance with the registers (50.1 ps at SS, run 038),
 * the SRAMs' 68.3 mW of the power figure and so the top's IR drop.
 
-The partition's 4.41 mW and drop figures do not depend on the SRAMs.
+The partition's 4.39 mW and drop figures do not depend on the SRAMs.
 
 What was run
 ------------
@@ -436,15 +436,16 @@ What was run
    :header-rows: 1
 
    * - Check
-     - Run on the release build (run 034)
+     - Run on the release build (run 038)
      - Not run or partly run
    * - Sign-off, both levels, both modes, SS, TT and FF
      - ``signoff run --release`` at each level
-     - crosstalk is not timed; the layout tool's noise cures are off at the top
+     - crosstalk is timed only by the layout tool's estimate (``make check-xtalk``, every verdict passes); the
+       layout tool's noise cures are off at the top (record 037)
    * - DRC
      - sign-off's draw of 10 um windows on each level
-     - of the top's 572 windows at least 329 were judged over fifteen draws (runs 033 to 035), with no marker; 88
-       windows lie in the empty notch; the partition's 55 were all judged (run 030)
+     - of the top's 572 windows at least 221 were judged over five draws, and 36 of the partition's 55 in one, with no
+       marker (run 038); 88 windows lie in the empty notch
    * - LVS
      - every cell's layout against its library, and the metal traced to every pin, supplies included
      - the SRAMs are black boxes (no layout in the kit)

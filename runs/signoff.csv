@@ -2,32 +2,32 @@ name,figure,value
 mbr_chan,bench_access_rate_pct,100
 mbr_chan,bench_cycles,2738
 mbr_chan,bench_read_latency_cycles,30
-mbr_chan,cell_area_um2,2934.52
+mbr_chan,cell_area_um2,2948.48
 mbr_chan,core_area_um2,4522.63
 mbr_chan,die_area_um2,4844.01
 mbr_chan,excepted_endpoints,596
 mbr_chan,exceptions,16
-mbr_chan,hold_slack_ns,0.011571
+mbr_chan,hold_slack_ns,0.010685
 mbr_chan,max_delays_ns,1
 mbr_chan,period_ns,1
-mbr_chan,power_mw,4.40697
-mbr_chan,setup_slack_ns,0.157009
+mbr_chan,power_mw,4.38904
+mbr_chan,setup_slack_ns,0.118965
 mbr_chan,synth_cells,11159
 mbr_chan,timed_endpoints,23171
-mbr_chan,wire_length_um,106464
+mbr_chan,wire_length_um,105553
 mbr_top,bench_access_rate_pct,100
 mbr_top,bench_cycles,2738
 mbr_top,bench_read_latency_cycles,30
-mbr_top,cell_area_um2,2409.43
+mbr_top,cell_area_um2,2395.3
 mbr_top,core_area_um2,53315.8
 mbr_top,die_area_um2,53315.8
 mbr_top,excepted_endpoints,40
 mbr_top,exceptions,11
-mbr_top,hold_slack_ns,0.011956
+mbr_top,hold_slack_ns,0.013996
 mbr_top,max_delays_ns,1
 mbr_top,period_ns,1
-mbr_top,power_mw,94.0869
-mbr_top,setup_slack_ns,0.062661
-mbr_top,synth_cells,12109
+mbr_top,power_mw,94.0372
+mbr_top,setup_slack_ns,0.103291
+mbr_top,synth_cells,12137
 mbr_top,timed_endpoints,18787
-mbr_top,wire_length_um,293184
+mbr_top,wire_length_um,295296

@@ -24,3 +24,9 @@ release 1.0 (run 036), which is the baseline of the crosstalk work.
 (build F, the flow of commit 05e12be, and build G, the same with the top's noise cures on), each read on the sign-off
 outputs of ``signoff run --only slack,electrical`` of that build, and the top's buffers by net class from ``make
 repair-classes`` on each build's final layout.
+
+The files named ``038-*`` come from the release build of release 1.1 (run 038, ``make release`` on a clean clone of
+commit 05e12be): the check tables of ``signoff run --release`` at each level without the lock's line, the verdicts and
+flat tables of ``make check-xtalk``, the reports of ``make check-cells``, of ``make check-clocks`` and ``make check-flat``
+at SS, the static drop at moved bump maps (``make ir-sweep``), the boundary slacks at SS of ``make handoff-check``, and the
+head of the window count of four further DRC draws on the same layout.
