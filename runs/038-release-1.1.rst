@@ -21,7 +21,8 @@ on the top. Every step passed.
    SIGNOFF PASS mbr_chan: 28 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels
    SIGNOFF PASS mbr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The lock check had nothing to compare in the clone, which has no copy of the locked limits beside it. In ``make
+The lock check had nothing to compare in the clone, which has no copy of the locked limits beside it. Run in the working tree at
+the same configuration (``signoff run --only lock`` at each level), the lock check passed at both levels. In ``make
 signoff`` the record check wrote the sign-off figures table and had nothing to compare it with yet; under
 ``--release`` it compared the figures with that table and passed. The table is copied into ``runs/signoff.csv``.
 
