@@ -443,9 +443,7 @@ straps from its core edge 1.08 um inside its outline. In the west strip they the
 the partitions' own straps do. M7 straps, 0.544 um wide every 10.8 um, reach the partitions' M6 pins and join M6 to M8.
 Their pairs stand at 0.3 + 10.8 *k* um from the die's west edge, which puts one pair in the west strip (x = 0.028 to
 1.756 um) and keeps the others 3.59 um and more from the partitions' edges. A pair across a partition's edge met the
-partition's own vias closer than the V6 spacing. M8 has straps 1.7 um wide every 5.4 um with 1 um between the two nets,
-which is the kit's spacing for straps of 1 um and wider. M9 has straps 2 um wide, the kit's widest, in pairs of a VDD
-and a VSS strap 8 um apart, one pair under every bump column and so one every 25 um.
+partition's own vias closer than the V6 spacing.
 
 Over the SRAMs the top adds M5 straps 0.312 um wide every 1.08 um to reach their M4 supply pins, because each macro
 draws about as much as 2,000 cells, and M7 straps of their own, 0.544 um wide every 2.16 um, from M8 down to the core's
@@ -456,22 +454,47 @@ The stack pitch is 11 strap pitches of the partition, so the vias from M6 to M7 
 partitions. The M8 straps do not repeat with the stack (59.136 um is 10.95 M8 pitches), but they meet only the top's own
 M7 straps.
 
-The chiplet's bump map is not given. The block is assumed to be fed from bumps on a 25 um square grid centred on the
-die, VDD and VSS alternating in both directions, each bump a 16 um pad. The columns stand at x = 19.123 + 25 *i* um and
-the rows at y = 12.51 + 25 *j* um, with VDD where *i* + *j* is even. Leaving out the notch, this gives 34 VDD and 34 VSS
-bumps. Each pad covers both M9 straps of its column and is fed on the strap of its own net at points 2 um apart along
-the 16 um that it covers, eight points a pad. The project's bump script writes these points into the top's sign-off
-configuration from the floorplan's bump list and the placed layout's straps. Over the notch the M9 straps begin north
-of its edge (VDD at y = 117.25 um, VSS at 114.55 um), so the three pads at y = 112.51 um east of the inside corner are
-fed at two points (VDD) and three points (VSS).
+Upper mesh
+~~~~~~~~~~
 
-The pitch is chosen for the SRAMs. A grid of 40 um for each net left the east SRAM column 25 to 33 um from the nearest
-VDD strap on M9. A pitch of 25 um is at the fine end of the bump pitches of advanced packages, and the drop depends on
-where the map sits. Moved along the columns over one bump pitch, in steps of 2.5 um, the map gave a VDD drop at the top
-of 1.35 to 1.70% and a VSS drop of 0.96 to 1.30%, all within the top's share; a move across the columns feeds the same
-points (run 029, ``make ir-sweep``). On the plan's 40 um map for each net, with each pad fed on the nearest strap of its
-net, the drop is 2.92% on VDD and 1.32% on VSS, over the share. The analysis must be repeated on the chiplet's real bump
-map.
+M8 and M9 carry no signals at the top, and together they form a mesh that spreads each bump's current to the SRAMs and
+the partitions. The chiplet's bump map is not given, so the mesh is sized from the load and from the plan's bump map
+and must hold wherever that map falls. The plan's map puts a 16 um pad of each net on a 40 um grid, the VSS grid moved
+20 um from the VDD grid in both directions. Centred on the die (the two grids together from x = 6.623 um and
+y = 5.01 um), it gives 36 VDD and 24 VSS pads outside the notch.
+
+The workload draws 94.0 mW at the typical corner (run 038), 134 mA on each net at 0.70 V. The eight SRAMs take 68 mW
+of it, 97 mA, in the 78 by 72 um that their two groups cover above the notch, and the pads in and around that area
+(six of VDD and four of VSS on the centred map) carry most of it, about 16 mA for each VDD pad and 24 mA for each VSS
+pad there, against 3.7 and 5.6 mA averaged over the die. On the 25 um checkerboard that release 1.1 assumed, the pads
+near the SRAMs carry about 15 mA.
+
+Sign-off's extraction gives M7, M8 and M9 0.401 ohm a square, so a 2 um M9 strap has 0.20 ohm/um and a 1.7 um M8
+strap 0.24 ohm/um. ASAP7's M8 runs east-west and M9 north-south, and only M8 carries current across the die's width.
+Its straps are already as dense as the kit allows for wide metal (1.7 um of every 5.4 um for each net, 1 um spacing,
+and 2 um at most), which is 1.27 ohm a square for each net east-west. Release 1.1 had one VDD and one VSS M9 strap
+under each 25 um bump column, 2 um of every 25 um for each net, or 5.0 ohm a square north-south, and a pad of the
+40 um map could fall between the columns of its own net.
+
+The worst distance from a pad to an SRAM arises for the east column of the read-alignment group (x = 201.9 to
+210.3 um), when the nearest column of pads of one net stands at x = 176.6 um: the two macros, 24 mA, are then fed
+17 to 26 um east of the pad's edge. That current crosses on M8 under the pair's 72 um height, 13 straps and 22 um of
+metal of each net, about 0.4 ohm, and since it is drawn along the macros' width, about three quarters of it crosses the
+whole distance: about 7 mV. The spread away from the pad adds I·R\ :sub:`sq`/(2π)·ln(r/r\ :sub:`0`), with 16 mA,
+r\ :sub:`0` about 8 um and r about 20 um, which is 2.8 mV at 1.2 ohm a square and 11 mV at 5.0. The stack from M8 down
+to the macros' M4 pins adds 1 to 2 mV. A mesh with M9 as dense as M8 therefore keeps the worst SRAM near 11 mV, 1.6%,
+under the top's share of 12.25 mV, where release 1.1's M9 could not. The partitions are no limit: each draws 6.3 mA
+and has a pad of each net within 28 um, and its own drop is 0.078% (run 038).
+
+M9 therefore has straps 2 um wide, the kit's limit, with 1 um between the nets, VDD and VSS alternating every 3 um
+(2 um of every 6 um for each net, 1.20 ohm a square). A 16 um pad covers two or three M9 straps of its own net wherever
+it falls, and it is fed on each of them along the 16 um that it covers, at points 2 um apart. The project's bump script
+writes these points for the centred map into the top's sign-off configuration from the floorplan's bump list and the
+final layout's straps, so that sign-off's own ir check judges the 40 um map. M8 and the lower grid are unchanged.
+
+The measured drop is given in the table of the README and in the run record of the grid (``make ir-sweep``, which
+moves the 40 um map over one pitch in both directions in 5 um steps and the 25 um map as in earlier sweeps, and judges
+every position with sign-off's ir check).
 
 .. list-table::
    :header-rows: 1

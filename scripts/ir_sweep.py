@@ -12,60 +12,56 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from bump_sources import points_under_pad, read_bumps, read_straps  # noqa: E402
 
-# Moves of the assumed 25 um map, in um. A pad covers both straps of its column, so a move across
-# the straps feeds the same points as none, and only moves along them change the drop; the map
-# repeats every 50 um along a column.
-MOVES = [(dx, dy) for dx in (0.0, -3.5, 3.5)
-         for dy in (-12.5, -10.0, -7.5, -5.0, -3.5, -2.5, 0.0, 2.5, 3.5, 5.0, 7.5, 10.0)]
+# Moves over one pitch in both directions. The plan's map, 40 um for each net, moves in steps
+# of 5 um; the 25 um checkerboard keeps the moves of the earlier sweeps, along its columns in
+# steps of 2.5 um and across them by 3.5 um either way.
+MOVES_40 = [(dx, dy) for dx in range(0, 40, 5) for dy in range(0, 40, 5)]
+MOVES_25 = [(dx, dy) for dx in (0.0, -3.5, 3.5)
+            for dy in (-12.5, -10.0, -7.5, -5.0, -3.5, -2.5, 0.0, 2.5, 3.5, 5.0, 7.5, 10.0)]
 
 
-def case_name(dx, dy):
-    return f"move_x{dx:+.1f}_y{dy:+.1f}".replace(".", "p")
+def case_name(grid, dx, dy):
+    return f"grid{grid}_x{dx:+.1f}_y{dy:+.1f}".replace(".", "p")
+
+
+def on_die(x, y, width, height, notch_x, notch_y):
+    """Pads whose centre falls off the die or into the notch belong to the neighbours."""
+    return 0 <= x <= width and 0 <= y <= height and not (x >= notch_x and y <= notch_y)
 
 
 def checkerboard_bumps(first_x, first_y, pitch, dx, dy, width, height, notch_x, notch_y):
-    """The assumed map moved by (dx, dy): VDD where column and row add up to an even number. Pads
-    whose centre then falls off the die or into the notch belong to the neighbours and are left out."""
+    """The 25 um map moved by (dx, dy): VDD where column and row add up to an even number."""
     bumps = []
     for column in range(-1, int(width / pitch) + 2):
         for row in range(-1, int(height / pitch) + 2):
             x = first_x + column * pitch + dx
             y = first_y + row * pitch + dy
-            if not (0 <= x <= width and 0 <= y <= height) or (x >= notch_x and y <= notch_y):
-                continue
-            bumps.append(("VSS" if (column + row) % 2 else "VDD", x, y))
+            if on_die(x, y, width, height, notch_x, notch_y):
+                bumps.append(("VSS" if (column + row) % 2 else "VDD", x, y))
     return bumps
 
 
-def grid40_bumps(width, height, notch_x, notch_y, pitch=40.0, start=14.0):
-    """VDD from (14, 14) on a 40 um grid, VSS on the same grid moved 20 um in both directions."""
+def per_net_bumps(first_x, first_y, pitch, dx, dy, width, height, notch_x, notch_y):
+    """The plan's map moved by (dx, dy): each net on its own square grid, VSS half a pitch from VDD
+    in both directions."""
     bumps = []
-    for net, first in (("VDD", start), ("VSS", start + pitch / 2)):
-        x = first
-        while x < width:
-            y = first
-            while y < height:
-                if not (x >= notch_x and y <= notch_y):
+    for net, offset in (("VDD", 0.0), ("VSS", pitch / 2)):
+        for column in range(-1, int(width / pitch) + 2):
+            for row in range(-1, int(height / pitch) + 2):
+                x = first_x + offset + column * pitch + dx
+                y = first_y + offset + row * pitch + dy
+                if on_die(x, y, width, height, notch_x, notch_y):
                     bumps.append((net, x, y))
-                y += pitch
-            x += pitch
     return bumps
 
 
-def sources_for(bumps, straps, pad, layer, nearest):
-    """Feed points of each bump on the straps of its net under its pad; with nearest, a bump whose
-    pad covers no strap of its net lands on the closest one that runs past it."""
+def sources_for(bumps, straps, pad, layer):
+    """Feed points of each bump on every strap of its net under its pad."""
     sources = {}
     for net, x, y in bumps:
         half = pad / 2
         under = [box for box in straps.get(net, [])
                  if box[0] < x + half and box[2] > x - half and box[1] < y + half and box[3] > y - half]
-        if not under and nearest:
-            along = [box for box in straps.get(net, []) if box[1] < y + half and box[3] > y - half]
-            if along:
-                box = min(along, key=lambda b: abs((b[0] + b[2]) / 2 - x))
-                under = [box]
-                x = (box[0] + box[2]) / 2
         if not under:
             raise SystemExit(f"bump {net} at ({x:g}, {y:g}) has no {layer} strap of its net under its pad")
         points = [point for box in under for point in points_under_pad(x, y, pad, box)]
@@ -73,18 +69,21 @@ def sources_for(bumps, straps, pad, layer, nearest):
     return sources
 
 
-def write_config(base_text, sources, layer, path):
+def sources_text(sources, layer):
     lines = []
     for net in ("VDD", "VSS"):
         lines.append(f"sources.{net} = [")
         for points in sources[net]:
             lines.append("  " + " ".join(f'["{layer}", {px:.3f}, {py:.3f}],' for px, py in points))
         lines.append("]")
-    text = re.sub(r"sources\.VDD = \[.*?^\]\nsources\.VSS = \[.*?^\]\n", "\n".join(lines) + "\n",
-                  base_text, flags=re.S | re.M)
-    if not re.search(r"sources\.VDD = \[.*?^\]\nsources\.VSS = \[.*?^\]\n", base_text, flags=re.S | re.M):
-        raise SystemExit("no [power] sources found in the configuration")
-    path.write_text(text)
+    return "\n".join(lines) + "\n"
+
+
+SOURCES = re.compile(r"sources\.VDD = \[.*?^\]\nsources\.VSS = \[.*?^\]\n", re.S | re.M)
+
+
+def write_config(base_text, sources, layer, path):
+    path.write_text(SOURCES.sub(lambda _: sources_text(sources, layer), base_text))
 
 
 def run_case(name, config, out, cores):
@@ -121,27 +120,39 @@ def main():
     straps = read_straps(args.def_file, args.layer)
     base_bumps = read_bumps(args.bumps)
     base_text = Path(args.config).read_text()
+    if not SOURCES.search(base_text):
+        raise SystemExit("no [power] sources found in the configuration")
 
-    cases = {}
-    first_x = min(x for _, x, _ in base_bumps)
-    first_y = min(y for _, _, y in base_bumps)
-    unmoved = checkerboard_bumps(first_x, first_y, 25.0, 0.0, 0.0, width, height, notch_x, notch_y)
+    # the plan's map as the floorplan wrote it, and the 25 um checkerboard centred on the die
+    first_x = min(x for net, x, _ in base_bumps if net == "VDD")
+    first_y = min(y for net, _, y in base_bumps if net == "VDD")
+    unmoved = per_net_bumps(first_x, first_y, 40.0, 0.0, 0.0, width, height, notch_x, notch_y)
     def rounded(bumps):
         return sorted((net, round(x, 3), round(y, 3)) for net, x, y in bumps)
     if rounded(unmoved) != rounded(base_bumps):
-        raise SystemExit("the bump list is not the 25 um checkerboard that this sweep moves")
-    for dx, dy in MOVES:
-        bumps = checkerboard_bumps(first_x, first_y, 25.0, dx, dy, width, height, notch_x, notch_y)
-        cases[case_name(dx, dy)] = (sources_for(bumps, straps, args.pad, args.layer, False), True)
-    cases["grid40_per_net"] = (sources_for(grid40_bumps(width, height, notch_x, notch_y), straps, args.pad,
-                                           args.layer, True), False)
+        raise SystemExit("the bump list is not the 40 um map for each net that this sweep moves")
+    board_x = (width - int(width / 25.0) * 25.0 + 25.0) / 2
+    board_y = (height - int(height / 25.0) * 25.0 + 25.0) / 2
+    cases = {}
+    for dx, dy in MOVES_40:
+        bumps = per_net_bumps(first_x, first_y, 40.0, dx, dy, width, height, notch_x, notch_y)
+        cases[case_name(40, dx, dy)] = sources_for(bumps, straps, args.pad, args.layer)
+    for dx, dy in MOVES_25:
+        bumps = checkerboard_bumps(board_x, board_y, 25.0, dx, dy, width, height, notch_x, notch_y)
+        cases[case_name(25, dx, dy)] = sources_for(bumps, straps, args.pad, args.layer)
+    # sign-off's own ir check must judge the unmoved plan's map
+    if SOURCES.search(base_text)[0] != sources_text(cases[case_name(40, 0, 0)], args.layer):
+        raise SystemExit(f"the [power] sources of {args.config} are not the unmoved 40 um map's on this layout")
     if args.cases:
+        unknown = set(args.cases.split(",")) - set(cases)
+        if unknown:
+            raise SystemExit(f"no such case: {', '.join(sorted(unknown))}")
         cases = {name: cases[name] for name in args.cases.split(",")}
 
     # cases that feed the same points are run once
     jobs, same = [], {}
     first_of = {}
-    for name, (sources, _) in cases.items():
+    for name, sources in cases.items():
         key = repr(sorted((net, sorted(map(sorted, bumps))) for net, bumps in sources.items()))
         if key in first_of:
             same[name] = first_of[key]
@@ -156,27 +167,35 @@ def main():
     results = [(name, *by_name[same.get(name, name)]) for name in cases]
 
     failed = False
-    print(f"{'case':24s} {'judged':7s} {'VDD %':>8s} {'VSS %':>8s}  result")
+    worst = {}
+    print(f"{'case':24s} {'VDD %':>8s} {'VSS %':>8s}  result")
     for name, check, problem in results:
-        judged = cases[name][1]
         if check is None:
-            print(f"{name:24s} {'yes' if judged else 'no':7s} {'':>8s} {'':>8s}  FAIL {problem}")
+            print(f"{name:24s} {'':>8s} {'':>8s}  FAIL {problem}")
             failed = True
             continue
-        drops = {}
+        drops, places = {}, {}
         for item in check.get("items", []):
             match = re.match(r"drop/(\S+)", item["name"])
             value = re.match(r"([\d.]+) %", item["text"])
             if match and value:
                 drops[match[1]] = float(value[1])
+                places[match[1]] = item["text"].split(" at ", 1)[-1]
         status = check["status"]
         if set(drops) != {"VDD", "VSS"}:
             status, failed = "fail (unread items)", True
-        elif judged and status != "pass":
-            failed = True
+        else:
+            failed = failed or status != "pass"
+            grid = name.split("_")[0]
+            for net, drop in drops.items():
+                if drop > worst.get((grid, net), (0.0,))[0]:
+                    worst[(grid, net)] = (drop, name, places[net])
         alias = f" (same feed points as {same[name]})" if name in same else ""
-        print(f"{name:24s} {'yes' if judged else 'no':7s} {drops.get('VDD', float('nan')):8.3f} "
-              f"{drops.get('VSS', float('nan')):8.3f}  {status}{alias}")
+        print(f"{name:24s} {drops.get('VDD', float('nan')):8.3f} {drops.get('VSS', float('nan')):8.3f}  "
+              f"{status}{alias}")
+    print()
+    for (grid, net), (drop, name, place) in sorted(worst.items()):
+        print(f"worst {grid} {net}: {drop:.3f} % in {name}, at {place}")
     sys.exit(1 if failed else 0)
 
 

@@ -5,15 +5,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # own cells: rails on M1 and M2, straps on M5 and M6 as in the partition
 # M7 straps join M6 to the M8 mesh and are kept sparse, because M7 also carries the
-# north-south bus legs. M8 and M9 carry no signals, so their straps are wide: M9 at the
-# kit's 2 um limit, M8 at the 1.7 um that its 1 um spacing for wide straps leaves in a 5.4 um
-# pitch. The chiplet's bump map is not given. The bumps are taken on a 25 um square grid
-# centred on the die, VDD and VSS alternating in both directions, each a 16 um pad (also
-# assumed). Every bump column has a VDD and a VSS strap on M9 under it, 8 um apart, so that
-# each pad lands on a strap of its own net.
-set bump_pitch 25.0
-set bump_x [expr {($width - floor($width / $bump_pitch) * $bump_pitch + $bump_pitch) / 2}]
-set bump_y [expr {($height - floor($height / $bump_pitch) * $bump_pitch + $bump_pitch) / 2}]
+# north-south bus legs. M8 and M9 carry no signals and form a mesh of their own, sized for the
+# SRAMs' current in the Floorplan chapter (section Power grid and IR drop) and not for a bump
+# map: M8 at the 1.7 um that its 1 um spacing for wide straps leaves in a 5.4 um pitch, M9 at
+# the kit's 2 um limit with 1 um between the nets, so that any 16 um pad lands on two or three
+# straps of its own net wherever it falls.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -33,8 +29,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pi
 # the V6 spacing
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset [from_core 0.3 10.8]
 add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 6.0 -pitch $bump_pitch \
-  -offset [from_core [expr {$bump_x - 5.0}] $bump_pitch] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset [from_core 1.0 6.0] \
+  -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -62,15 +58,21 @@ add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
 
-# bump points on the L, for the static drop analysis
+# bumps of the plan's map, a 40 um grid for each net with VSS moved half a pitch in both
+# directions, the two together centred on the die; those over the notch are the sequencer's
+set bump_pitch 40.0
+set half_pitch [expr {$bump_pitch / 2}]
+set bump_x [expr {($width - floor($width / $half_pitch) * $half_pitch) / 2}]
+set bump_y [expr {($height - floor($height / $half_pitch) * $half_pitch) / 2}]
 set bumps [open $reports/bumps.txt w]
 puts $bumps "net x_um y_um"
-for {set i 0} {$bump_x + $i * $bump_pitch < $width} {incr i} {
-  for {set j 0} {$bump_y + $j * $bump_pitch < $height} {incr j} {
-    set x [expr {$bump_x + $i * $bump_pitch}]
-    set y [expr {$bump_y + $j * $bump_pitch}]
-    if {$x >= $notch_x && $y <= $notch_y} continue
-    puts $bumps [format "%s %.3f %.3f" [expr {($i + $j) % 2 ? "VSS" : "VDD"}] $x $y]
+foreach net {VDD VSS} first_x [list $bump_x [expr {$bump_x + $half_pitch}]] \
+  first_y [list $bump_y [expr {$bump_y + $half_pitch}]] {
+  for {set x $first_x} {$x < $width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $first_y} {$y < $height} {set y [expr {$y + $bump_pitch}]} {
+      if {$x >= $notch_x && $y <= $notch_y} continue
+      puts $bumps [format "%s %.3f %.3f" $net $x $y]
+    }
   }
 }
 close $bumps
