@@ -18,16 +18,21 @@ all: mbr_chan-place mbr_top-place
 
 # Both levels from a clean checkout to GDS, the sign-off command on each level in turn (the
 # top's check of levels reads the partition's run), then the project's own checks. Every step
-# runs, and the target fails if any did.
+# runs, and the target fails if any did. The drop sweep, a hundred runs of the ir check, goes
+# on beside the rest once the partition's run has given the power of its copies.
 SIGNOFF_CORES ?= 6
 signoff: mbr_chan-final mbr_top-gds
 	@status=0; \
 	$(SIGNOFF) run signoff/mbr_chan.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) --no-print-directory ir-sweep > build/ir_sweep.log 2>&1 & sweep=$$!; \
 	$(SIGNOFF) run signoff/mbr_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory -k check-flat check-xtalk check-clocks check-cells test-checks test-check-flat-edges || status=1; \
 	$(MAKE) --no-print-directory -k scan-mbr_chan scan-mbr_top scan-mbr_chan-final scan-mbr_top-final xcheck || status=1; \
-	$(MAKE) --no-print-directory -k worst-paths ir-sweep || status=1; \
+	$(MAKE) --no-print-directory -k worst-paths || status=1; \
 	$(MAKE) --no-print-directory -k test-bench-faults || status=1; \
+	wait $$sweep || status=1; \
+	cat build/ir_sweep.log; \
+	$(MAKE) --no-print-directory -k ir-currents spare-cells || status=1; \
 	exit $$status
 
 # Release: the whole build with its checks, the hand-off views and their integration check, and

@@ -104,7 +104,7 @@ $(TOP_DIR)/3_scan.odb $(TOP_DIR)/3_scan.v &: $(TOP_DIR)/3_scan.inputs
 
 # detailed placement with timing repair
 $(TOP_DIR)/3_place.inputs: $(TOP_DIR)/3_scan.odb FORCE
-	$(call top_inputs,$< $(TOP_FLOW) flow/mbr_top/place.tcl,$(PNR))
+	$(call top_inputs,$< $(TOP_FLOW) flow/mbr_top/place.tcl flow/mbr_top/spares.tcl,$(PNR))
 
 $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(TOP_DIR)/3_place.inputs
 	$(call top_run,$(TOP_PNR) flow/mbr_top/place.tcl,$(TOP_DIR)/logs/3_place.log)

@@ -7,6 +7,11 @@ import sys
 
 HOLD_SHARE_LIMIT = 8.0
 SLVT_SHARE_LIMIT = 28.0
+# a tighter bar for a level, from its own release
+HOLD_SHARE_LIMITS = {"mbr_top": 7.0}
+
+# spare cells for metal-only fixes are kept out of the hold share's base
+SPARE_NAME = re.compile(r"^eco_spare_")
 
 # LEF classes that are no logic: taps, fill and decap, and macros
 LEFT_OUT_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP", "COVER", "PAD", "BLOCK")
@@ -168,8 +173,8 @@ def measure(args):
     counts = {}
     areas = {}
     holds = {}
-    standard_count = 0
-    standard_area = macro_area = 0.0
+    standard_count = spare_count = 0
+    standard_area = macro_area = spare_area = 0.0
     for name, master in instances:
         kind, area = masters[master]
         if kind == "BLOCK":
@@ -177,6 +182,10 @@ def measure(args):
             macro_area += area
         elif kind.startswith(LEFT_OUT_CLASSES):
             group = "taps" if "WELLTAP" in kind else "fill, decap and other physical cells"
+        elif SPARE_NAME.match(name):
+            group = "spare cells (standard cells)"
+            spare_count += 1
+            spare_area += area
         else:
             group = "standard cells, " + flavour(master)
             standard_count += 1
@@ -198,11 +207,14 @@ def measure(args):
         "counts": counts, "areas": areas, "holds": holds, "core": core, "blocked": blocked,
         "core_area": core_area, "standard_count": standard_count, "standard_area": standard_area,
         "macro_area": macro_area, "hold_count": hold_count, "hold_area": hold_area,
+        "spare_count": spare_count, "spare_area": spare_area,
         "hold_share": 100.0 * hold_area / standard_area,
+        "hold_share_all": 100.0 * hold_area / (standard_area + spare_area),
+        "spare_share": 100.0 * spare_area / (standard_area + spare_area),
         "slvt_share": 100.0 * slvt_count / standard_count,
         "slvt_area_share": 100.0 * areas.get("standard cells, SLVT", 0.0) / standard_area,
-        "utilization": 100.0 * (standard_area + macro_area) / core_area,
-        "free_utilization": 100.0 * standard_area / (core_area - macro_area),
+        "utilization": 100.0 * (standard_area + spare_area + macro_area) / core_area,
+        "free_utilization": 100.0 * (standard_area + spare_area) / (core_area - macro_area),
     }
 
 
@@ -213,12 +225,14 @@ def table(args, figures):
     lines.append("flavour, whatever its name) and every cell named hold<N>, the name that hold repair gives")
     lines.append("the buffers that it inserts. Hold repair also turns port buffers (input<N>, output<N>)")
     lines.append("into delay cells, and these count whole. The core is the rows' bounding box less hard")
-    lines.append("placement blockages.")
+    lines.append("placement blockages. Spare cells (eco_spare_<N>) are standard cells, but the hold share")
+    lines.append("is judged over the standard cells without them; it is also given with them in.")
     lines.append("")
     lines.append(f"{'group':<44} {'cells':>8} {'area (um2)':>12}")
     for group in sorted(figures["counts"]):
         lines.append(f"{group:<44} {figures['counts'][group]:>8} {figures['areas'][group]:>12.1f}")
-    lines.append(f"{'standard cells':<44} {figures['standard_count']:>8} {figures['standard_area']:>12.1f}")
+    lines.append(f"{'standard cells, spare cells left out':<44} {figures['standard_count']:>8} "
+                 f"{figures['standard_area']:>12.1f}")
     lines.append("")
     lines.append(f"{'hold buffers':<44} {figures['hold_count']:>8} {figures['hold_area']:>12.1f}")
     for group in sorted(figures["holds"]):
@@ -233,6 +247,8 @@ def table(args, figures):
     lines.append(f"utilization, standard cells and macros over the core   {figures['utilization']:6.2f} %")
     lines.append(f"standard cells over the core less the macros          {figures['free_utilization']:6.2f} %")
     lines.append(f"hold buffers over standard-cell area                  {figures['hold_share']:6.2f} %")
+    lines.append(f"hold buffers over standard-cell area, spares in       {figures['hold_share_all']:6.2f} %")
+    lines.append(f"spare cells over standard-cell area, spares in        {figures['spare_share']:6.2f} %")
     lines.append(f"SLVT cells over standard cells (by count)             {figures['slvt_share']:6.2f} %")
     lines.append(f"SLVT area over standard-cell area                     {figures['slvt_area_share']:6.2f} %")
     lines.append("")
@@ -259,7 +275,8 @@ def main():
         lines = table(args, figures)
         verdicts = []
         failed = False
-        for check, figure, limit in (("hold_share", figures["hold_share"], HOLD_SHARE_LIMIT),
+        hold_limit = HOLD_SHARE_LIMITS.get(args.level, HOLD_SHARE_LIMIT)
+        for check, figure, limit in (("hold_share", figures["hold_share"], hold_limit),
                                      ("slvt_share", figures["slvt_share"], SLVT_SHARE_LIMIT)):
             result = "PASS" if figure < limit else "FAIL"
             failed |= result == "FAIL"

@@ -314,6 +314,8 @@ foreach mode {func shift} {
   }
   set unclocked 0
   foreach pin [all_registers -clock_pins] {
+    # spare registers for metal-only fixes have their clock pins tied off
+    if {[string match *eco_spare_* [get_full_name $pin]]} continue
     if {![llength [get_property $pin clocks]]} {
       incr unclocked
     }

@@ -264,14 +264,17 @@ repair-classes: $(foreach stage,$(REPAIR_STAGES),$(TOP_DIR)/$(stage).odb)
 	$(PYTHON3) scripts/repair_classes.py $(foreach stage,$(REPAIR_STAGES),$(stage):$(TOP_DIR)/reports/repair/$(stage).txt) \
 	  | tee $(TOP_DIR)/reports/repair_classes.txt
 
-# static drop of the top at moved bump maps and on the plan's 40 um map for each net, each judged
-# by the sign-off command's ir check on the final layout
+# static drop of the top on the plan's 40 um map for each net and on the 25 um checkerboard, each
+# moved over a pitch and each position judged by the sign-off command's ir check on the final
+# layout
 IR_SWEEP_DIR ?= build/ir_sweep
-IR_SWEEP_PARALLEL ?= 3
+IR_SWEEP_PARALLEL ?= 8
 
 .PHONY: ir-sweep
 ir-sweep: $(TOP_DIR)/final.def
 	@mkdir -p $(IR_SWEEP_DIR)
+	@test -f build/signoff/mbr_chan/report.json || \
+	  { echo "ir-sweep: no sign-off run of the partition, whose power the top's ir check takes"; exit 1; }
 	$(PYTHON3) scripts/ir_sweep.py --bumps $(TOP_DIR)/reports/bumps.txt --def $(TOP_DIR)/final.def \
 	  --die 213.246,250.02,129.276,112.05 --out $(IR_SWEEP_DIR) --parallel $(IR_SWEEP_PARALLEL) --cores 1 \
 	  > $(IR_SWEEP_DIR)/sweep.txt; status=$$?; cat $(IR_SWEEP_DIR)/sweep.txt; exit $$status
@@ -310,3 +313,18 @@ worst-paths:
 	    || { tail -n 20 $(WORST_DIR)/$$view.log; exit 1; }; \
 	  $(PYTHON3) scripts/worst_paths.py $(WORST_DIR)/$$view.json --title "$$view, func at SS" || exit 1; \
 	done | tee $(WORST_DIR)/worst_paths.txt
+
+# the top's spare cells with their kind and place, and how far the logic is from a group
+.PHONY: spare-cells
+spare-cells: $(TOP_DIR)/final.def
+	$(PYTHON3) scripts/spare_cells.py $(TOP_DIR)/final.def --netlist $(TOP_DIR)/1_synth.v \
+	  --list build/spare_cells.txt | tee build/spare_cells.summary
+
+# current of each bump and on the M8 and M9 straps, from the drop sweep's unmoved maps
+.PHONY: ir-currents
+ir-currents:
+	@for case in grid40_x+0p0_y+0p0 grid25_x+0p0_y+0p0; do \
+	  echo "$$case"; \
+	  $(PYTHON3) scripts/ir_currents.py $(IR_SWEEP_DIR)/$$case --config $(IR_SWEEP_DIR)/$$case.toml \
+	    --def $(TOP_DIR)/final.def || exit 1; \
+	done | tee $(IR_SWEEP_DIR)/currents.txt

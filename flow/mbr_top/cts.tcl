@@ -71,8 +71,11 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R B
 
 # a gated clock of a few registers gets a buffer, so that sign-off sees a built tree
 # the srams' and partitions' clock pins are off their nets at this point
+# spare registers have their clock pins tied off
 set clock_nets [lmap pin [all_registers -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] in {fakeregfile_128x64 mbr_chan}} continue
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] in {fakeregfile_128x64 mbr_chan}} continue
+  if {[string match eco_spare_* [get_full_name $cell]]} continue
   get_full_name [get_nets -of_objects $pin]
 }]
 foreach name [lsort -unique $clock_nets] {

@@ -2,6 +2,7 @@ set start_db 3_scan.odb
 set corners {ss tt ff}
 set coupling 1
 source flow/mbr_top/setup.tcl
+source flow/mbr_top/spares.tcl
 
 # lockups and scan output gates stand where the stitch put them
 detailed_placement
