@@ -545,3 +545,56 @@ mode sees these inputs too. The final share of each level is measured by the pro
 RVT is the primary threshold voltage, for flops, clock buffers and the port drivers in the constraints, and LVT and SLVT
 are used where timing needs them. SLVT cells must stay under 28% of the cells at each level, about 3,100 in a partition
 and about 3,400 in the top at their synthesized counts.
+
+Spare cells
+-----------
+
+The top carries spare cells for a functional change in metal alone after tape-out. They are grouped, and each group
+holds what a fix of a few gates and a register takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of one group
+     - Number
+   * - INVx1, BUFx2
+     - 3, 1
+   * - NAND2xp5, NOR2xp33
+     - 2, 2
+   * - AOI21xp5, OAI21xp5, AOI22xp5, OAI22xp5
+     - 1 each
+   * - XOR2xp5
+     - 1
+   * - AO22x1 (with one of the inverters, the two-input mux, which ASAP7 lacks)
+     - 1
+   * - SDFHx1, the scan flop of every register with synchronous reset, the reset then taken through a spare gate
+     - 1
+   * - DFFASRHQNx1, the flop of the reset synchronizers, with asynchronous set and reset
+     - 1
+   * - TIELOx1 and TIEHIx1, each driving at most eight of the group's inputs
+     - 5 and 1
+
+A group is 22 cells and about 2.0 um² with its tie cells. Groups are placed after scan stitching, so they belong to no chain, and
+are kept out of every later repair and resizing. Every input is tied through a tie cell, the clocks of the registers
+included, so that a change in metal can lift it without touching the cells. The asynchronous set and reset are tied
+inactive. Outputs are open. Every spare cell is named ``eco_spare_<group>_<index>``, and its tie cells
+``eco_spare_tie<index>`` on nets ``eco_spare_net<index>``.
+
+Groups go where a fix is most likely to land: the accept and issue logic with the bank-busy tracker and the channel
+rotation, the register file and status counters, and the staging and alignment control. The placement script divides
+the die into 10 um tiles and chooses group sites one after another, each covering the most logic not yet within 17 um
+of a group, with the cells of that control counted four times, until every tile that holds the control's cells and 99%
+of the rest of the logic by area are covered. A site with more than 150 of the control's registers within reach gets a
+second group. From the tile's centre of area to a cell in it is at most about 7 um, so a fix finds a group within about
+20 um.
+
+The share of the cell area was set at about 2%, which buys one group for each 100 um² of logic. On the final layout
+of the development build the top holds 23 groups, 506 cells and 46.6 um², 1.92% of its standard-cell area. Every
+register of that control and 98.2% of the synthesized logic lie within 20 um of a group (``make spare-cells``, which
+also writes the list of spare cells with their kind and place). The hold-buffer share is judged over the standard
+cells without the spare cells, and is also given with them in.
+
+The partition gets no spare cells in this release. Its 58% utilization with scan flops is the specification's. The same
+2% of spare cells would add about 52 um² to its 2,625.6 um² of logic and scan, so that 58% would need a core about
+99.9 um wide at the same height and an outline of about 102.1 by 48.384 um (4,938 um²), over the goal of 4,850 um² on
+its die area.

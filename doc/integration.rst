@@ -42,6 +42,9 @@ and the commit in ``build/handoff/MANIFEST``. It builds both levels to GDS first
    * - Pin order
      - ``mbr_chan.pins``
      - ``mbr_top.pins``
+   * - Spare cells
+     - none
+     - ``mbr_top.spares``: every spare cell with its kind and place (section Metal-only changes)
    * - Clock arrival
      - in the partition's views folder
      - ``mbr_top_SS.latency``, ``_TT``, ``_FF``: mean, mean early and mean late arrival of ``core_clk`` and
@@ -416,6 +419,32 @@ The static drop is held to 2% of the supply, 0.25% inside each partition and 1.7
 
 A move across the columns feeds the same points, so it gives the same figures. The drop must be analysed again on the
 chiplet's real bump map, because a coarser map than 25 um breaks the top's share.
+
+Metal-only changes
+------------------
+
+The top's layout is prepared for one functional change in metal alone (Floorplan chapter, section Spare cells). Such a
+change keeps every cell and its placement and redraws only the top's signal wiring:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - In a metal-only change at the top
+   * - Device layers, V0 and M1 (the cells' own layout and pins, and the M1 rails)
+     - unchanged
+   * - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7 signal wiring
+     - may be redrawn; the router uses M2 to M7, and every pin is reached from M2 through V1
+   * - Supply shapes on M2, M5, M6 and M7 and the grid's vias on every layer
+     - unchanged
+   * - V7, M8, V8 and M9 (supply only at the top)
+     - unchanged
+   * - The partitions' own layout, inside their outlines
+     - unchanged; the top's M7 wires over them may be redrawn
+
+A spare cell's input is lifted from its tie cell by cutting the tie's wire on M2 or above and its V1 at the pin, and
+joined to the logic in the same layers. The spare cells are listed, with their kind and place, in ``mbr_top.spares`` of
+the hand-off views.
 
 Estimates
 ---------

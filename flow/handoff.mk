@@ -9,7 +9,7 @@ HANDOFF_TOP := $(HANDOFF_DIR)/mbr_top
 
 HANDOFF_CHAN_FILES := $(addprefix $(HANDOFF_CHAN)/mbr_chan,.gds .lef .v .pins .func.sdc .shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
-HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/mbr_top,.gds .lef .v .pins .func.sdc .shift.sdc \
+HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/mbr_top,.gds .lef .v .pins .spares .func.sdc .shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef _$(corner).latency))
 
 .PHONY: handoff-views
@@ -70,6 +70,12 @@ $(HANDOFF_TOP)/mbr_top.gds: $(TOP_DIR)/final.gds
 $(HANDOFF_TOP)/mbr_top.v: $(TOP_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
+
+# the spare cells that a metal-only change may use, with their places
+$(HANDOFF_TOP)/mbr_top.spares: $(TOP_DIR)/final.def $(TOP_DIR)/1_synth.v scripts/spare_cells.py
+	@mkdir -p $(@D)
+	$(PYTHON3) scripts/spare_cells.py $< --netlist $(TOP_DIR)/1_synth.v --list $@ > $(HANDOFF_TOP)/spares.log \
+	  || { cat $(HANDOFF_TOP)/spares.log; exit 1; }
 
 $(HANDOFF_TOP)/mbr_top.pins: $(TOP_DIR)/6_eco.odb scripts/pin_order.tcl
 	$(call top_run,DB=$< PINS=$@ $(PNR) scripts/pin_order.tcl,$(HANDOFF_TOP)/pins.log)

@@ -85,7 +85,16 @@ set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fakere
 set_mode func
 set_clock_uncertainty -hold 15 $sram_clock_pins
 repair_timing -hold -hold_margin 15 {*}$repair_hold_options
+# a port buffer that hold repair made a delay cell stays, because every port needs its buffer
+set port_delay_cells [get_cells -quiet -filter "ref_name =~ HB*" \
+  -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports *]]]]
+if {[llength $port_delay_cells]} {
+  set_dont_touch $port_delay_cells
+}
 recover_hold_cells 17
+if {[llength $port_delay_cells]} {
+  unset_dont_touch $port_delay_cells
+}
 set_mode func
 unset_clock_uncertainty -hold $sram_clock_pins
 set eco_area [expr {[cell_area] - $area_before}]

@@ -154,7 +154,7 @@ foreach kind {lows highs} cell {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R} pin {L 
       $tie setLocation $x $y
       $tie setPlacementStatus PLACED
       lappend spare_insts $tie
-      set net [odb::dbNet_create $block [format "%stie%d" $spare_prefix $tie_count]]
+      set net [odb::dbNet_create $block [format "%snet%d" $spare_prefix $tie_count]]
       [$tie findITerm $pin] connect $net
       incr tie_count
       set group $index
