@@ -21,28 +21,38 @@ all: mbr_chan-place mbr_top-place
 # runs, and the target fails if any did. The drop sweep, a hundred runs of the ir check, goes
 # on beside the rest once the partition's run has given the power of its copies.
 SIGNOFF_CORES ?= 6
-signoff: mbr_chan-final mbr_top-gds
-	@status=0; \
+define signoff_steps
 	$(SIGNOFF) run signoff/mbr_chan.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory ir-sweep > build/ir_sweep.log 2>&1 & sweep=$$!; \
 	$(SIGNOFF) run signoff/mbr_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory -k check-flat check-xtalk check-clocks check-cells test-checks test-check-flat-edges || status=1; \
 	$(MAKE) --no-print-directory -k scan-mbr_chan scan-mbr_top scan-mbr_chan-final scan-mbr_top-final xcheck || status=1; \
-	$(MAKE) --no-print-directory -k worst-paths || status=1; \
-	$(MAKE) --no-print-directory -k test-bench-faults || status=1; \
+	$(MAKE) --no-print-directory -k worst-paths spare-cells || status=1; \
+	$(MAKE) --no-print-directory -k test-bench-faults || status=1;
+endef
+define sweep_end
 	wait $$sweep || status=1; \
 	cat build/ir_sweep.log; \
-	$(MAKE) --no-print-directory -k ir-currents spare-cells || status=1; \
+	$(MAKE) --no-print-directory ir-currents || status=1;
+endef
+
+signoff: mbr_chan-final mbr_top-gds
+	@status=0; \
+	$(signoff_steps) \
+	$(sweep_end) \
 	exit $$status
 
 # Release: the whole build with its checks, the hand-off views and their integration check, and
-# the sign-off command's release bars at both levels, which leave nothing open
+# the sign-off command's release bars at both levels, which leave nothing open. The drop sweep
+# ends last.
 .PHONY: release
-release: signoff
+release: mbr_chan-final mbr_top-gds
 	@status=0; \
+	$(signoff_steps) \
 	$(MAKE) --no-print-directory handoff handoff-check test-handoff-check || status=1; \
 	$(SIGNOFF) run signoff/mbr_chan.toml --release -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/mbr_top.toml --release -j $(SIGNOFF_CORES) || status=1; \
+	$(sweep_end) \
 	exit $$status
 
 # What chip integration takes: both levels' views, the black boxes of the neighbours, and a list

@@ -126,7 +126,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.inputs
 # repair on extracted wires, the changed nets routed again, fill, and the routed DEF ahead of any
 # extraction
 $(TOP_DIR)/6_eco.inputs: $(TOP_DIR)/5_route.odb FORCE
-	$(call top_inputs,$< $(TOP_FLOW) flow/mbr_top/eco.tcl,$(PNR))
+	$(call top_inputs,$< $(TOP_FLOW) flow/mbr_top/eco.tcl flow/mbr_top/hold_pads.txt,$(PNR))
 
 $(TOP_DIR)/6_eco.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/6_eco.inputs
 	$(call top_run,$(TOP_PNR) flow/mbr_top/eco.tcl,$(TOP_DIR)/logs/6_eco.log)

@@ -328,3 +328,22 @@ ir-currents:
 	  $(PYTHON3) scripts/ir_currents.py $(IR_SWEEP_DIR)/$$case --config $(IR_SWEEP_DIR)/$$case.toml \
 	    --def $(TOP_DIR)/final.def || exit 1; \
 	done | tee $(IR_SWEEP_DIR)/currents.txt
+
+# scan inputs of the top that flat timing with coupling reads within 3 ps of hold, for the top's
+# ECO stage to pad; the list is committed as flow/mbr_top/hold_pads.txt
+XTALK_PAD_MARGIN ?= 3
+.PHONY: xtalk-hold-pins
+xtalk-hold-pins:
+	@mkdir -p $(CHECKS_DIR)
+	@for corner in $(CHECK_CORNERS); do \
+	  MARGIN=$(XTALK_PAD_MARGIN) CORNER=$$corner TOP_OUT=$(TOP_OUT) CHAN_OUT=$(CHAN_OUT) \
+	    PINS=$(CHECKS_DIR)/hold_pads.$$corner.txt $(PNR) scripts/xtalk_hold_pins.tcl \
+	    > $(CHECKS_DIR)/hold_pads.$$corner.log 2>&1 & \
+	done; wait
+	@for corner in $(CHECK_CORNERS); do \
+	  test -f $(CHECKS_DIR)/hold_pads.$$corner.txt || { tail -n 20 $(CHECKS_DIR)/hold_pads.$$corner.log; exit 1; }; \
+	done
+	@{ echo "# written by make xtalk-hold-pins (scripts/xtalk_hold_pins.tcl) on the layout of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow || echo " with local changes")"; \
+	  cat $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/hold_pads.$(corner).txt) | awk '{print $$1}' | sort -u; } \
+	  > $(CHECKS_DIR)/hold_pads.txt
+	@cat $(CHECKS_DIR)/hold_pads.txt

@@ -95,6 +95,20 @@ recover_hold_cells 17
 if {[llength $port_delay_cells]} {
   unset_dont_touch $port_delay_cells
 }
+# Scan inputs that the hierarchy timed flat with coupling reads within 3 ps of hold, though the
+# top on its partitions' views keeps 20 ps and more there, each get a delay cell of their own.
+# The list comes from the flat check on the layout before this step.
+set pad_file [open flow/mbr_top/hold_pads.txt]
+foreach line [split [read $pad_file] \n] {
+  if {[string match #* $line] || [string trim $line] eq ""} continue
+  set pin [get_pins -quiet [string trim $line]]
+  if {[llength $pin] != 1} {
+    error "hold_pads.txt: [string trim $line] names [llength $pin] pins"
+  }
+  set_dont_touch [insert_buffer -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_R \
+    -buffer_name xtalk_hold -net_name xtalk_hold]
+}
+close $pad_file
 set_mode func
 unset_clock_uncertainty -hold $sram_clock_pins
 set eco_area [expr {[cell_area] - $area_before}]
