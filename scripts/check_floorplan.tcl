@@ -300,6 +300,8 @@ set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  # spare registers for metal-only fixes stay off the chains
+  if {[string match eco_spare_* [$inst getName]]} continue
   if {[string match SDF* $master]} {
     incr scan_flops
   } elseif {[string match DFF* $master] && ![string match DFFASRHQN* $master]} {
