@@ -3,7 +3,9 @@ Design review
 
 Before design work the plan was reviewed by engineers who had no part in it and received only the requirements and the
 plan. They worked concrete cases through it, recomputed its budgets and reported each fault with a failing case. The
-plan was changed as each row states. Rows R16 to R18 come from the review of the changed plan.
+plan was changed as each row states. Rows R16 to R18 come from the review of the changed plan. Rows R19 and R20
+record faults in the top's layout that a sign-off or project check showed during the work on release 1.2, and the
+change made for each.
 
 Bench runs are named by their ``+test`` argument. A result in parentheses is that of the sign-off bench at both
 levels at commit 1425f1b; run numbers are those of the runs table.
@@ -161,3 +163,19 @@ levels at commit 1425f1b; run numbers are those of the runs table.
      - No change.
      - the cell-share check at the top after routing (``make check-cells``: hold buffers 6.27% of the top's cell
        area, pass, run 038)
+   * - R19
+     - major
+     - The top's M9 carries one strap of each net under each column of an assumed 25 um bump map. On the plan's 40 um
+       map for each net, the VDD pads near the SRAMs cover no VDD strap, and the east SRAM column draws its 24 mA
+       across 25 to 40 um of M8, 20.5 mV or 2.9% at the worst SRAM (run 038), over the top's share of 1.75%.
+     - An M9 mesh as dense as M8 (2 um straps every 3 um, the nets alternating), so that every pad lands on straps of
+       its own net; the top's sign-off feeds the 40 um map.
+     - ``make ir-sweep``: sign-off's ir check at every position of the 40 um map over one pitch and of the 25 um map
+       (records 040 and 042)
+   * - R20
+     - minor
+     - Spare cells placed at the logic displace registers, and flat timing with the layout tool's coupling terms read
+       two scan inputs of a return queue beside a spare group 0.6 ps short of hold, while the top on its partitions'
+       views kept 24 ps there.
+     - The top's ECO stage pads the scan inputs that the flat check lists within 3 ps of hold.
+     - ``make check-xtalk`` (12 of 12 verdicts pass, record 041 and run 042)

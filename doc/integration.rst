@@ -393,32 +393,24 @@ glitch power, because the activity comes from a run without cell delays. Before 
 not find the partition's own run and counted the partitions as 0 mW (76.5 mW in run 028); the difference is exactly the
 four partitions.
 
-The chiplet's bump map was not available, so the power grid and its IR-drop analysis assume bumps on a 25 um square
-grid centred on the block, VDD and VSS alternating in both directions, each a 16 um pad. Every bump column has a VDD
-and a VSS strap on M9 under it, 8 um apart (Floorplan chapter, section Power grid and IR drop, gives the positions).
-The static drop is held to 2% of the supply, 0.25% inside each partition and 1.75% at the top.
+The chiplet's bump map was not available. The top's supply mesh is sized for its load and not for a bump map (Floorplan
+chapter, section Power grid and IR drop): M9 straps of each net every 6 um, so that a 16 um pad lands on two or three
+straps of its own net wherever it falls. Sign-off judges the plan's map, a 40 um grid of 16 um pads for each net with
+VSS half a pitch from VDD in both directions, centred on the block. The static drop is held to 2% of the supply, 0.25%
+inside each partition and 1.75% at the top.
 
-.. list-table:: Static drop (run 038)
+.. list-table:: Static drop (run 042)
    :header-rows: 1
 
    * - Bump map
      - VDD drop at the top
      - VSS drop at the top
-   * - 25 um grid as placed
-     - 1.497%
-     - 1.056%
-   * - 25 um grid moved along its columns over one pitch, in steps of 2.5 um (``make ir-sweep``)
-     - 1.353 to 1.699%
-     - 1.001 to 1.296%
-   * - 40 um grid for each net, as first planned
-     - 2.925% (over the share)
-     - 1.317%
+@DROP_ROWS@
    * - Inside a partition, from its M6 pins
      - 0.078%
      -
 
-A move across the columns feeds the same points, so it gives the same figures. The drop must be analysed again on the
-chiplet's real bump map, because a coarser map than 25 um breaks the top's share.
+The drop must be analysed again on the chiplet's bump map when it is known.
 
 Metal-only changes
 ------------------
@@ -465,7 +457,7 @@ What was run
    :header-rows: 1
 
    * - Check
-     - Run on the release build (run 038)
+     - Run on the release build (run 042)
      - Not run or partly run
    * - Sign-off, both levels, both modes, SS, TT and FF
      - ``signoff run --release`` at each level
@@ -473,8 +465,7 @@ What was run
        layout tool's noise cures are off at the top (record 037)
    * - DRC
      - sign-off's draw of 10 um windows on each level
-     - of the top's 572 windows at least 221 were judged over five draws, and 36 of the partition's 55 in one, with no
-       marker (run 038); 88 windows lie in the empty notch
+     - @DRC_WHAT@
    * - LVS
      - every cell's layout against its library, and the metal traced to every pin, supplies included
      - the SRAMs are black boxes (no layout in the kit)
@@ -485,8 +476,11 @@ What was run
      - placed and routed netlists, zero delay
      - capture and timed shift are not simulated
    * - IR drop
-     - static, assumed bump map, offset sweep
-     - no dynamic drop; the real bump map is not known
+     - static, the plan's 40 um map and the 25 um map, each moved over a pitch (``make ir-sweep``)
+     - no dynamic drop; the chiplet's bump map is not known
    * - Integration check
      - ``make handoff-check`` at SS, TT and FF, functional mode
      - shift mode at the chip level; the manager's side of AXI4-Lite (no black box)
+   * - Spare cells
+     - placed, tied and listed (``make spare-cells``); every check runs with them in
+     - no metal-only change has been made with them yet

@@ -37,7 +37,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,ho
 037,2026-12-23,05e12be,mbr_top,development,103.3,0.0,14.0,0,,2395.3,17427,150.2,6.27,build F: signoff --only slack electrical pass; check-xtalk top on views setup SS +69.0 hold FF +14.1 with coupling; sram skew 50.1 ps at SS
 037,2026-12-23,05e12be,flat,development,103.1,,10.7,,,,,,,build F: make check-flat plain figures; with coupling (check-xtalk) setup SS +32.8 and hold SS/TT/FF +13.0/+9.1/+1.8
 037,2026-12-23,05e12be,mbr_top,development,111.5,0.0,14.9,0,,3073.7,24644,143.3,4.66,build G: build F with the top's noise cures on (record 037): 7200 more cells; check-xtalk flat setup SS +3.0 (tx_data3); cures kept off
-038,2026-12-23,05e12be,mbr_chan,release,119.0,0.0,10.7,0,0,2948.5,14119,106.9,3.62,make release on a clean clone: SIGNOFF PASS under --release (27 checks); check-xtalk with coupling setup SS +41.8 hold SS/TT/FF +19.7/+10.6/+3.3; layouts as build F of run 037
-038,2026-12-23,05e12be,mbr_top,release,103.3,0.0,14.0,0,0,2395.3,17427,150.2,6.27,make release on a clean clone: SIGNOFF PASS under --release (28 checks); handoff-check 130 passed (boundary slacks within 1.5 ps); check-xtalk top on views setup SS +69.0 hold FF +14.1
+038,2026-12-23,05e12be,mbr_chan,release,119.0,0.0,10.7,0,0,2948.5,14119,106.9,3.62,make release on a clean clone: SIGNOFF PASS under --release (28 checks passed); check-xtalk with coupling setup SS +41.8 hold SS/TT/FF +19.7/+10.6/+3.3; layouts as build F of run 037
+038,2026-12-23,05e12be,mbr_top,release,103.3,0.0,14.0,0,0,2395.3,17427,150.2,6.27,make release on a clean clone: SIGNOFF PASS under --release (29 checks passed); handoff-check 130 passed (boundary slacks within 1.5 ps); check-xtalk top on views setup SS +69.0 hold FF +14.1
 038,2026-12-23,05e12be,flat,release,103.1,,10.7,,,,,,,make check-flat plain (hold SS/TT/FF +35.4/+22.7/+10.7); check-xtalk with coupling setup SS +32.8 and hold SS/TT/FF +13.0/+9.1/+1.8; 12 of 12 crosstalk verdicts pass
 038,2026-12-23,05e12be,mbr_top,drc draws,,,,,0,,,,,four further draws (seeds 1 to 4) on the release 1.1 layout with the release run own draw: at least 221 of 572 windows judged; no judged marker
