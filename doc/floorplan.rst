@@ -533,8 +533,9 @@ pads only the ends that miss its margin, with the layout tool's coupling terms o
 routes; its ECO stage, on extracted wires, aims at 15 ps (20 ps at the SRAMs' clock pins, for what the hierarchy read
 flat adds to their hold) and then takes out each delay cell whose worst hold path keeps 17 ps without it in every mode
 and corner (run 037). The top's share fell from 7.88% (run 034) to 6.27%, 150.2 um², and the partition's from 3.82% to
-3.62%, 106.9 um² (run 038). The rx inputs of the
-partition are padded by the partition's own hold repair, because its PHY budgets count from the clock at the pin.
+3.62%, 106.9 um² (run 038). With the spare cells and the ECO stage's three scan-input pads (section Spare cells
+below), the top's share is 6.22%, 148.4 um², of its cell area without the spare cells (run 042). The rx
+inputs of the partition are padded by the partition's own hold repair, because its PHY budgets count from the clock at the pin.
 
 At the top every scan input of a partition gets three HB4xp67 delay cells after the clock tree. Flat timing in shift
 mode read these inputs up to 93 ps short of hold at the slow corner, because the partitions' flops take ``scan_clk``

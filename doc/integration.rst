@@ -127,29 +127,29 @@ way. The black boxes are not derated, because their arcs are the budgets.
 The array budgets count from a register of the top (the constraints' reference pin), and the top's own analysis credits
 the clock path that this register shares with the launching or capturing register. The sequencer's tree shares none of
 it, so the check compares the chip with the top's slack without that credit, and prints the signed-off slack beside it.
-At SS the credit is 38.4 ps on the array outputs' setup and 21.3 ps on their hold, so at the chip level these slacks
-are 251.4 and 75.6 ps where the top's sign-off reads 289.8 and 96.9 ps (run 038). The inputs get no credit.
+At SS the credit is 26.4 ps on the array outputs' setup and on their hold, so at the chip level these slacks are 241.8
+and 73.1 ps where the top's sign-off reads 270.0 and 101.5 ps (run 042). The inputs get no credit.
 
-.. list-table:: Boundary slack at SS, chip run against the top's own (run 038)
+.. list-table:: Boundary slack at SS, chip run against the top's own (run 042)
    :header-rows: 1
 
    * - Group
      - Setup, chip and top (ps)
      - Hold, chip and top (ps)
    * - rx, worst channel
-     - 160.4, 160.0
-     - 108.0, 107.8
+     - 150.4, 149.7
+     - 108.7, 108.5
    * - tx, worst channel
-     - 155.7, 156.2
-     - 348.8, 348.1
+     - 146.6, 147.3
+     - 349.1, 348.5
    * - array inputs
-     - 239.7, 241.0
-     - 82.0, 83.1
+     - 218.3, 219.9
+     - 117.3, 118.7
    * - array outputs
-     - 250.0, 251.4 (289.8 signed off)
-     - 74.2, 75.6 (96.9 signed off)
+     - 241.8, 243.5 (270.0 signed off)
+     - 73.1, 75.1 (101.5 signed off)
 
-Over all groups and corners the pairs agree within 1.5 ps. ``make test-handoff-check`` runs the check on copies of the
+Over all groups and corners the pairs agree within 2.0 ps. ``make test-handoff-check`` runs the check on copies of the
 views with one fault each (a PHY pin moved by one M6 track, a PHY port renamed, the ``rx_valid`` arcs taken out of the
 PHY's slow-corner Liberty) and passes only if each makes the check fail on its line: the pin pairs and the pin order for
 the moved pin, the link for the renamed port, and the count of timed endpoints for the dropped arc.
@@ -265,8 +265,8 @@ the same way.
 
 The budgets of the array and manager ports count from the registers' clock, so they compose only if the chip's clock
 tree delivers each clock to the neighbour's registers at the same mean arrival as to the bridge's. The top's
-``core_clk`` registers sit at a mean of 341.0 ps after the ``core_clk`` pin at SS, 240.6 ps at TT and 183.6 ps at FF
-(``mbr_top_CORNER.latency``, run 038), and the sequencer's tree must match them. The PHY budgets need no such balance. A
+``core_clk`` registers sit at a mean of 351.1 ps after the ``core_clk`` pin at SS, 245.5 ps at TT and 185.9 ps at FF
+(``mbr_top_CORNER.latency``, run 042), and the sequencer's tree must match them. The PHY budgets need no such balance. A
 PHY that launches its data on the ``rx_clk``\ *i* edge that it forwards only has to meet the budget at the pins, because
 the partition carries the delay of its own ``rx_clk`` and ``tx_clk`` trees on these paths and its hold repair pads the
 rx inputs.
@@ -283,23 +283,23 @@ Clocks
    * - Clock
      - Frequency
      - Source and pin
-     - Insertion at SS, skew (run 038)
+     - Insertion at SS, skew (run 042)
    * - ``core_clk``
      - 1.0 GHz
      - chiplet PLL, notch north edge at the inside corner
-     - 394.6 ps at the latest register, partitions included; 51.6 ps across the hierarchy, 28.0 ps within a level
+     - 397.0 ps at the latest register, partitions included; 48.8 ps across the hierarchy, 31.9 ps within a level
    * - ``ctl_clk``
      - 500 MHz
      - ``core_clk`` divided by two in the block, forwarded on ``ctl_clk_out`` (north edge)
-     - 369.3 ps from the ``core_clk`` pin, 2.3 ps
+     - 365.2 ps from the ``core_clk`` pin, 2.4 ps
    * - ``rx_clk0`` to ``rx_clk3``
      - 1.0 GHz
      - forwarded by PHY channel *i*, west edge
-     - 288.4 ps, 5.9 ps
+     - 287.8 ps, 5.9 ps
    * - ``tx_clk0`` to ``tx_clk3``
      - 1.0 GHz
      - PHY transmitter *i*, west edge
-     - 239.5 ps, 3.4 ps
+     - 239.3 ps, 3.4 ps
    * - ``scan_clk``
      - 100 MHz
      - tester, north edge, used in scan shift and capture only, held low in functional mode
@@ -374,7 +374,7 @@ fed on its M9 straps, which are the supply pins of its abstract.
    :header-rows: 1
 
    * - Part
-     - Power at TT (run 038)
+     - Power at TT (run 042)
    * - Top logic and clock trees
      - 8.2 mW
    * - Eight SRAMs, Liberty at the workload's activity (about 5.5 mW each)
@@ -405,7 +405,15 @@ inside each partition and 1.75% at the top.
    * - Bump map
      - VDD drop at the top
      - VSS drop at the top
-@DROP_ROWS@
+   * - 40 um map for each net, centred (sign-off's own feed points)
+     - 0.776%
+     - 1.012%
+   * - 40 um map moved over one pitch in 5 um steps in both directions, 64 positions (``make ir-sweep``)
+     - 0.706 to 1.519%
+     - 0.740 to 1.286%
+   * - 25 um map (VDD and VSS alternating), 36 positions of the earlier sweeps
+     - 0.711 to 0.863%
+     - 0.760 to 1.026%
    * - Inside a partition, from its M6 pins
      - 0.078%
      -
@@ -445,7 +453,7 @@ These figures rest on the SRAMs' typical-only Liberty view, which the constraint
 the specification's allowance for the macros, and are estimates until a characterized memory is available:
 
 * every timing path that starts or ends at an SRAM pin, and the SRAM hold repair (the macros' 50 ps hold),
-* the SRAM clock pins' balance with the registers (50.1 ps at SS, run 038),
+* the SRAM clock pins' balance with the registers (58.2 ps at SS, run 042),
 * the SRAMs' 68.3 mW of the power figure and so the top's IR drop.
 
 The partition's 4.39 mW and drop figures do not depend on the SRAMs.
@@ -465,7 +473,8 @@ What was run
        layout tool's noise cures are off at the top (record 037)
    * - DRC
      - sign-off's draw of 10 um windows on each level
-     - @DRC_WHAT@
+     - all 55 of the partition's windows were judged, and at least 189 of the top's 572 over three draws,
+       with no marker (runs 042 and 043); 88 of the top's windows lie in the empty notch
    * - LVS
      - every cell's layout against its library, and the metal traced to every pin, supplies included
      - the SRAMs are black boxes (no layout in the kit)

@@ -41,3 +41,13 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,ho
 038,2026-12-23,05e12be,mbr_top,release,103.3,0.0,14.0,0,0,2395.3,17427,150.2,6.27,make release on a clean clone: SIGNOFF PASS under --release (29 checks passed); handoff-check 130 passed (boundary slacks within 1.5 ps); check-xtalk top on views setup SS +69.0 hold FF +14.1
 038,2026-12-23,05e12be,flat,release,103.1,,10.7,,,,,,,make check-flat plain (hold SS/TT/FF +35.4/+22.7/+10.7); check-xtalk with coupling setup SS +32.8 and hold SS/TT/FF +13.0/+9.1/+1.8; 12 of 12 crosstalk verdicts pass
 038,2026-12-23,05e12be,mbr_top,drc draws,,,,,0,,,,,four further draws (seeds 1 to 4) on the release 1.1 layout with the release run own draw: at least 221 of 572 windows judged; no judged marker
+039,2026-12-24,63693d4,mbr_top,grid baseline,,,,,,,,,,run 038 sweep outputs read again (record 039): 40 um map VDD 2.925% at u_ra slice 2; most loaded pad 34.3 mA VDD; highest 2.87 mA/um on M8 and 4.07 on M9; hand estimate about 20 mV against 20.5 measured
+040,2026-12-24,a2897ca,mbr_top,development,59.8,0.0,31.2,0,,,,,,build G1: M9 mesh of 2 um straps every 3 um; ECO-stage core_clk SS setup and hold as release 1.1 within 0.2 ps; six positions of the 40 um map 0.78 to 1.41% without the partitions' power (sign-off counted them at 0 mW)
+040,2026-12-24,b80c0f7,mbr_top,development,,,,,,,,,,mesh and spare cells with the first fixes of record 041: 18 positions of both maps 0.711 to 1.411% VDD and 0.744 to 1.205% VSS with the partitions' power
+041,2026-12-24,473ee06,mbr_top,development,146.9,0.0,15.7,0,0,2430.0,17859,148.4,6.22,spare cells and the three scan-input pads: full sign-off passes every check but record (setup moved from 103.3 to 146.9 ps); hold share 6.10% with the spare cells in
+041,2026-12-24,473ee06,flat,development,118.5,,10.7,,,,,,,check-xtalk 12 of 12 after the three scan-input pads: flat setup SS +13.1 and hold SS/TT/FF +12.2/+9.1/+1.9 with coupling; before the pads flat hold SS -0.4 and FF -0.6 at u_return channel 2 tail[3]/SI
+042,2026-12-24,473ee06,mbr_chan,release,119.0,0.0,10.7,0,0,2948.5,14119,106.9,3.62,make release on a clean clone: SIGNOFF PASS under --release (28 checks passed); layout and figures as release 1.1 (same final.gds); check-xtalk with coupling setup SS +41.8 hold FF +3.3
+042,2026-12-24,473ee06,mbr_top,release,146.9,0.0,15.7,0,0,2430.0,17859,148.4,6.22,make release on a clean clone: SIGNOFF PASS under --release (29 checks passed); hold share without the 506 spare cells (6.10% with them); IR 1.012% on the 40 um map; ir-sweep 100 positions within 1.75% (40 um map up to 1.519% VDD and 1.286% VSS); handoff-check 130 passed (within 2.0 ps)
+042,2026-12-24,473ee06,flat,release,118.5,,10.7,,,,,,,make check-flat plain (hold SS/TT/FF +35.4/+22.7/+10.7); check-xtalk with coupling setup SS +13.1 and hold SS/TT/FF +12.2/+9.1/+1.9; 12 of 12 crosstalk verdicts pass
+043,2026-12-24,473ee06,mbr_chan,drc draws,,,,,0,,,,,seeds 11 to 14 with a full sign-off run on the partition's layout (release 1.1's final.gds): 55 of 55 windows judged; no judged marker
+043,2026-12-24,473ee06,mbr_top,drc draws,,,,,0,,,,,seeds 21 and 22 with the release run's own draw on the release 1.2 layout: at least 189 of 572 windows judged; no judged marker

@@ -18,16 +18,16 @@ mbr_chan,wire_length_um,105553
 mbr_top,bench_access_rate_pct,100
 mbr_top,bench_cycles,2738
 mbr_top,bench_read_latency_cycles,30
-mbr_top,cell_area_um2,2395.3
+mbr_top,cell_area_um2,2430.03
 mbr_top,core_area_um2,53315.8
 mbr_top,die_area_um2,53315.8
 mbr_top,excepted_endpoints,40
 mbr_top,exceptions,11
-mbr_top,hold_slack_ns,0.013996
+mbr_top,hold_slack_ns,0.015695
 mbr_top,max_delays_ns,1
 mbr_top,period_ns,1
-mbr_top,power_mw,94.0372
-mbr_top,setup_slack_ns,0.103291
+mbr_top,power_mw,93.9975
+mbr_top,setup_slack_ns,0.146934
 mbr_top,synth_cells,12137
 mbr_top,timed_endpoints,18787
-mbr_top,wire_length_um,295296
+mbr_top,wire_length_um,295793

@@ -30,3 +30,14 @@ commit 05e12be): the check tables of ``signoff run --release`` at each level wit
 flat tables of ``make check-xtalk``, the reports of ``make check-cells``, of ``make check-clocks`` and ``make check-flat``
 at SS, the static drop at moved bump maps (``make ir-sweep``), the boundary slacks at SS of ``make handoff-check``, and the
 head of the window count of four further DRC draws on the same layout.
+
+The files named ``042-*`` come from the release build of release 1.2 (run 042, ``make release`` on a clean clone of
+commit 473ee06): the check tables of ``signoff run --release`` at each level without the lock's line, the verdicts and
+flat tables of ``make check-xtalk``, the reports of ``make check-cells``, of ``make check-clocks`` and ``make
+check-flat`` at SS, every position of the drop sweep over both bump maps (``make ir-sweep``) with the bump and strap
+currents (``make ir-currents``), and the boundary slacks at SS of ``make handoff-check``.
+
+``043-drc_windows.mbr_chan.txt`` and ``043-drc_windows.mbr_top.txt`` are the heads of the window counts of further DRC
+draws on the layouts of release 1.2 (run 043): all 55 of the partition's windows, and at least 189 of the top's.
+
+``doc/spare_cells.txt`` is the list of the top's spare cells that ``make spare-cells`` wrote in the release build.
