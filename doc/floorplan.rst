@@ -590,7 +590,7 @@ second group. From the tile's centre of area to a cell in it is at most about 7 
 20 um.
 
 The share of the cell area was set at about 2%, which buys one group for each 100 um² of logic. On the final layout
-of the development build the top holds 23 groups, 506 cells and 46.6 um², 1.92% of its standard-cell area. Every
+of release 1.2 (run 042) the top holds 23 groups, 506 cells and 46.6 um², 1.92% of its standard-cell area. Every
 register of that control and 98.2% of the synthesized logic lie within 20 um of a group (``make spare-cells``, which
 also writes the list of spare cells with their kind and place). The hold-buffer share is judged over the standard
 cells without the spare cells, and is also given with them in.
