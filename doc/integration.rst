@@ -473,7 +473,7 @@ What was run
        layout tool's noise cures are off at the top (record 037)
    * - DRC
      - sign-off's draw of 10 um windows on each level
-     - all 55 of the partition's windows were judged, and at least 189 of the top's 572 over three draws,
+     - all 55 of the partition's windows were judged, and at least 208 of the top's 572 over four draws,
        with no marker (runs 042 and 043); 88 of the top's windows lie in the empty notch
    * - LVS
      - every cell's layout against its library, and the metal traced to every pin, supplies included

@@ -11,10 +11,10 @@ that the check judges.
 
    level      draws                                          windows judged        judged markers
    mbr_chan   a full sign-off run, seeds 11 to 14            55 of 55              0
-   mbr_top    the release run, seeds 21 and 22               at least 189 of 572   0
+   mbr_top    the release run, seeds 21 to 23                at least 208 of 572   0
 
 Every draw passed. The partition's draws added 36, 12, 4, 1 and 2 windows that had not been judged before, and the
-top's 113, 43 and 33. The release run's draws and a full sign-off run of the working tree use the default seed and cut
+top's 113, 43, 33 and 19. The release run's draws and a full sign-off run of the working tree use the default seed and cut
 the same windows. Of the top's windows never judged, 88 lie in the notch, which holds no layout of the block.
 
 Release 1.2 aimed at judging at least as many of the top's windows as on release 1.0's layout (329). That was not

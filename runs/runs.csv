@@ -50,4 +50,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,ho
 042,2026-12-24,473ee06,mbr_top,release,146.9,0.0,15.7,0,0,2430.0,17859,148.4,6.22,make release on a clean clone: SIGNOFF PASS under --release (29 checks passed); hold share without the 506 spare cells (6.10% with them); IR 1.012% on the 40 um map; ir-sweep 100 positions within 1.75% (40 um map up to 1.519% VDD and 1.286% VSS); handoff-check 130 passed (within 2.0 ps)
 042,2026-12-24,473ee06,flat,release,118.5,,10.7,,,,,,,make check-flat plain (hold SS/TT/FF +35.4/+22.7/+10.7); check-xtalk with coupling setup SS +13.1 and hold SS/TT/FF +12.2/+9.1/+1.9; 12 of 12 crosstalk verdicts pass
 043,2026-12-24,473ee06,mbr_chan,drc draws,,,,,0,,,,,seeds 11 to 14 with a full sign-off run on the partition's layout (release 1.1's final.gds): 55 of 55 windows judged; no judged marker
-043,2026-12-24,473ee06,mbr_top,drc draws,,,,,0,,,,,seeds 21 and 22 with the release run's own draw on the release 1.2 layout: at least 189 of 572 windows judged; no judged marker
+043,2026-12-24,473ee06,mbr_top,drc draws,,,,,0,,,,,seeds 21 to 23 with the release run's own draw on the release 1.2 layout: at least 208 of 572 windows judged; no judged marker

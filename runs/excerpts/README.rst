@@ -38,6 +38,6 @@ check-flat`` at SS, every position of the drop sweep over both bump maps (``make
 currents (``make ir-currents``), and the boundary slacks at SS of ``make handoff-check``.
 
 ``043-drc_windows.mbr_chan.txt`` and ``043-drc_windows.mbr_top.txt`` are the heads of the window counts of further DRC
-draws on the layouts of release 1.2 (run 043): all 55 of the partition's windows, and at least 189 of the top's.
+draws on the layouts of release 1.2 (run 043): all 55 of the partition's windows, and at least 208 of the top's.
 
 ``doc/spare_cells.txt`` is the list of the top's spare cells that ``make spare-cells`` wrote in the release build.
