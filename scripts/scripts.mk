@@ -301,6 +301,11 @@ drc-draws-$(1):
 endef
 $(foreach level,mbr_chan mbr_top,$(eval $(call drc_draws,$(level))))
 
+# which of the top's spare-cell groups lie in windows that those draws judged
+.PHONY: spare-windows
+spare-windows: spare-cells
+	$(PYTHON3) scripts/spare_windows.py $(DRC_DRAWS_DIR)/mbr_top/windows.txt build/spare_cells.txt
+
 # the 20 worst setup paths of each path group at SS, at the top on the partition's view as sign-off
 # times it and across the hierarchy, with what limits each
 WORST_DIR ?= build/worst
