@@ -473,8 +473,8 @@ What was run
        layout tool's noise cures are off at the top (record 037)
    * - DRC
      - sign-off's draw of 10 um windows on each level
-     - all 55 of the partition's windows were judged, and at least 208 of the top's 572 over four draws,
-       with no marker (runs 042 and 043); 88 of the top's windows lie in the empty notch
+     - all 55 of the partition's windows were judged, and at least 353 of the top's 572 over sixteen draws,
+       with no marker (runs 042 to 044); 88 of the 219 never judged lie in the empty notch
    * - LVS
      - every cell's layout against its library, and the metal traced to every pin, supplies included
      - the SRAMs are black boxes (no layout in the kit)

@@ -51,3 +51,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,ho
 042,2026-12-24,473ee06,flat,release,118.5,,10.7,,,,,,,make check-flat plain (hold SS/TT/FF +35.4/+22.7/+10.7); check-xtalk with coupling setup SS +13.1 and hold SS/TT/FF +12.2/+9.1/+1.9; 12 of 12 crosstalk verdicts pass
 043,2026-12-24,473ee06,mbr_chan,drc draws,,,,,0,,,,,seeds 11 to 14 with a full sign-off run on the partition's layout (release 1.1's final.gds): 55 of 55 windows judged; no judged marker
 043,2026-12-24,473ee06,mbr_top,drc draws,,,,,0,,,,,seeds 21 to 23 with the release run's own draw on the release 1.2 layout: at least 208 of 572 windows judged; no judged marker
+044,2026-12-24,473ee06,mbr_top,drc draws,,,,,0,,,,,seeds 24 to 35 with seeds 21 to 23 and the release run's own draw on the release 1.2 layout: at least 353 of 572 windows judged; every window of the 23 spare-cell groups judged; no judged marker

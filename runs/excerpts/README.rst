@@ -39,5 +39,8 @@ currents (``make ir-currents``), and the boundary slacks at SS of ``make handoff
 
 ``043-drc_windows.mbr_chan.txt`` and ``043-drc_windows.mbr_top.txt`` are the heads of the window counts of further DRC
 draws on the layouts of release 1.2 (run 043): all 55 of the partition's windows, and at least 208 of the top's.
+``044-drc_windows.mbr_top.txt`` is the head of the count after twelve more draws on the top's layout of release 1.2
+(run 044): at least 353 of its 572 windows; ``044-spare_windows.mbr_top.txt`` gives the windows of each spare-cell group,
+all judged (``make spare-windows``).
 
 ``doc/spare_cells.txt`` is the list of the top's spare cells that ``make spare-cells`` wrote in the release build.
