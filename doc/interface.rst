@@ -645,6 +645,10 @@ ignored. An unmapped address reads zero with SLVERR and ignores writes with SLVE
 When a read and a write of one register are taken in the same ``ctl_clk`` cycle, the read returns the value from before the
 write.
 
+The map is that of release 1.3, a metal-only change of release 1.2 that lets software take discarded returns on the
+interrupt apart from the channel errors. A field that differs between the two releases is marked with the release that
+gives it, and the fields changed from release 1.2 are listed with both values at the end of this section.
+
 .. list-table::
    :header-rows: 1
 
@@ -656,7 +660,7 @@ write.
    * - 0x000
      - ID
      - RO
-     - 0x4D425201
+     - 0x4D425202 (1.3)
      - bridge identifier and version
    * - 0x004
      - BUSY_TIME
@@ -667,12 +671,13 @@ write.
      - IRQ_ENABLE
      - RW
      - 0
-     - 0 BANK_CONFLICT, 1 CHANNEL_ERROR
+     - 0 BANK_CONFLICT, 1 CHANNEL_ERROR, 2 DISCARD (1.3)
    * - 0x00C
      - IRQ_STATUS
      - RO
      - 0
-     - 0 any BANK_CONFLICT bit set, 1 any CHANNEL_ERROR bit set
+     - 0 any BANK_CONFLICT bit set, 1 any CRC_ERROR, FRAME_ERROR, OVERFLOW or TAG_ERROR bit set (1.3), 2 DISCARD, any
+       DISCARD bit set (1.3)
    * - 0x010
      - BANK_CONFLICT
      - W1C
@@ -726,13 +731,53 @@ write.
      - 15:0 returns of channel *c* discarded
 
 RC marks a counter that any write clears, whatever the data and strobes. Counters saturate at 0xFFFF, and bits 31:16
-read zero. ``ctl_irq`` is high while any bit of IRQ_STATUS and the same bit of IRQ_ENABLE are both set.
+read zero. ``ctl_irq`` is high while any bit of IRQ_STATUS and the same bit of IRQ_ENABLE are both set. The IRQ_STATUS
+bits are all taken from the sticky bits at the same point, so bit 2 follows a discard and a clear of DISCARD with the same
+timing as bits 0 and 1 follow their own events and clears.
 
 Counters and sticky bits live in ``core_clk`` and are read over timed paths, so every one-cycle event is counted. A clear
 reaches them as a strobe that lasts exactly one core cycle. An event in the same core cycle as the clear wins: a counter
 reads 1 afterwards and a sticky bit stays set. The write response is sent after the clear has taken effect. An event in a
 core cycle at least four core cycles before a read's address is taken is included in the value read. The counters and
 sticky bits are cleared by a core reset, and the other registers by ``ctl_rst_n``.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Fields changed in release 1.3
+   :header-rows: 1
+
+   * - Register
+     - Field
+     - Release 1.2
+     - Release 1.3
+   * - ID
+     - 31:0
+     - 0x4D425201
+     - 0x4D425202
+   * - IRQ_ENABLE
+     - 2
+     - reads zero, writes ignored
+     - DISCARD, RW, reset 0, written with byte strobe 0
+   * - IRQ_STATUS
+     - 1
+     - any CHANNEL_ERROR bit set, DISCARD included
+     - any CRC_ERROR, FRAME_ERROR, OVERFLOW or TAG_ERROR bit set
+   * - IRQ_STATUS
+     - 2
+     - reads zero
+     - DISCARD, any DISCARD bit set
+
+CHANNEL_ERROR, its clear, DISCARD_COUNT and every other register are the same in both releases. On release 1.2 a
+discard raises ``ctl_irq`` wherever IRQ_ENABLE bit 1 is set, so every PHY link retrain, which resets a channel's transmit
+side, interrupts.
+
+.. note::
+
+   Software written for release 1.2 that takes discards from the CHANNEL_ERROR interrupt, or that polls IRQ_STATUS bit 1
+   for them, no longer sees them there on release 1.3. It must read ID and, where it reads 0x4D425202, set IRQ_ENABLE
+   bit 2 to keep discards on the interrupt, or poll IRQ_STATUS bit 2. Setting bit 2 has no effect on release 1.2, so the
+   same write serves both releases.
 
 Memories
 --------
