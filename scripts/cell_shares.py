@@ -164,11 +164,45 @@ def hold_group(name, master):
     return ("delay cells" if delay_cell else "buffers") + f" named {stem}<N>"
 
 
+USED_ROLES = {"logic": "spare cells used as logic", "hold": "spare cells used as hold delay"}
+
+
+def read_spares_used(path):
+    """Cell and role of each spare cell that a metal-only change uses, from the change's list."""
+    try:
+        with open(path) as handle:
+            lines = handle.readlines()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}")
+    used = {}
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#") or fields[0] == "instance":
+            continue
+        group = re.match(r"^eco_spare_(?:(\d+)_\d+|tie\d+)$", fields[0])
+        if len(fields) != 6 or not group or fields[2] != (group.group(1) or fields[2]) or fields[3] not in USED_ROLES:
+            raise InputError(f"{path} line {number}: cannot read '{line.strip()}'")
+        if fields[0] in used:
+            raise InputError(f"{path} line {number}: {fields[0]} is listed twice")
+        used[fields[0]] = (fields[1], fields[3])
+    if not used:
+        raise InputError(f"{path} lists no spare cell")
+    return used
+
+
 def measure(args):
     masters, sites = {}, {}
     for lef in args.lef:
         read_lef(lef, masters, sites)
     core, blocked, instances = read_def(args.def_file, masters, sites)
+    used = read_spares_used(args.spares_used) if args.spares_used else {}
+    placed = {name.replace("\\", ""): master for name, master in instances}
+    for name, (cell, role) in sorted(used.items()):
+        if name not in placed:
+            raise InputError(f"{args.spares_used}: {name} is not a cell of {args.def_file}")
+        if placed[name] != cell:
+            raise InputError(f"{args.spares_used}: {name} is {cell} in the list, and {placed[name]} in "
+                             f"{args.def_file}")
 
     counts = {}
     areas = {}
@@ -182,6 +216,15 @@ def measure(args):
             macro_area += area
         elif kind.startswith(LEFT_OUT_CLASSES):
             group = "taps" if "WELLTAP" in kind else "fill, decap and other physical cells"
+        elif name in used:
+            # a used spare is logic, or a hold buffer where the change made it a delay
+            role = used[name][1]
+            group = USED_ROLES[role]
+            standard_count += 1
+            standard_area += area
+            if role == "hold":
+                count, total = holds.get(group, (0, 0.0))
+                holds[group] = (count + 1, total + area)
         elif SPARE_NAME.match(name):
             group = "spare cells (standard cells)"
             spare_count += 1
@@ -207,7 +250,7 @@ def measure(args):
         "counts": counts, "areas": areas, "holds": holds, "core": core, "blocked": blocked,
         "core_area": core_area, "standard_count": standard_count, "standard_area": standard_area,
         "macro_area": macro_area, "hold_count": hold_count, "hold_area": hold_area,
-        "spare_count": spare_count, "spare_area": spare_area,
+        "spare_count": spare_count, "spare_area": spare_area, "used": used,
         "hold_share": 100.0 * hold_area / standard_area,
         "hold_share_all": 100.0 * hold_area / (standard_area + spare_area),
         "spare_share": 100.0 * spare_area / (standard_area + spare_area),
@@ -227,12 +270,16 @@ def table(args, figures):
     lines.append("into delay cells, and these count whole. The core is the rows' bounding box less hard")
     lines.append("placement blockages. Spare cells (eco_spare_<N>) are standard cells, but the hold share")
     lines.append("is judged over the standard cells without them; it is also given with them in.")
+    if figures["used"]:
+        lines.append("The spare cells that the change uses are standard cells in the base: a spare used as hold")
+        lines.append("delay counts as a hold buffer, any other as logic. Only the unused spare cells are left out.")
+        lines.append(f"Spare cells used: {args.spares_used}")
     lines.append("")
     lines.append(f"{'group':<44} {'cells':>8} {'area (um2)':>12}")
     for group in sorted(figures["counts"]):
         lines.append(f"{group:<44} {figures['counts'][group]:>8} {figures['areas'][group]:>12.1f}")
-    lines.append(f"{'standard cells, spare cells left out':<44} {figures['standard_count']:>8} "
-                 f"{figures['standard_area']:>12.1f}")
+    label = "standard cells, unused spare cells left out" if figures["used"] else "standard cells, spare cells left out"
+    lines.append(f"{label:<44} {figures['standard_count']:>8} {figures['standard_area']:>12.1f}")
     lines.append("")
     lines.append(f"{'hold buffers':<44} {figures['hold_count']:>8} {figures['hold_area']:>12.1f}")
     for group in sorted(figures["holds"]):
@@ -262,6 +309,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--stage", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--spares-used", help="list of the spare cells that a metal-only change uses")
     args = parser.parse_args()
 
     name = f"{args.level}.{args.stage}"

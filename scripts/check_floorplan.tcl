@@ -255,9 +255,65 @@ proc next_on_chain {net visited_name} {
   return ""
 }
 
+# A metal-only change stitches spare registers into the chains, so its own list of spare cells
+# used and its own chain report stand in for the flow's.
+set used_spares [dict create]
+if {[info exists ::env(SPARES_USED)]} {
+  set used_file $::env(SPARES_USED)
+  set used_faults {}
+  if {[catch {open $used_file} handle]} {
+    lappend used_faults "cannot read it"
+  } else {
+    set number 0
+    foreach line [split [read $handle] \n] {
+      incr number
+      set fields [regexp -all -inline {\S+} $line]
+      if {![llength $fields] || [string match #* [lindex $fields 0]] || [lindex $fields 0] eq "instance"} {
+        continue
+      }
+      lassign $fields name cell group role
+      # a tie cell (eco_spare_tieN) takes the group of the spares that it holds
+      if {[llength $fields] != 6 || ![regexp {^eco_spare_(?:(\d+)_\d+|tie\d+)$} $name -> name_group]
+          || ($name_group ne "" && $name_group ne $group) || $role ni {logic hold}} {
+        lappend used_faults "line $number cannot be read"
+      } elseif {[dict exists $used_spares $name]} {
+        lappend used_faults "$name is listed twice"
+      } elseif {[set inst [$block findInst $name]] eq "NULL"} {
+        lappend used_faults "$name is not in the database"
+      } elseif {[[$inst getMaster] getName] ne $cell} {
+        lappend used_faults "$name is $cell in the list, and [[$inst getMaster] getName] in the database"
+      } else {
+        dict set used_spares $name $role
+      }
+    }
+    close $handle
+    if {![dict size $used_spares] && ![llength $used_faults]} {
+      lappend used_faults "no spare cell listed"
+    }
+  }
+  set detail "[dict size $used_spares] spare cells used, as $used_file lists"
+  if {[llength $used_faults]} {
+    set detail "$used_file: [join [lrange $used_faults 0 4] {; }]"
+  }
+  result spares_used [expr {[llength $used_faults] == 0}] $detail
+}
+
 set chain_lengths {}
 set chain_faults {}
 set on_chain 0
+set reported [dict create]
+if {[info exists ::env(SCAN_REPORT)]} {
+  if {[catch {open $::env(SCAN_REPORT)} handle]} {
+    lappend chain_faults "cannot read $::env(SCAN_REPORT)"
+  } else {
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^scan_in\[(\d+)\]\s+\S+\s+(\d+)\s} $line -> index flops]} {
+        dict set reported $index $flops
+      }
+    }
+    close $handle
+  }
+}
 array set visited {}
 foreach index [dict get $target chain_indexes] {
   set port [$block findBTerm "scan_in\[$index\]"]
@@ -293,6 +349,13 @@ foreach index [dict get $target chain_indexes] {
   if {!$ended} {
     lappend chain_faults "chain $index from scan_in\[$index\] stops at net [$net getName] after $length flops"
   }
+  if {[info exists ::env(SCAN_REPORT)] && [file readable $::env(SCAN_REPORT)]} {
+    if {![dict exists $reported $index]} {
+      lappend chain_faults "no chain $index in $::env(SCAN_REPORT)"
+    } elseif {$length != [dict get $reported $index]} {
+      lappend chain_faults "chain $index has $length scan flops, [dict get $reported $index] in $::env(SCAN_REPORT)"
+    }
+  }
   lappend chain_lengths $length
   incr on_chain $length
 }
@@ -300,8 +363,8 @@ set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  # spare registers for metal-only fixes stay off the chains
-  if {[string match eco_spare_* [$inst getName]]} continue
+  # spare registers for metal-only fixes stay off the chains until a change uses them
+  if {[string match eco_spare_* [$inst getName]] && ![dict exists $used_spares [$inst getName]]} continue
   if {[string match SDF* $master]} {
     incr scan_flops
   } elseif {[string match DFF* $master] && ![string match DFFASRHQN* $master]} {
@@ -321,8 +384,12 @@ if {[llength $chain_lengths]} {
     lappend chain_faults "chain lengths $chain_lengths differ by more than [dict get $target chain_balance]"
   }
 }
+set detail "[llength $chain_lengths] chains of $chain_lengths scan flops"
+if {[info exists ::env(SCAN_REPORT)]} {
+  append detail ", as $::env(SCAN_REPORT) reports"
+}
 result scan_chains [expr {[llength $chain_faults] == 0}] \
-  [expr {[llength $chain_faults] ? [join $chain_faults "; "] : "[llength $chain_lengths] chains of $chain_lengths scan flops"}]
+  [expr {[llength $chain_faults] ? [join $chain_faults "; "] : $detail}]
 
 puts "check_floorplan $level: $passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

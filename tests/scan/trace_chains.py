@@ -189,7 +189,52 @@ def read_report(path):
     return chains
 
 
-def trace_level(netlist_path, report_path, chains, partition_chains=None, partition_ports=None):
+SPARE = re.compile(r"^eco_spare_(?:(\d+)_\d+|tie\d+)$")
+
+
+def read_spares_used(path):
+    """Cell and role of each spare cell that a metal-only change uses, from the change's list."""
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#") or fields[0] == "instance":
+                continue
+            name = fields[0]
+            spare = SPARE.match(name)
+            if len(fields) != 6 or not spare or fields[2] != (spare.group(1) or fields[2]) or fields[3] not in ("logic", "hold"):
+                raise ValueError(f"{path} line {number}: cannot read '{line.strip()}'")
+            if name in used:
+                raise ValueError(f"{path} line {number}: {name} is listed twice")
+            used[name] = (fields[1], fields[3])
+    if not used:
+        raise ValueError(f"{path} lists no spare cell")
+    return used
+
+
+def spare_errors(netlist, results, used, netlist_path, used_path):
+    """Spare registers on the chains against the change's list of spare cells used."""
+    errors = []
+    for name, (cell, role) in sorted(used.items()):
+        if name not in netlist.cells:
+            errors.append(f"{netlist_path}: {name} of {used_path} is not in the netlist")
+        elif base(netlist.cells[name][0]) != base(cell):
+            errors.append(f"{netlist_path}: {name} is {netlist.cells[name][0]}, and {cell} in {used_path}")
+    listed = {name for name, (cell, role) in used.items() if base(cell).startswith("SDF")}
+    stitched = {}
+    for chain, result in enumerate(results):
+        for name in result.names:
+            if SPARE.match(plain(name)):
+                stitched[plain(name)] = chain
+    for name in sorted(listed - set(stitched)):
+        errors.append(f"{netlist_path}: spare register {name} of {used_path} is on no chain")
+    for name in sorted(set(stitched) - listed):
+        errors.append(f"{netlist_path} chain {stitched[name]}: spare register {name} is on the chain, "
+                      f"not in {used_path}")
+    return errors
+
+
+def trace_level(netlist_path, report_path, chains, partition_chains=None, partition_ports=None, used=None):
     netlist = Netlist(netlist_path)
     expected = read_report(report_path)
     results = []
@@ -214,6 +259,8 @@ def trace_level(netlist_path, report_path, chains, partition_chains=None, partit
         elif first is not None and names and (names[0], names[-1]) != (first, last):
             errors.append(f"{netlist_path} chain {chain}: runs from {names[0]} to {names[-1]}, "
                           f"from {first} to {last} in {report_path}")
+    if used is not None:
+        errors += spare_errors(netlist, results, used[1], netlist_path, used[0])
     return results, errors
 
 
@@ -228,7 +275,19 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--table", required=True)
     parser.add_argument("--order", help="file for each chain's flops in shift order")
+    parser.add_argument("--spares-used", help="list of the spare cells that a metal-only change uses")
     arguments = parser.parse_args()
+
+    used = None
+    if arguments.spares_used:
+        try:
+            used = (arguments.spares_used, read_spares_used(arguments.spares_used))
+        except OSError as error:
+            print(f"SCAN TRACE FAIL cannot read {arguments.spares_used}: {error.strerror}")
+            return 1
+        except ValueError as error:
+            print(f"SCAN TRACE FAIL {error}")
+            return 1
 
     errors = []
     partition_chains = None
@@ -238,7 +297,7 @@ def main():
                                                arguments.partition_chains)
         through_partitions = set(range(arguments.partition_chains, arguments.chains))
     results, level_errors = trace_level(arguments.netlist, arguments.report, arguments.chains,
-                                        partition_chains, through_partitions)
+                                        partition_chains, through_partitions, used)
     errors += level_errors
 
     with open(arguments.table, "w") as table:
