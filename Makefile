@@ -7,12 +7,13 @@ include formal/formal.mk
 include tests/tests.mk
 include scripts/scripts.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 SIGNOFF ?= signoff
 
 .DEFAULT_GOAL := all
 
-.PHONY: all signoff release ci-signoff-mbr_chan ci-signoff-mbr_top ci-early-mbr_chan ci-early-mbr_top ci-check-floorplan pictures
+.PHONY: all signoff release ci-signoff-mbr_chan ci-signoff-mbr_top ci-signoff-mbr_top_eco ci-early-mbr_chan ci-early-mbr_top ci-check-floorplan pictures
 
 all: mbr_chan-place mbr_top-place
 
@@ -59,13 +60,14 @@ release: mbr_chan-final mbr_top-gds
 # of every file with its checksum and the commit it was built from
 .PHONY: handoff
 handoff: handoff-views handoff-black-boxes
-	@cd $(HANDOFF_DIR) && find . -type f ! -name '*.log' ! -name '*.inputs' ! -name MANIFEST | sort | \
-	  { echo "# hand-off views of jhelum-mbr, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
-	    xargs sha256sum; } > MANIFEST
+	@commit="$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" && \
+	cd $(HANDOFF_DIR) && find . -type f ! -name '*.log' ! -name '*.inputs' ! -name MANIFEST | sort | \
+	  { echo "# hand-off views of jhelum-mbr, commit $$commit"; xargs sha256sum; } > MANIFEST
 	@echo "handoff: $$(grep -c -v '^#' $(HANDOFF_DIR)/MANIFEST) files in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/MANIFEST"
 
 # continuous integration: every step runs, its log in build/ci, and the target fails if any did
-CI_STEPS := signoff-mbr_chan:ci-signoff-mbr_chan signoff-mbr_top:ci-signoff-mbr_top flow-mbr_chan:ci-mbr_chan \
+CI_STEPS := signoff-mbr_chan:ci-signoff-mbr_chan signoff-mbr_top:ci-signoff-mbr_top \
+  signoff-mbr_top-eco:ci-signoff-mbr_top_eco flow-mbr_chan:ci-mbr_chan \
   early-mbr_chan:ci-early-mbr_chan early-mbr_top:ci-early-mbr_top check-floorplan:ci-check-floorplan \
   checks-fail-once:test-checks scan-shift:scan-mbr_chan+scan-mbr_top xcheck:xcheck bench-starts:bench-starts \
   bench-proofs:bench-proofs bench-counters:bench-counters
@@ -88,6 +90,10 @@ ci-signoff-mbr_chan:
 
 ci-signoff-mbr_top:
 	$(SIGNOFF) run signoff/mbr_top.toml --only lock,design,bench,mutants,coverage
+
+# release 1.3's patched RTL and bench, with the change's own configuration
+ci-signoff-mbr_top_eco: eco-src
+	$(SIGNOFF) run signoff/mbr_top_eco.toml --only lock,design,bench,mutants,coverage
 
 ci-early-mbr_chan: build/mbr_chan/3_scan.def
 	$(SIGNOFF) run signoff/mbr_chan.toml --early build/mbr_chan/3_scan.def
