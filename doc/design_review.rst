@@ -5,7 +5,7 @@ Before design work the plan was reviewed by engineers who had no part in it and 
 plan. They worked concrete cases through it, recomputed its budgets and reported each fault with a failing case. The
 plan was changed as each row states. Rows R16 to R18 come from the review of the changed plan. Rows R19 and R20
 record faults in the top's layout that a sign-off or project check showed during the work on release 1.2, and the
-change made for each.
+change made for each. Rows R21 to R24 come from the review of release 1.3's plan for a metal-only change.
 
 Bench runs are named by their ``+test`` argument. A result in parentheses is that of the sign-off bench at both
 levels at commit 1425f1b; run numbers are those of the runs table.
@@ -179,3 +179,45 @@ levels at commit 1425f1b; run numbers are those of the runs table.
        views kept 24 ps there.
      - The top's ECO stage pads the scan inputs that the flat check lists within 3 ps of hold.
      - ``make check-xtalk`` (12 of 12 verdicts pass, record 041 and run 042)
+   * - R21
+     - major
+     - A spare SDFHx1 joined to one of the top's scan chains in metal makes the chain traced in the netlist differ from
+       the chain report that scan insertion wrote in the frozen flow. The floorplan check counts one scan flop more
+       on the chains than the design holds, and a spare BUFx2 or inverter pair used as hold delay is counted neither
+       as a hold buffer nor in the cell area.
+     - The change writes a chain report and a list of the spare cells it uses, and the scan, floorplan and cell checks
+       read both. A used spare counts as logic, or as a hold buffer where it serves as delay.
+     - ``make eco-scan-final`` (shift through all 20 chains clean on the changed routed netlist, read with the change's
+       own chain report and spare list), ``make eco-test-scan-tied`` (a copy of the change with each new register's
+       scan input tied low again must fail the chain trace, and does), ``make eco-check-floorplan`` and ``make
+       eco-check-cells`` (hold buffers 6.22% of the top's cell area, with the used spares counted by role), record 045
+   * - R22
+     - major
+     - The new nets pass through spare groups and make their cells switch. Beside such a group, flat timing with
+       coupling found a return queue's scan input 0.6 ps short of hold in release 1.2 (R20), and that input and two
+       others were padded with the flow's hold pads. A pad adds a cell, and one more entry in the frozen flow's pad list would change the
+       rebuilt release 1.2 database.
+     - The frozen pad list stays as released. A coupled hold miss on the changed layout is repaired with spare cells or
+       by spacing the new wires, and such repairs are listed with the change, not in the flow.
+     - ``make eco-check-xtalk`` (12 verdicts) and ``make eco-xtalk-hold-pins`` on the changed layout, and
+       ``cells_added`` = 0 in the frozen check of the sign-off run of the change's configuration, record 045
+   * - R23
+     - minor
+     - Sign-off's DRC draws have never judged the top's windows over the partitions (101 windows in 16 draws). A new
+       net on M7 over a partition would lie in a window that no draw judges, and the router can also redraw
+       neighbouring nets that are missing from the change's list of nets.
+     - The change is routed off the partitions' outlines. The windows to judge are found by comparing the start's
+       shapes with the final ones, not from the list of changed nets.
+     - ``make eco-changed-windows`` (every 10 um window whose shapes differ is judged by sign-off's DRC draws, with no
+       marker), ``make eco-offpartition``, ``make eco-rerouted`` (75 nets differ, 2 of them neighbours that the router
+       redrew beyond the change's list of 73, and the frozen check's ``nets_rerouted`` is 75), record 045
+   * - R24
+     - minor
+     - If the register map were changed only in a patched copy, the map that integration and software read would still
+       give ID 0x4D425201 and a two-bit IRQ_ENABLE. Software that polls IRQ_STATUS bit 1 with the interrupt off would
+       stop seeing discards with no warning.
+     - The register map of the Interface chapter is edited in place and marks the release of each changed field. Only
+       the RTL, reference model and bench are patches. The note for software covers polling as well as the interrupt.
+     - bench ``release_id``, ``irq_enable`` and ``irq_status`` (with ``discard_irq`` and ``discard_clear``) against the
+       register map of the Interface chapter (section Registers), which gives both releases, and ``make
+       eco-bench-on-1.2``, in which each fails on release 1.2's RTL (Testbench chapter, section Release 1.3)

@@ -464,3 +464,140 @@ The twelve runs of the design's list take 7.1 s together in Verilator, and ``sat
    * - ``make bench`` (13 runs)
      -
      - 50 s
+
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only change of release 1.2. It adds IRQ_ENABLE bit 2 (DISCARD), takes IRQ_STATUS bit 1 from the
+CRC_ERROR, FRAME_ERROR, OVERFLOW and TAG_ERROR bits only and bit 2 from the DISCARD bits, and sets ID to 0x4D425202
+(Interface chapter, section Registers). The files under ``tb/`` and ``rtl/`` stay as released with release 1.2, and the
+change is kept as two patches, ``eco/rtl.patch`` for the RTL and ``eco/tb.patch`` for the reference model and the
+bench. ``make eco-src`` copies ``rtl/`` and ``tb/`` to ``build/eco/src`` and applies both patches there, and does so
+again whenever a source or a patch changes. The change's design description and its sign-off configuration name these
+copies. ``eco/bench.mk`` runs them through the bench target of ``tb/tb.mk`` and writes the bench's file list itself,
+with the copies' folder as the include folder. The target's own list names ``tb/`` first, and the simulator takes the
+first folder that holds a file, so it would read the unpatched tests.
+
+Besides the new ID and the five tests below, the patch lets ``+test=`` name several tests separated by commas. They
+run one after another in one simulation, and the first one sets the clocks. Between two tests the bench drains the
+traffic, checks every register against the model and clears the counters and sticky bits. Each later test draws its
+random numbers from the run's seed and its own name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 78
+
+   * - Test
+     - Seed
+     - What it checks
+   * - ``release_id``
+     - 10
+     - ID at each of the four byte addresses of its word, after a write of its complement, in the first access after a
+       ctl reset and after a core reset, and after every reset together. Every read must return 0x4D425202.
+   * - ``irq_enable``
+     - 10
+     - 32 writes of random data over every byte strobe pattern, each with bit 2 the inverse of its current value, so
+       that only a write with strobe 0 may change bits 2:0. The field must then keep 0x4 through a core reset and
+       through receive and transmit resets, read 0 after a ctl reset and after every reset together, and take a write
+       made while a core reset is held and keep it after the release.
+   * - ``irq_status``
+     - 4
+     - Error events of the four kinds other than DISCARD, one kind on each channel, assigned at random. Then one
+       discarded read on each channel during a held transmit reset, and then discards on two channels and error events
+       on the other two, with a bank conflict beside them. IRQ_STATUS must read 0x2, 0x4 and 0x7 in turn (0x6 once the
+       conflict is cleared) and agree with BANK_CONFLICT and CHANNEL_ERROR as read just before, and ``ctl_irq`` is
+       checked under each of the eight IRQ_ENABLE values. Every set CHANNEL_ERROR bit is then cleared alone in random
+       order, with CHANNEL_ERROR, IRQ_STATUS and ``ctl_irq`` checked after each clear.
+   * - ``discard_irq``
+     - 4
+     - A transmit reset of 10 to 20 cycles on one channel in mid-traffic with IRQ_ENABLE 0x3, as software written for
+       release 1.2 sets it. ``ctl_irq``, sampled after every ``ctl_clk`` edge, must stay low, and IRQ_STATUS must read
+       0x4. IRQ_ENABLE 0x7 must then raise ``ctl_irq`` by the next edge, and a clear of DISCARD must lower it. With bit
+       2 alone enabled, a transmit reset of another channel must raise ``ctl_irq`` only after the reset begins and keep
+       it high until DISCARD is cleared. Last, ``ctl_irq`` must fall as many core cycles after the write response of a
+       clear of DISCARD as after those of a CRC_ERROR bit and a BANK_CONFLICT bit.
+   * - ``discard_clear``
+     - 4
+     - With the transmit sides of channels 0 and 1 held in reset and IRQ_ENABLE 0x4, one read on each channel is
+       discarded while a clear of both DISCARD bits moves one ``ctl_clk`` cycle later in each of 16 trials. The sweep is
+       repeated with clears of DISCARD_COUNT. The two channels' slots differ in parity, so together they give every
+       distance from the read command to the clear's write response. Each sweep must step once from kept to cleared
+       with no distance left out, and both must step at the same distance, because an event that meets its clear
+       wins. After each DISCARD trial IRQ_STATUS and ``ctl_irq`` must follow the bits left.
+
+On the patched RTL both sweeps of ``discard_clear`` keep the discard up to a distance of 14 core cycles and clear it
+from 15, and ``discard_irq`` sees ``ctl_irq`` low 2 core cycles before the write response of each of its three clears.
+
+The sign-off bench takes twelve runs at most, and release 1.2's list already holds twelve, so the change's design
+description adds no run. The new tests ride behind two of its runs instead, with the runs' own seeds:
+``+test=axil,release_id,irq_enable +seed=10`` carries the register tests, and
+``+test=tx_reset,irq_status,discard_irq,discard_clear +seed=4`` those that need discards. ``saturation`` stays the
+extra bench of the change's sign-off configuration. ``make eco-bench`` runs release 1.2's thirteen runs, the five new
+tests alone with the seeds above, and the two carrying runs, all on the patched copies in the simulator with four
+states. All 20 pass. The new tests take 0.7 to 2.3 s alone, and the carrying runs 5.8 and 8.3 s.
+
+Tests changed by the patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch changes the expected values of these release 1.2 runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Change
+   * - every run
+     - ID reads 0x4D425202 after the power-up reset. The register check expects IRQ_STATUS bit 1 from the CRC_ERROR,
+       FRAME_ERROR, OVERFLOW and TAG_ERROR bits and bit 2 from the DISCARD bits, and ``ctl_irq`` from all three bits.
+   * - ``axil``
+     - IRQ_ENABLE reads 0x7 after a write of all ones (0x3 in release 1.2), and its ID reads expect 0x4D425202.
+   * - ``handshake_reset``
+     - Its ID reads around a ctl reset expect 0x4D425202.
+   * - ``reset_alone``, ``tx_reset``, ``conflict_reuse``, ``model``
+     - The tests themselves are not edited. Where a DISCARD bit is set at a register check, IRQ_STATUS is expected with
+       bit 2 set in place of bit 1.
+
+Result on release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-bench-on-1.2`` runs each new test alone with the patched bench on release 1.2's unpatched RTL. Each must fail
+there. Every run on that RTL already fails at the ID read after power-up, so a test counts as failing only when another
+of its failed checks names its own subject (ID, IRQ_ENABLE, IRQ_STATUS or ``ctl_irq``). All five fail on their subject.
+The counts below include the ID read after power-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Test
+     - Failed checks
+     - First check of its own subject
+   * - ``release_id``
+     - 9
+     - ID at 0x000, read with low address bits set, returns 0x4D425201
+   * - ``irq_enable``
+     - 21
+     - IRQ_ENABLE returns 0x00000003 after a write of 0xBF0A3957 with strobes 0001, where 0x00000007 is expected
+   * - ``irq_status``
+     - 20
+     - IRQ_STATUS returns 0x00000002 with DISCARD bits alone, where 0x00000004 is expected
+   * - ``discard_irq``
+     - 7
+     - ``ctl_irq`` high for 107 ``ctl_clk`` cycles around a transmit reset of channel 1 with IRQ_ENABLE 0x3
+   * - ``discard_clear``
+     - 19
+     - IRQ_STATUS returns 0x00000002 after a DISCARD clear in trial 2, where 0x00000004 is expected
+
+Given the patched RTL in place of release 1.2's as a bad input, the target failed with every test passing.
+
+Not covered
+~~~~~~~~~~~
+
+* ``make bench-counters`` keeps the unpatched bench, so ``saturation_long`` and ``event_timing`` run on release 1.2's
+  RTL only. So do ``make bench-starts``, ``make bench-proofs`` and ``make test-bench-faults``. The patch leaves the
+  counters and CHANNEL_ERROR as they are, and ``discard_irq`` and ``discard_clear`` check the timing of IRQ_STATUS bit 2
+  on the patched RTL.
+* The mutant draws of the change's sign-off configuration put no mutant on the changed lines. As a scratch check outside
+  the project, 12 hand mutants of the changed lines were made, and each was caught by the new tests. That check was not
+  kept in the project, so it cannot be run again from it.
