@@ -31,3 +31,19 @@ mbr_top,setup_slack_ns,0.146934
 mbr_top,synth_cells,12137
 mbr_top,timed_endpoints,18787
 mbr_top,wire_length_um,295793
+mbr_top-eco,bench_access_rate_pct,100
+mbr_top-eco,bench_cycles,2738
+mbr_top-eco,bench_read_latency_cycles,30
+mbr_top-eco,cell_area_um2,2430.03
+mbr_top-eco,core_area_um2,53315.8
+mbr_top-eco,die_area_um2,53315.8
+mbr_top-eco,excepted_endpoints,40
+mbr_top-eco,exceptions,11
+mbr_top-eco,hold_slack_ns,0.015838
+mbr_top-eco,max_delays_ns,1
+mbr_top-eco,period_ns,1
+mbr_top-eco,power_mw,94.0015
+mbr_top-eco,setup_slack_ns,0.146934
+mbr_top-eco,synth_cells,12209
+mbr_top-eco,timed_endpoints,18795
+mbr_top-eco,wire_length_um,296372
