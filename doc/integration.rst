@@ -446,6 +446,72 @@ A spare cell's input is lifted from its tie cell by cutting the tie's wire on M2
 joined to the logic in the same layers. The spare cells are listed, with their kind and place, in ``mbr_top.spares`` of
 the hand-off views.
 
+Release 1.3
+-----------
+
+Release 1.3 is the metal-only change that the spare cells were placed for: IRQ_ENABLE bit 2 and IRQ_STATUS bit 2 take
+the DISCARD bits apart from the other channel errors, and ID reads 0x4D425202 (Interface chapter, section Changes from
+release 1.2). The frozen design (``rtl/``, ``tb/``, ``constraints/``, ``flow/``) rebuilds release 1.2's database, and the
+build checks the rebuilt top's ``final.gds`` against release 1.2's checksum before anything else. The RTL, reference
+model and testbench changes are patches in ``eco/`` that the build applies to copies. The change itself is
+``eco/change.tcl`` on release 1.2's routed top: it joins spare cells in metal, lifts their inputs from their tie cells,
+and routes only the nets whose pins it moved, on M2 to M7.
+
+.. list-table:: Logic of the change on spare cells
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+     - Joins
+   * - IRQ_STATUS bit 2, taken at the falling ``ctl_clk`` edge
+     - SDFHx1, AOI22, NOR2, two NAND2
+     - the four DISCARD sticky bits as they leave the edge, beside ``u_status.irq_status[1]``
+   * - IRQ_STATUS bit 1 without DISCARD
+     - two tie-high cells
+     - four inputs of the sticky bits' OR at the interrupt edge and four in the read value
+   * - IRQ_STATUS bit 2 in the read value
+     - OAI21, NOR2, two NAND2
+     - the status read data, bit 2
+   * - IRQ_ENABLE bit 2
+     - SDFHx1, OAI22, NAND2
+     - the load and reset of IRQ_ENABLE bits 0 and 1, beside ``u_regfile.irq_enable[1]``
+   * - ``ctl_irq`` from DISCARD
+     - NOR2, AOI21, INV
+     - the interrupt register's input
+   * - ID bits 0 and 1
+     - AOI21, AO22 with a tie-high cell
+     - the read data of word 0
+   * - read bit 2 of IRQ_ENABLE and IRQ_STATUS
+     - AO22, AOI21, two INV
+     - the read data register, bit 2
+
+The two new registers take their clock from the leaf net of the register whose function they extend and follow it in
+its scan chain (``core_clk`` chain 2 and the ``ctl_clk`` end of chain 3), so chains 2 and 3 hold 788 and 789 flops. The
+change writes its own chain report and its list of the spare cells used, which the scan, floorplan and cell checks read
+(``make eco-scan-final eco-check-floorplan eco-check-cells``). It used 24 spare cells from groups 3, 4, 12, 22 and 23,
+all as logic and none as hold delay, and left 18 of the 23 groups whole. Each cone is placed from its register back, so
+that the spare gates drive short wires and the design's own drivers the long ones. The hand-off list
+``mbr_top.spares`` marks the cells used.
+
+.. list-table:: Mask layers of release 1.3 against release 1.2 (``make eco-gds-layers``)
+   :header-rows: 1
+
+   * - Layers
+     - Release 1.3
+   * - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+     - differ (0.03 to 7.8 um2 of changed area each)
+   * - M1
+     - unchanged; the GDS holds 18 more shapes, which are V1 enclosures lying on the cells' pins
+   * - every other layer: devices, V0, V7, M8, V8, M9, labels and pins
+     - unchanged
+
+Every layer that differs is one that a metal-only change may touch (section Metal-only changes), and no changed shape
+lies over a partition (``make eco-offpartition``). The sign-off configuration of the change, ``signoff/mbr_top_eco.toml``,
+compares the final layout with release 1.2's in its ``[frozen]`` table: base layers, ports, pins, pin order, outline and
+the supply layers V7 to M9 are unchanged, and no cell was added, removed, moved or resized. M1 is not in that table,
+because the table counts the V1 vias at the pins with it. 75 nets were routed again: the 73 whose pins the change moved
+and two neighbours that the router redrew (``make eco-rerouted``).
+
 Estimates
 ---------
 
@@ -492,4 +558,8 @@ What was run
      - shift mode at the chip level; the manager's side of AXI4-Lite (no black box)
    * - Spare cells
      - placed, tied and listed (``make spare-cells``); every check runs with them in
-     - no metal-only change has been made with them yet
+     - release 1.3 uses 24 of them (section Release 1.3)
+   * - Release 1.3 change
+     - ``signoff run`` of ``signoff/mbr_top_eco.toml`` with ``--record`` and every project check on the changed top
+       (run 045)
+     - not yet built from a clean clone, nor signed off under ``--release``

@@ -52,3 +52,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,ho
 043,2026-12-24,473ee06,mbr_chan,drc draws,,,,,0,,,,,seeds 11 to 14 with a full sign-off run on the partition's layout (release 1.1's final.gds): 55 of 55 windows judged; no judged marker
 043,2026-12-24,473ee06,mbr_top,drc draws,,,,,0,,,,,seeds 21 to 23 with the release run's own draw on the release 1.2 layout: at least 208 of 572 windows judged; no judged marker
 044,2026-12-24,473ee06,mbr_top,drc draws,,,,,0,,,,,seeds 24 to 35 with seeds 21 to 23 and the release run's own draw on the release 1.2 layout: at least 353 of 572 windows judged; every window of the 23 spare-cell groups judged; no judged marker
+045,2026-12-24,dc0edb4,mbr_chan,metal-only change,119.0,0.0,10.7,,,2948.5,14119,106.9,3.62,unchanged by the change: release 1.2's partition (release 1.1's final.gds) and its sign-off run of that build
+045,2026-12-24,dc0edb4,mbr_top,metal-only change,146.9,0.0,15.8,0,0,2430.0,17859,148.4,6.22,release 1.3 change on release 1.2's routed top: 24 spare cells joined (none as hold delay); signoff/mbr_top_eco.toml SIGNOFF PASS (30 checks); frozen: 0 cells added/removed/moved/resized and 75 nets rerouted; hold share without the 482 unused spare cells; 8 changed DRC windows all judged with no marker
+045,2026-12-24,dc0edb4,flat,metal-only change,118.5,,10.7,,,,,,,make eco-check-flat plain (hold SS/TT/FF +35.4/+22.7/+10.7); eco-check-xtalk with coupling setup SS +13.1 and hold SS/TT/FF +12.2/+9.1/+1.9; 12 of 12 crosstalk verdicts pass; first placement of the change read setup SS +1.4 with coupling

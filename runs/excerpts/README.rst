@@ -43,4 +43,14 @@ draws on the layouts of release 1.2 (run 043): all 55 of the partition's windows
 (run 044): at least 353 of its 572 windows; ``044-spare_windows.mbr_top.txt`` gives the windows of each spare-cell group,
 all judged (``make spare-windows``).
 
+The files ``045-*`` come from release 1.3's change on release 1.2's top in the working build (run 045): the verdict
+lines of the change's sign-off run (``045-mbr_top_eco-signoff.txt``), the mask layers compared with release 1.2's
+(``045-gds_layers.txt``), the windows whose shapes differ with the draws that judged them
+(``045-changed_windows.txt``), the nets routed beyond the change's list (``045-rerouted_nets.txt``), the spare cells
+used (``045-spares_used.txt``), the CHECK lines of flat timing, crosstalk and clocks (``045-project_checks.txt``), the
+scan, floorplan, cell, spare-list and four-state checks (``045-change_checks.txt``), the change's checks on bad inputs
+(``045-test_checks.txt``), and the patched bench: every run on the patched copies (``045-eco-bench.txt``), the new
+tests on release 1.2's RTL (``045-eco-bench-on-1.2.txt``) and sign-off's lock, design, bench, mutant and coverage
+checks of the change's configuration (``045-eco-signoff-bench.txt``).
+
 ``doc/spare_cells.txt`` is the list of the top's spare cells that ``make spare-cells`` wrote in the release build.
