@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Which of the top's spare-cell groups lie in a 10 um window that the sign-off command's drc draws
+"""Which of the top's spare-cell groups lie in a window that the sign-off command's drc draws
 have judged. Reads the window count that scripts/drc_windows.py wrote (its list of windows never
 judged) and the spare-cell list that scripts/spare_cells.py wrote; a group is placed by the mean of
 its cells' places, and each window that one of its cells stands in is listed."""
@@ -10,17 +10,17 @@ import re
 import sys
 from collections import defaultdict
 
-WINDOW_UM = 10.0
 
 
 def never_judged(path):
-    """The windows (column, row) that the count lists as never judged, and the grid's size."""
+    """The windows (column, row) that the count lists as never judged, and the grid: the die divided
+    evenly into columns and rows, as sign-off draws its windows."""
     never, size, reading = set(), None, False
     with open(path) as stream:
         for line in stream:
-            found = re.match(r"die [\d.]+ x [\d.]+ um, (\d+) x (\d+) = \d+ windows", line)
+            found = re.match(r"die ([\d.]+) x ([\d.]+) um, (\d+) x (\d+) = \d+ windows", line)
             if found:
-                size = (int(found.group(1)), int(found.group(2)))
+                size = (float(found.group(1)), float(found.group(2)), int(found.group(3)), int(found.group(4)))
             if line.startswith("windows never judged"):
                 reading = True
                 continue
@@ -67,13 +67,13 @@ def main():
     parser.add_argument("spares", help="spare-cell list of scripts/spare_cells.py")
     args = parser.parse_args()
 
-    never, (columns, lines) = never_judged(args.windows)
+    never, (width, height, columns, lines) = never_judged(args.windows)
     groups = spare_groups(args.spares)
     print(f"{'group':>5}  {'x_um':>8}  {'y_um':>8}  windows (column,row; * judged)")
     covered = 0
     for group in sorted(groups):
         cells = groups[group]
-        windows = sorted({(min(int(x // WINDOW_UM), columns - 1), min(int(y // WINDOW_UM), lines - 1))
+        windows = sorted({(min(int(x / width * columns), columns - 1), min(int(y / height * lines), lines - 1))
                           for x, y in cells})
         judged = [window not in never for window in windows]
         covered += all(judged)
