@@ -560,6 +560,6 @@ What was run
      - placed, tied and listed (``make spare-cells``); every check runs with them in
      - release 1.3 uses 24 of them (section Release 1.3)
    * - Release 1.3 change
-     - ``signoff run`` of ``signoff/mbr_top_eco.toml`` with ``--record`` and every project check on the changed top
-       (run 045)
-     - not yet built from a clean clone, nor signed off under ``--release``
+     - ``signoff run`` of ``signoff/mbr_top_eco.toml`` with ``--record`` and with ``--release``, and every project
+       check on the changed top (run 045, working build)
+     - not yet built from a clean clone with ``make release``

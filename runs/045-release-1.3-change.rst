@@ -89,6 +89,17 @@ Scan shift ran through all 20 chains of the routed netlist (``make eco-scan-fina
 register's scan input tied back low fail the chain trace (``make eco-test-scan-tied``). The four-state check passed on
 the patched RTL. The checks of the change failed on their bad inputs (``make eco-test-checks``, 10 tests).
 
+Release bars
+------------
+
+``signoff run signoff/mbr_top_eco.toml --release -j 4`` on the changed top: SIGNOFF PASS, 31 checks passed, the
+comparison with the recorded figures among them (``045-mbr_top_eco-release.txt``). The partition's run under the release
+bars came about by mistake: ``make -n release``, meant to show the recipe, ran it, because make runs a recipe line that
+calls ``$(MAKE)`` even with ``-n``. Its first step, ``signoff run signoff/mbr_chan.toml --release`` on release 1.2's
+partition, ran to its end with SIGNOFF PASS and 29 checks passed (``045-mbr_chan-release.txt``); the changed top's run
+that followed was stopped and run again on its own, as above. The drop sweep, which had been running beside and whose
+ir checks read the partition's run for its power, was started again once that run was whole.
+
 DRC windows
 -----------
 
