@@ -103,8 +103,9 @@ ir checks read the partition's run for its power, was started again once that ru
 DRC windows
 -----------
 
-Sign-off's own draw judged seven of the eight windows that differ; the draw of seed 1 judged the eighth, and seed 4 judged
-more of them, none with a marker (``make eco-drc-draws eco-changed-windows``). Counted over the sign-off run's
+Sign-off's own draw judged seven of the eight windows that differ; the draw of seed 1 judged the eighth, and seeds 2 and
+4 judged more of them, none with a marker (``make eco-drc-draws eco-changed-windows``, 200 of the 572 windows judged
+over the four draws). Counted over the sign-off run's
 draw alone, the count script reported the eighth window unjudged and failed.
 
 Not done
