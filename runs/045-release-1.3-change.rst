@@ -108,9 +108,24 @@ Sign-off's own draw judged seven of the eight windows that differ; the draw of s
 over the four draws). Counted over the sign-off run's
 draw alone, the count script reported the eighth window unjudged and failed.
 
+Drop sweep
+----------
+
+Sign-off's ir check ran at every position of the plan's 40 um map moved over one pitch in 5 um steps (64 positions) and
+of the 25 um map (36 positions) on the changed layout, with ``signoff/mbr_top_eco.toml``. To finish in the session the
+sweep ran as three processes over parts of the case list, and the table ``045-ir_sweep.txt`` was read from each case's
+sign-off report rather than written by the sweep script. Every position passed, within the same ranges as release 1.2:
+
+.. code-block:: text
+
+   map                      positions   VDD %            VSS %            over 1.75 %
+   40 um for each net       64          0.706 to 1.519   0.740 to 1.286   none
+   25 um checkerboard       36          0.711 to 0.863   0.760 to 1.026   none
+
+The bump and strap currents (``make ir-currents``) were not read again.
+
 Not done
 --------
 
-The drop sweep over both bump maps on the changed layout and the release build of release 1.3 from a clean clone are
-recorded apart. The hand-off views were built and checked on this layout in the working tree (``make eco-handoff
+Release 1.3 has not been built from a clean clone with ``make release``, whose recipe has not run as a whole. The hand-off views were built and checked on this layout in the working tree (``make eco-handoff
 eco-handoff-check eco-test-handoff-check``: 130 checks passed, and each of three damaged copies caught on its own lines).
