@@ -46,7 +46,7 @@ all judged (``make spare-windows``).
 The files ``045-*`` come from release 1.3's change on release 1.2's top in the working build (run 045): the verdict
 lines of the change's sign-off run (``045-mbr_top_eco-signoff.txt``), the mask layers compared with release 1.2's
 (``045-gds_layers.txt``), the windows whose shapes differ with the draws that judged them
-(``045-changed_windows.txt``), the release-bar sign-off runs of both levels (``045-mbr_top_eco-release.txt``,
+(``045-changed_windows.txt``), the drop sweep over both bump maps read from its cases' reports (``045-ir_sweep.txt``), the release-bar sign-off runs of both levels (``045-mbr_top_eco-release.txt``,
 ``045-mbr_chan-release.txt``), the nets routed beyond the change's list (``045-rerouted_nets.txt``), the spare cells
 used (``045-spares_used.txt``), the CHECK lines of flat timing, crosstalk and clocks (``045-project_checks.txt``), the
 scan, floorplan, cell, spare-list and four-state checks (``045-change_checks.txt``), the change's checks on bad inputs
