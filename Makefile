@@ -56,7 +56,8 @@ define eco_steps
 	$(MAKE) --no-print-directory eco-drc-draws eco-changed-windows ECO_DRC_SEEDS="1 2" || status=1; \
 	$(MAKE) --no-print-directory eco-test-checks ECO_TEST_COUNT=$(ECO_DRC_DIR)/windows.txt || status=1; \
 	wait $$eco_sweep || status=1; \
-	cat build/eco_ir_sweep.log;
+	cat build/eco_ir_sweep.log; \
+	$(MAKE) --no-print-directory eco-ir-currents || status=1;
 endef
 
 signoff: mbr_chan-final mbr_top-gds

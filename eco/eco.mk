@@ -105,4 +105,9 @@ eco-ir-sweep: $(ECO_TOP_DIR)/final.def
 	  --def $(ECO_TOP_DIR)/final.def --die 213.246,250.02,129.276,112.05 --out $(ECO_IR_SWEEP_DIR) \
 	  --parallel $(IR_SWEEP_PARALLEL) --cores 1 > $(ECO_IR_SWEEP_DIR)/sweep.txt; status=$$?; \
 	  cat $(ECO_IR_SWEEP_DIR)/sweep.txt; exit $$status
+
+# current of each bump and on the M8 and M9 straps of the changed layout, from its sweep's unmoved maps
+.PHONY: eco-ir-currents
+eco-ir-currents:
+	$(MAKE) --no-print-directory ir-currents IR_SWEEP_DIR=$(ECO_IR_SWEEP_DIR) IR_CURRENTS_DEF=$(ECO_TOP_DIR)/final.def
 include eco/handoff.mk

@@ -261,8 +261,8 @@ repair-classes: $(foreach stage,$(REPAIR_STAGES),$(TOP_DIR)/$(stage).odb)
 	  DB=$(TOP_DIR)/$$stage.odb LEFS="$(REPAIR_LEFS)" REPORT=$(TOP_DIR)/reports/repair/$$stage.txt \
 	    $(PNR) scripts/repair_buffers.tcl > $(TOP_DIR)/reports/repair/$$stage.log 2>&1 || exit 1; \
 	done
-	$(PYTHON3) scripts/repair_classes.py $(foreach stage,$(REPAIR_STAGES),$(stage):$(TOP_DIR)/reports/repair/$(stage).txt) \
-	  | tee $(TOP_DIR)/reports/repair_classes.txt
+	@$(PYTHON3) scripts/repair_classes.py $(foreach stage,$(REPAIR_STAGES),$(stage):$(TOP_DIR)/reports/repair/$(stage).txt) \
+	  > $(TOP_DIR)/reports/repair_classes.txt; status=$$?; cat $(TOP_DIR)/reports/repair_classes.txt; exit $$status
 
 # static drop of the top on the plan's 40 um map for each net and on the 25 um checkerboard, each
 # moved over a pitch and each position judged by the sign-off command's ir check on the final
@@ -317,22 +317,23 @@ worst-paths:
 	    REPORT=$(WORST_DIR)/$$view.json $(PNR) scripts/worst_paths.tcl > $(WORST_DIR)/$$view.log 2>&1 \
 	    || { tail -n 20 $(WORST_DIR)/$$view.log; exit 1; }; \
 	  $(PYTHON3) scripts/worst_paths.py $(WORST_DIR)/$$view.json --title "$$view, func at SS" || exit 1; \
-	done | tee $(WORST_DIR)/worst_paths.txt
+	done > $(WORST_DIR)/worst_paths.txt; status=$$?; cat $(WORST_DIR)/worst_paths.txt; exit $$status
 
 # the top's spare cells with their kind and place, and how far the logic is from a group
 .PHONY: spare-cells
 spare-cells: $(TOP_DIR)/final.def
-	$(PYTHON3) scripts/spare_cells.py $(TOP_DIR)/final.def --netlist $(TOP_DIR)/1_synth.v \
-	  --list build/spare_cells.txt | tee build/spare_cells.summary
+	@$(PYTHON3) scripts/spare_cells.py $(TOP_DIR)/final.def --netlist $(TOP_DIR)/1_synth.v \
+	  --list build/spare_cells.txt > build/spare_cells.summary; status=$$?; cat build/spare_cells.summary; exit $$status
 
 # current of each bump and on the M8 and M9 straps, from the drop sweep's unmoved maps
+IR_CURRENTS_DEF ?= $(TOP_DIR)/final.def
 .PHONY: ir-currents
 ir-currents:
 	@for case in grid40_x+0p0_y+0p0 grid25_x+0p0_y+0p0; do \
 	  echo "$$case"; \
 	  $(PYTHON3) scripts/ir_currents.py $(IR_SWEEP_DIR)/$$case --config $(IR_SWEEP_DIR)/$$case.toml \
-	    --def $(TOP_DIR)/final.def || exit 1; \
-	done | tee $(IR_SWEEP_DIR)/currents.txt
+	    --def $(IR_CURRENTS_DEF) || exit 1; \
+	done > $(IR_SWEEP_DIR)/currents.txt; status=$$?; cat $(IR_SWEEP_DIR)/currents.txt; exit $$status
 
 # scan inputs of the top that flat timing with coupling reads within 3 ps of hold, for the top's
 # ECO stage to pad; the list is committed as flow/mbr_top/hold_pads.txt
