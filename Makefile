@@ -51,6 +51,7 @@ define eco_steps
 	$(MAKE) --no-print-directory -k eco-check-flat eco-check-xtalk eco-xtalk-hold-pins eco-check-clocks || status=1; \
 	$(MAKE) --no-print-directory -k eco-check-cells eco-check-floorplan eco-spare-cells eco-rerouted || status=1; \
 	$(MAKE) --no-print-directory -k eco-scan-final eco-test-scan-tied eco-xcheck eco-bench eco-bench-on-1.2 || status=1; \
+	$(MAKE) --no-print-directory -k eco-bench-starts eco-bench-counters eco-bench-proofs eco-test-bench-faults eco-mutants || status=1; \
 	$(MAKE) --no-print-directory -k eco-gds-layers eco-offpartition eco-worst-paths || status=1; \
 	wait $$drc_1; wait $$drc_2; \
 	$(MAKE) --no-print-directory eco-drc-draws eco-changed-windows ECO_DRC_SEEDS="1 2" || status=1; \
@@ -93,7 +94,8 @@ CI_STEPS := signoff-mbr_chan:ci-signoff-mbr_chan signoff-mbr_top:ci-signoff-mbr_
   signoff-mbr_top-eco:ci-signoff-mbr_top_eco flow-mbr_chan:ci-mbr_chan \
   early-mbr_chan:ci-early-mbr_chan early-mbr_top:ci-early-mbr_top check-floorplan:ci-check-floorplan \
   checks-fail-once:test-checks scan-shift:scan-mbr_chan+scan-mbr_top xcheck:xcheck bench-starts:bench-starts \
-  bench-proofs:bench-proofs bench-counters:bench-counters
+  bench-proofs:bench-proofs bench-counters:bench-counters \
+  bench-1.3:eco-bench+eco-bench-on-1.2+eco-mutants+eco-test-bench-faults+eco-bench-starts+eco-bench-counters+eco-bench-proofs
 
 .PHONY: ci
 ci:

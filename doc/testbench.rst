@@ -591,13 +591,88 @@ The counts below include the ID read after power-up.
 
 Given the patched RTL in place of release 1.2's as a bad input, the target failed with every test passing.
 
+Runs outside sign-off and mutants of the changed lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-bench-counters``, ``eco-bench-starts``, ``eco-bench-proofs`` and ``eco-test-bench-faults`` run the bench's
+runs outside sign-off on release 1.3's sources. ``eco/bench.mk`` prepares a folder of their own, ``build/eco/more``,
+with copies of the patched RTL and testbench, the models and the simulator's options by link, and the deliberate
+faults of ``tests/faults`` beside the change's mutants. The frozen rules of ``tb/tb.mk`` then run there unchanged,
+with ``eco/bench_more.mk`` read after them. The fault tests are release 1.2's, with one value moved: IRQ_ENABLE has
+three bits, so the all-ones start leaves 0x00000007 in it where release 1.2 left 0x00000003. All of them pass in the
+working build (run 046):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result on release 1.3's sources
+   * - ``make eco-bench-counters``
+     - ``saturation_long`` and ``event_timing`` pass (64.5 s and 18.7 s)
+   * - ``make eco-bench-starts``
+     - the five reset runs pass from all six power-up states each (30 runs)
+   * - ``make eco-bench-proofs``
+     - the four proofs pass (``proof_read_valid`` 587 s, beside other work)
+   * - ``make eco-test-bench-faults``
+     - each of the five deliberate faults is caught and named by its run
+
+``make eco-mutants`` puts 12 mutants of the lines that release 1.3 changes (``eco/mutants``) through the sign-off
+bench's run that carries the new tests. Each mutant's copy must fail that run from the bench's usual power-up, with
+a failed check that names the given word, and every mutant in ``eco/mutants`` must have an entry. The same runs pass
+on the unmutated copies (``make eco-bench``). All 12 are caught (run 046):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Mutant
+     - Change
+     - Caught by, failed checks
+   * - ``eco_id_old``
+     - ID keeps release 1.2's value
+     - ``axil,release_id,irq_enable``, 15 (ID)
+   * - ``eco_enable_write_two_bits``
+     - a write to IRQ_ENABLE sets bits 1:0 only
+     - same run, 21 (IRQ_ENABLE)
+   * - ``eco_enable_read_two_bits``
+     - IRQ_ENABLE reads bits 1:0 only
+     - same run, 21 (IRQ_ENABLE)
+   * - ``eco_status_read_two_bits``
+     - IRQ_STATUS reads bits 1:0 only
+     - ``tx_reset,irq_status,discard_irq,discard_clear``, 21 (IRQ_STATUS)
+   * - ``eco_status_bit2_faults``
+     - IRQ_STATUS bit 2 reads the errors in place of DISCARD
+     - same run, 22 (IRQ_STATUS)
+   * - ``eco_fault_read_with_discard``
+     - IRQ_STATUS bit 1 reads DISCARD with the errors
+     - same run, 16 (IRQ_STATUS)
+   * - ``eco_irq_two_enables``
+     - ``ctl_irq`` takes bits 1:0 of the status and the enable only
+     - same run, 23 (``ctl_irq``)
+   * - ``eco_fault_irq_with_discard``
+     - the interrupt's bit 1 takes DISCARD with the errors
+     - same run, 3 (``ctl_irq``)
+   * - ``eco_irq1_as_release_1_2``
+     - the interrupt's bit 1 takes every sticky bit, as in release 1.2
+     - same run, 3 (``ctl_irq``)
+   * - ``eco_irq2_from_faults``
+     - the interrupt's bit 2 takes the errors in place of DISCARD
+     - same run, 22 (``ctl_irq``)
+   * - ``eco_irq2_late``
+     - the interrupt's bit 2 follows DISCARD a core cycle late
+     - same run, 1 (``ctl_irq``)
+   * - ``eco_top_two_status_bits``
+     - the top joins bits 1:0 of the interrupt status only
+     - same run, 23 (``ctl_irq``)
+
+The target's checks were each seen to fail once in a scratch run: a mutant that changes only a comment passed its run
+and was reported as not caught; a mutant whose failed checks did not name the given word was reported as such; and a
+list with one entry reported the other mutants as having no run.
+
 Not covered
 ~~~~~~~~~~~
 
-* ``make bench-counters`` keeps the unpatched bench, so ``saturation_long`` and ``event_timing`` run on release 1.2's
-  RTL only. So do ``make bench-starts``, ``make bench-proofs`` and ``make test-bench-faults``. The patch leaves the
-  counters and CHANNEL_ERROR as they are, and ``discard_irq`` and ``discard_clear`` check the timing of IRQ_STATUS bit 2
-  on the patched RTL.
-* The mutant draws of the change's sign-off configuration put no mutant on the changed lines. As a scratch check outside
-  the project, 12 hand mutants of the changed lines were made, and each was caught by the new tests. That check was not
-  kept in the project, so it cannot be run again from it.
+* The mutant draws of the change's sign-off configuration put no mutant on the changed lines; ``make eco-mutants`` is
+  the project's own stand-in, with mutants written by hand, not drawn.
+* ``eco_irq2_late`` is caught by one failed check only, in ``discard_irq``'s timing of the fall of ``ctl_irq``.

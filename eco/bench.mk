@@ -46,3 +46,26 @@ eco-bench-on-1.2: $(ECO_SRC)/patched
 	@status=0; \
 	$(foreach run,$(ECO_TESTS),$(call eco_verdict,$(firstword $(subst :, ,$(run))))) \
 	exit $$status
+
+# The bench's runs outside sign-off on release 1.3's sources. The frozen rules of tb/tb.mk run, with eco/bench_more.mk,
+# in a folder of their own that holds copies of the patched RTL and testbench, the models and the simulator's options
+# by link, and the deliberate faults of tests/faults with the change's mutants (eco/mutants) beside them. Its results
+# are under $(ECO_MORE_DIR)/build.
+ECO_MORE_DIR := $(abspath $(ECO_DIR))/more
+ECO_MORE_MAKE = $(MAKE) --no-print-directory -C $(ECO_MORE_DIR) -f tb/tb.mk -f $(abspath eco/bench_more.mk)
+
+$(ECO_MORE_DIR)/.ready: $(ECO_SRC)/patched $(wildcard tests/faults/*.patch eco/mutants/*.patch) eco/bench_more.mk
+	rm -rf $(ECO_MORE_DIR)
+	mkdir -p $(ECO_MORE_DIR)/tests/faults
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_MORE_DIR)/
+	ln -s $(abspath models) $(abspath tools) $(ECO_MORE_DIR)/
+	cp tests/faults/*.patch eco/mutants/*.patch $(ECO_MORE_DIR)/tests/faults/
+	touch $@
+
+.PHONY: eco-bench-counters eco-bench-starts eco-bench-proofs eco-test-bench-faults eco-mutants
+eco-bench-counters eco-bench-starts eco-bench-proofs: $(ECO_MORE_DIR)/.ready
+	$(ECO_MORE_MAKE) $(subst eco-,,$@)
+eco-test-bench-faults: $(ECO_MORE_DIR)/.ready
+	$(ECO_MORE_MAKE) faults-1.3
+eco-mutants: $(ECO_MORE_DIR)/.ready
+	$(ECO_MORE_MAKE) -k mutants

@@ -1,0 +1,13 @@
+release 1.3 mutant: the interrupt's bit 2 follows DISCARD a core cycle late
+
+--- a/rtl/mbr_status.sv
++++ b/rtl/mbr_status.sv
+@@ -176,7 +176,7 @@
+       channel_fault[channel] = |channel_error[channel][TAG_ERROR - CRC_ERROR:0];
+       channel_fault_next[channel] = |channel_error_next[channel][TAG_ERROR - CRC_ERROR:0];
+       channel_discard[channel] = channel_error[channel][DISCARD - CRC_ERROR];
+-      channel_discard_next[channel] = channel_error_next[channel][DISCARD - CRC_ERROR];
++      channel_discard_next[channel] = channel_error[channel][DISCARD - CRC_ERROR];
+     end
+   end
+ 
