@@ -561,5 +561,6 @@ What was run
      - release 1.3 uses 24 of them (section Release 1.3)
    * - Release 1.3 change
      - ``signoff run`` of ``signoff/mbr_top_eco.toml`` with ``--record`` and with ``--release``, and every project
-       check on the changed top (run 045, working build)
-     - not yet built from a clean clone with ``make release``
+       check on the changed top (run 045, working build); ``make release`` on a clean clone of commit 1aa54e9, with
+       every step passing and the same layouts (run 046)
+     - the frozen top's own sign-off is carried by its GDS checksum, not run again

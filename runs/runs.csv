@@ -55,3 +55,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,ho
 045,2026-12-24,dc0edb4,mbr_chan,metal-only change,119.0,0.0,10.7,,,2948.5,14119,106.9,3.62,unchanged by the change: release 1.2's partition (release 1.1's final.gds) and its sign-off run of that build
 045,2026-12-24,dc0edb4,mbr_top,metal-only change,146.9,0.0,15.8,0,0,2430.0,17859,148.4,6.22,release 1.3 change on release 1.2's routed top: 24 spare cells joined (none as hold delay); signoff/mbr_top_eco.toml SIGNOFF PASS (30 checks); frozen: 0 cells added/removed/moved/resized and 75 nets rerouted; hold share without the 482 unused spare cells; 8 changed DRC windows all judged with no marker
 045,2026-12-24,dc0edb4,flat,metal-only change,118.5,,10.7,,,,,,,make eco-check-flat plain (hold SS/TT/FF +35.4/+22.7/+10.7); eco-check-xtalk with coupling setup SS +13.1 and hold SS/TT/FF +12.2/+9.1/+1.9; 12 of 12 crosstalk verdicts pass; first placement of the change read setup SS +1.4 with coupling
+046,2026-12-24,1aa54e9,mbr_chan,release,119.0,0.0,10.7,0,0,2948.5,14119,106.9,3.62,make release of release 1.3 on a clean clone: SIGNOFF PASS under --release (28 checks passed; lock passed in a second clone); release 1.1's final.gds
+046,2026-12-24,1aa54e9,mbr_top,release,146.9,0.0,15.8,0,0,2430.0,17859,148.4,6.22,make release of release 1.3 on a clean clone: frozen top's final.gds has release 1.2's checksum; changed top SIGNOFF PASS under --release (30 checks passed; lock passed in a second clone); layout checksums equal run 045's; 8 changed DRC windows judged by the release run's draw and seeds 1 and 2; eco-ir-sweep 100 positions within 1.75%; bump and strap currents as release 1.2; eco-handoff-check 130 passed (within 0.82 ps)
+046,2026-12-24,1aa54e9,flat,release,118.5,,10.7,,,,,,,make eco-check-flat plain (hold SS/TT/FF +35.4/+22.7/+10.7); eco-check-xtalk with coupling setup SS +13.1 and hold SS/TT/FF +12.2/+9.1/+1.9; 12 of 12 crosstalk verdicts pass; no scan input within 3 ps of hold

@@ -54,4 +54,13 @@ scan, floorplan, cell, spare-list and four-state checks (``045-change_checks.txt
 tests on release 1.2's RTL (``045-eco-bench-on-1.2.txt``) and sign-off's lock, design, bench, mutant and coverage
 checks of the change's configuration (``045-eco-signoff-bench.txt``).
 
+The files ``046-*`` come from the release build of release 1.3 (run 046, ``make release`` on a clean clone of commit
+1aa54e9): the release-bar sign-off runs of both levels without the lock's line (``046-mbr_chan-release.txt``,
+``046-mbr_top_eco-release.txt``), the lock check of the same commit in a second clone beside the locked limits
+(``046-lock.txt``), the verdict lines of the project's checks on the changed top (``046-release_checks.txt``), the drop
+sweep as its script wrote it, with the bump and strap currents (``046-ir_sweep.txt``), and the hand-off check's lines at
+SS with its tests (``046-handoff_check.txt``). ``046-bench-1.3.txt`` is the output of the bench's runs outside
+sign-off, its deliberate faults, the proofs and the hand mutants on release 1.3's sources, on a clean clone of commit
+7fd2f62.
+
 ``doc/spare_cells.txt`` is the list of the top's spare cells that ``make spare-cells`` wrote in the release build.
