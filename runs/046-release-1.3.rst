@@ -2,8 +2,8 @@ Release build 1.3
 =================
 
 ``make release SIGNOFF_CORES=6 IR_SWEEP_PARALLEL=8`` ran at commit 1aa54e9 on a clean clone with an empty build folder,
-in 226 minutes (the bench runs below and, for its last hour, a rehearsal of CI ran beside it). It rebuilt the frozen design, both levels from RTL to GDS, and checked the top's ``final.gds``
-against release 1.2's checksum. It then ran ``signoff run --release`` on the partition, made the change on the rebuilt
+in 226 minutes (the bench runs below and, for its last hour, a rehearsal of CI ran beside it). It rebuilt the frozen
+design, both levels from RTL to GDS, and checked the top's ``final.gds`` against release 1.2's checksum. It then ran ``signoff run --release`` on the partition, made the change on the rebuilt
 top (``make eco-gds``), ran ``signoff run --release`` on the changed top, the project's checks on the change, two further
 DRC draws, the count of the windows whose shapes differ, the tests of the change's own checks, the drop sweep over both
 bump maps with the bump and strap currents, and last the changed top's hand-off views with the integration check and
@@ -38,7 +38,7 @@ Sign-off and project checks
 ---------------------------
 
 The changed top under the release bars (``046-mbr_top_eco-release.txt``): setup +146.9 ps, hold +15.8 ps, static drop
-within its limit on the 40 um map, 94.0 mW at TT, DRC and LVS clean in the run's own draw, the frozen check's goals of no
+1.012 % (VSS; VDD 0.776 %) on the 40 um map, 94.0 mW at TT, DRC and LVS clean in the run's own draw, the frozen check's goals of no
 cell added, removed, moved or resized met, and 75 nets rerouted. The control mutants' two survivors are release 1.2's
 92 and 97. The partition (``046-mbr_chan-release.txt``): setup +119.0 ps, hold +10.7 ps, 4.39 mW.
 
