@@ -7,13 +7,12 @@ include formal/formal.mk
 include tests/tests.mk
 include scripts/scripts.mk
 include scripts/handoff.mk
-include eco/eco.mk
 
 SIGNOFF ?= signoff
 
 .DEFAULT_GOAL := all
 
-.PHONY: all signoff release ci-signoff-mbr_chan ci-signoff-mbr_top ci-signoff-mbr_top_eco ci-early-mbr_chan ci-early-mbr_top ci-check-floorplan pictures
+.PHONY: all signoff release ci-signoff-mbr_chan ci-signoff-mbr_top ci-early-mbr_chan ci-early-mbr_top ci-check-floorplan pictures
 
 all: mbr_chan-place mbr_top-place
 
@@ -29,7 +28,7 @@ define signoff_steps
 	$(MAKE) --no-print-directory -k check-flat check-xtalk check-clocks check-cells test-checks test-check-flat-edges || status=1; \
 	$(MAKE) --no-print-directory -k scan-mbr_chan scan-mbr_top scan-mbr_chan-final scan-mbr_top-final xcheck || status=1; \
 	$(MAKE) --no-print-directory -k worst-paths spare-cells || status=1; \
-	$(MAKE) --no-print-directory -k test-bench-faults || status=1;
+	$(MAKE) --no-print-directory -k bench test-bench-faults bench-mutants || status=1;
 endef
 define sweep_end
 	wait $$sweep || status=1; \
@@ -37,47 +36,23 @@ define sweep_end
 	$(MAKE) --no-print-directory ir-currents || status=1;
 endef
 
-# Release 1.3: the change on release 1.2's rebuilt top (eco/), the change's own sign-off, and the
-# project's checks on the changed layout. The drop sweep and two further DRC draws (seeds 1 and 2)
-# go on beside the checks; the windows where the shapes differ are counted over those draws and
-# the sign-off run's own at the end.
-# $(1) is the sign-off run's option: --record, or --release for the release bars.
-define eco_steps
-	$(MAKE) --no-print-directory eco-gds || status=1; \
-	$(SIGNOFF) run signoff/mbr_top_eco.toml -j $(SIGNOFF_CORES) $(1) || status=1; \
-	$(MAKE) --no-print-directory eco-ir-sweep IR_SWEEP_PARALLEL=8 > build/eco_ir_sweep.log 2>&1 & eco_sweep=$$!; \
-	$(MAKE) --no-print-directory eco-drc-draws ECO_DRC_SEEDS=1 ECO_DRC_CORES=3 > build/eco_drc_1.log 2>&1 & drc_1=$$!; \
-	$(MAKE) --no-print-directory eco-drc-draws ECO_DRC_SEEDS=2 ECO_DRC_CORES=3 > build/eco_drc_2.log 2>&1 & drc_2=$$!; \
-	$(MAKE) --no-print-directory -k eco-check-flat eco-check-xtalk eco-xtalk-hold-pins eco-check-clocks || status=1; \
-	$(MAKE) --no-print-directory -k eco-check-cells eco-check-floorplan eco-spare-cells eco-rerouted || status=1; \
-	$(MAKE) --no-print-directory -k eco-scan-final eco-test-scan-tied eco-xcheck eco-bench eco-bench-on-1.2 || status=1; \
-	$(MAKE) --no-print-directory -k eco-bench-starts eco-bench-counters eco-bench-proofs eco-test-bench-faults eco-mutants || status=1; \
-	$(MAKE) --no-print-directory -k eco-gds-layers eco-offpartition eco-worst-paths || status=1; \
-	wait $$drc_1; wait $$drc_2; \
-	$(MAKE) --no-print-directory eco-drc-draws eco-changed-windows ECO_DRC_SEEDS="1 2" || status=1; \
-	$(MAKE) --no-print-directory eco-test-checks ECO_TEST_COUNT=$(ECO_DRC_DIR)/windows.txt || status=1; \
-	wait $$eco_sweep || status=1; \
-	cat build/eco_ir_sweep.log; \
-	$(MAKE) --no-print-directory eco-ir-currents || status=1;
-endef
-
 signoff: mbr_chan-final mbr_top-gds
 	@status=0; \
 	$(signoff_steps) \
 	$(sweep_end) \
-	$(call eco_steps,--record) \
 	exit $$status
 
-# Release 1.3: the frozen design rebuilt and its top's GDS checked against release 1.2's checksum,
-# which carries that top's own sign-off (release 1.2, run 042); the partition's and the changed
-# top's sign-off under the release bars, which leave nothing open, with the project's checks on the
-# change; and the hand-off views of the changed top with their integration check.
+# Release: the whole build with its checks, the hand-off views and their integration check, and
+# the sign-off command's release bars at both levels, which leave nothing open. The drop sweep
+# ends last.
 .PHONY: release
 release: mbr_chan-final mbr_top-gds
 	@status=0; \
+	$(signoff_steps) \
+	$(MAKE) --no-print-directory handoff handoff-check test-handoff-check || status=1; \
 	$(SIGNOFF) run signoff/mbr_chan.toml --release -j $(SIGNOFF_CORES) || status=1; \
-	$(call eco_steps,--release) \
-	$(MAKE) --no-print-directory eco-handoff eco-handoff-check eco-test-handoff-check || status=1; \
+	$(SIGNOFF) run signoff/mbr_top.toml --release -j $(SIGNOFF_CORES) || status=1; \
+	$(sweep_end) \
 	exit $$status
 
 # What chip integration takes: both levels' views, the black boxes of the neighbours, and a list
@@ -90,12 +65,10 @@ handoff: handoff-views handoff-black-boxes
 	@echo "handoff: $$(grep -c -v '^#' $(HANDOFF_DIR)/MANIFEST) files in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/MANIFEST"
 
 # continuous integration: every step runs, its log in build/ci, and the target fails if any did
-CI_STEPS := signoff-mbr_chan:ci-signoff-mbr_chan signoff-mbr_top:ci-signoff-mbr_top \
-  signoff-mbr_top-eco:ci-signoff-mbr_top_eco flow-mbr_chan:ci-mbr_chan \
+CI_STEPS := signoff-mbr_chan:ci-signoff-mbr_chan signoff-mbr_top:ci-signoff-mbr_top flow-mbr_chan:ci-mbr_chan \
   early-mbr_chan:ci-early-mbr_chan early-mbr_top:ci-early-mbr_top check-floorplan:ci-check-floorplan \
   checks-fail-once:test-checks scan-shift:scan-mbr_chan+scan-mbr_top xcheck:xcheck bench-starts:bench-starts \
-  bench-proofs:bench-proofs bench-counters:bench-counters \
-  bench-1.3:eco-bench+eco-bench-on-1.2+eco-mutants+eco-test-bench-faults+eco-bench-starts+eco-bench-counters+eco-bench-proofs
+  bench-proofs:bench-proofs bench-counters:bench-counters bench-rules:bench+test-bench-faults+bench-mutants
 
 .PHONY: ci
 ci:
@@ -115,10 +88,6 @@ ci-signoff-mbr_chan:
 
 ci-signoff-mbr_top:
 	$(SIGNOFF) run signoff/mbr_top.toml --only lock,design,bench,mutants,coverage
-
-# release 1.3's patched RTL and bench, with the change's own configuration
-ci-signoff-mbr_top_eco: eco-src
-	$(SIGNOFF) run signoff/mbr_top_eco.toml --only lock,design,bench,mutants,coverage
 
 ci-early-mbr_chan: build/mbr_chan/3_scan.def
 	$(SIGNOFF) run signoff/mbr_chan.toml --early build/mbr_chan/3_scan.def
@@ -143,15 +112,3 @@ pictures: build/mbr_chan/final.def build/mbr_top/final.def
 	  $(foreach flavor,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --lef build/mbr_chan_views/mbr_chan.lef \
 	  --die 213.246,250.02,129.276,112.05 --png doc/images/mbr_top_spares.png
-	$(PYTHON_EXE) scripts/spare_picture.py --def build/eco/mbr_top/final.def \
-	  $(foreach flavor,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
-	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --lef build/mbr_chan_views/mbr_chan.lef \
-	  --die 213.246,250.02,129.276,112.05 --used build/eco/mbr_top/spares_used.txt \
-	  --nets build/eco/checks/rerouted_nets.txt --region 95,232,132,250.02 \
-	  --width 640 --png doc/images/mbr_top_eco.png
-	$(PYTHON_EXE) scripts/spare_picture.py --def build/eco/mbr_top/final.def \
-	  $(foreach flavor,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
-	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --lef build/mbr_chan_views/mbr_chan.lef \
-	  --die 213.246,250.02,129.276,112.05 --used build/eco/mbr_top/spares_used.txt \
-	  --nets build/eco/checks/rerouted_nets.txt --zoom 95,232,132,250.02 \
-	  --width 1000 --png doc/images/mbr_top_eco_detail.png

@@ -148,13 +148,13 @@
       "+test=errors +seed=1",
       "+test=reset_alone +seed=2",
       "+test=reset_min +seed=3",
-      "+test=tx_reset +seed=4",
+      "+test=tx_reset,irq_status,discard_irq,discard_clear +seed=4",
       "+test=write_reset +seed=5",
       "+test=handshake_reset +seed=6",
       "+test=conflict_reuse +seed=7",
       "+test=phase +seed=8",
       "+test=slot_phase +seed=9",
-      "+test=axil +seed=10",
+      "+test=axil,release_id,irq_enable +seed=10",
       "+test=model +seed=11"
     ]
   },

@@ -670,6 +670,18 @@ The target's checks were each seen to fail once in a scratch run: a mutant that 
 and was reported as not caught; a mutant whose failed checks did not name the given word was reported as such; and a
 list with one entry reported the other mutants as having no run.
 
+Release 1.4
+-----------
+
+Release 1.4 applies both patches to ``rtl/`` and ``tb/``, and the bench is locked as release 1.3 left it. Both design
+descriptions take release 1.3's sign-off runs, and the change's rules move into ``tb/tb.mk`` on ``rtl/``:
+``make bench`` runs the thirteen sign-off runs and the five new tests alone, ``make test-bench-faults`` checks
+IRQ_ENABLE for 0x00000007 after the all-ones start, and ``make bench-mutants`` runs the 12 hand mutants, now
+``tests/faults/eco_*.patch``, as ``make eco-mutants`` did. A fault or mutant patch must apply without fuzz, so a patch
+whose lines an RTL change moved fails its target and must be rebased; a mutant with one context line changed was seen
+to fail so. All five faults and all 12 mutants are caught on the folded RTL, and every bench run passes. The test of
+the new runs failing on release 1.2's RTL (``make eco-bench-on-1.2``) is retired; its result stays in record 046.
+
 Not covered
 ~~~~~~~~~~~
 

@@ -34,10 +34,10 @@ module mbr_regfile (
   output logic [3:0][4:0]       clear_channel_error,
   output logic [9:0]            read_address,
   input  logic [19:0]           read_data,
-  input  logic [1:0]            irq_status
+  input  logic [2:0]            irq_status
 );
 
-  localparam logic [31:0] ID = 32'h4D425201;
+  localparam logic [31:0] ID = 32'h4D425202;
 
   // word addresses
   localparam logic [9:0] ADDRESS_ID = 10'h000;
@@ -77,7 +77,7 @@ module mbr_regfile (
   logic        write_error;
   logic        read_error;
 
-  logic [1:0]  irq_enable;
+  logic [2:0]  irq_enable;
 
   // the ports take ctl_rst_n itself and the rest a copy two cycles later, so that a ready falls a full cycle before
   // the logic behind it enters reset even if its flop sees the reset a cycle late, and rises only after that logic
@@ -176,7 +176,7 @@ module mbr_regfile (
         write_busy <= write_data[11:8];
       end
       if (write_address == ADDRESS_IRQ_ENABLE && write_strobe[0]) begin
-        irq_enable <= write_data[1:0];
+        irq_enable <= write_data[2:0];
       end
     end
   end
@@ -240,10 +240,10 @@ module mbr_regfile (
         read_value[11:8] = write_busy;
       end
       ADDRESS_IRQ_ENABLE: begin
-        read_value[1:0] = irq_enable;
+        read_value[2:0] = irq_enable;
       end
       ADDRESS_IRQ_STATUS: begin
-        read_value[1:0] = read_data[1:0];
+        read_value[2:0] = read_data[2:0];
       end
       ADDRESS_BANK_CONFLICT: begin
         read_value[15:0] = read_data[15:0];

@@ -27,7 +27,7 @@ module mbr_status (
   input  logic [3:0][4:0] clear_channel_error,
   input  logic [9:0]      read_address,
   output logic [19:0]     read_data,
-  output logic [1:0]      irq_status
+  output logic [2:0]      irq_status
 );
 
   // counter order within a channel, as in the register map
@@ -73,6 +73,10 @@ module mbr_status (
   logic [3:0][4:0]       channel_error;
   logic [3:0][4:0]       channel_error_next;
   logic [19:0]           read_value;
+  logic [3:0]            channel_fault;
+  logic [3:0]            channel_fault_next;
+  logic [3:0]            channel_discard;
+  logic [3:0]            channel_discard_next;
 
   // event inputs
   always_ff @(posedge core_clk) begin
@@ -166,6 +170,16 @@ module mbr_status (
     end
   end
 
+  // IRQ_STATUS splits each channel's sticky bits into its errors (bit 1) and DISCARD (bit 2)
+  always_comb begin
+    for (int channel = 0; channel < 4; channel++) begin
+      channel_fault[channel] = |channel_error[channel][TAG_ERROR - CRC_ERROR:0];
+      channel_fault_next[channel] = |channel_error_next[channel][TAG_ERROR - CRC_ERROR:0];
+      channel_discard[channel] = channel_error[channel][DISCARD - CRC_ERROR];
+      channel_discard_next[channel] = channel_error_next[channel][DISCARD - CRC_ERROR];
+    end
+  end
+
   // read select
   always_comb begin
     read_value = '0;
@@ -175,7 +189,8 @@ module mbr_status (
       case (read_address)
         ADDRESS_IRQ_STATUS: begin
           read_value[0] = |bank_conflict;
-          read_value[1] = |channel_error;
+          read_value[1] = |channel_fault;
+          read_value[2] = |channel_discard;
         end
         ADDRESS_BANK_CONFLICT: begin
           read_value[15:0] = bank_conflict;
@@ -202,7 +217,8 @@ module mbr_status (
   always_ff @(posedge core_clk) begin
     if (ctl_high) begin
       irq_status[0] <= |bank_conflict_next;
-      irq_status[1] <= |channel_error_next;
+      irq_status[1] <= |channel_fault_next;
+      irq_status[2] <= |channel_discard_next;
     end
   end
 

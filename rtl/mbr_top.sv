@@ -479,7 +479,7 @@ module mbr_top (
   // counters and sticky bits
   logic [9:0]            status_read_address;
   logic [19:0]           status_read_data;
-  logic [1:0]            irq_status;
+  logic [2:0]            irq_status;
   logic                  clear_valid;
   logic                  clear_counter;
   logic [4:0]            clear_counter_index;

@@ -52,6 +52,25 @@ package mbr_ref_pkg;
     int busy;
   } issue_t;
 
+  // IRQ_STATUS from BANK_CONFLICT and CHANNEL_ERROR as read
+  function automatic logic [31:0] irq_status_of(logic [31:0] bank_conflict, logic [31:0] channel_error);
+    logic [31:0] status = '0;
+    status[0] = |bank_conflict[15:0];
+    for (int c = 0; c < 4; c++) begin
+      status[1] = status[1] | (|channel_error[8 * c +: ERROR_DISCARD]);
+      status[2] = status[2] | channel_error[8 * c + ERROR_DISCARD];
+    end
+    return status;
+  endfunction
+
+  // IRQ_ENABLE after a write, which only byte strobe 0 lets in
+  function automatic logic [31:0] irq_enable_after(logic [31:0] value, logic [31:0] data, logic [3:0] strobe);
+    if (strobe[0]) begin
+      value = {29'h0, data[2:0]};
+    end
+    return value;
+  endfunction
+
   class mbr_ref_model;
 
     real period_ns;

@@ -120,6 +120,7 @@ module mbr_tb;
 
   // run settings
   string test_name = "workload";
+  string later_tests [$];
   int    seed = 1;
   real   period_ns = 1.0;
   int    period_ps = 1000;
@@ -1044,7 +1045,7 @@ module mbr_tb;
         fail($sformatf("%s: CHANNEL_ERROR reads 0x%08h, expected 0x%08h", where, value, expected_error));
       end
 
-      status = {30'h0, |expected_error, |expected_conflict};
+      status = irq_status_of(expected_conflict, expected_error);
       expect_register(REG_IRQ_STATUS, status, where);
       @(posedge ctl_clk_out);
       @(posedge ctl_clk_out);
@@ -1112,6 +1113,22 @@ module mbr_tb;
     finish_run();
   end
 
+  // +test= may name several tests, separated by commas, which run one after another; the first sets the clocks
+  function automatic void split_tests();
+    string names = test_name;
+    int    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        if (start == 0) begin
+          test_name = names.substr(0, i - 1);
+        end else begin
+          later_tests.push_back(names.substr(start, i - 1));
+        end
+        start = i + 1;
+      end
+    end
+  endfunction
+
   function automatic void finish_run();
     $display("FIGURE cycles %0d", cycle);
     if (model.checked_reads > 0) begin
@@ -1132,6 +1149,7 @@ module mbr_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    split_tests();
     random_seed(seed, test_name);
     half_ps[CORE] = even_ps(period_ns / 2.0);
     period_ps = 2 * half_ps[CORE];
@@ -1163,6 +1181,12 @@ module mbr_tb;
     clocks_run = 1;
     bench.power_up();
     bench.run_test();
+    foreach (later_tests[i]) begin
+      bench.checkpoint($sformatf("end of %s", test_name));
+      test_name = later_tests[i];
+      random_seed(seed, test_name);
+      bench.run_test();
+    end
     bench.drain();
     bench.check_registers("end of run");
     finish_run();

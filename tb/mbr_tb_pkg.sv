@@ -23,7 +23,7 @@ package mbr_tb_pkg;
   localparam logic [11:0] REG_BANK_CONFLICT = 12'h010;
   localparam logic [11:0] REG_CHANNEL_ERROR = 12'h014;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D425201;
+  localparam logic [31:0] ID_VALUE = 32'h4D425202;
   localparam logic [31:0] BUSY_TIME_RESET = 32'h0000_0404;
 
   localparam int COUNT_READ = 0;

@@ -13,10 +13,12 @@ BENCH_CELLS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc
 BENCH_INCLUDES := tb/mbr_tb_tests.svh
 PERIOD_NS ?= 1.0
 
-# one entry a run, as test:seed; the design's bench list carries the first twelve, and the extra bench of the top's
-# sign-off configuration the last
-BENCH_RUNS ?= workload:1 errors:1 reset_alone:2 reset_min:3 tx_reset:4 write_reset:5 handshake_reset:6 \
-  conflict_reuse:7 phase:8 slot_phase:9 axil:10 model:11 saturation:13
+# one entry a run, as test:seed; the design's bench list carries the first twelve (the runs of axil and tx_reset carry
+# the tests that release 1.3 adds, because sign-off's bench takes twelve runs at most), the extra bench of the top's
+# sign-off configuration the thirteenth, and the five tests of release 1.3 then run alone
+BENCH_RUNS ?= workload:1 errors:1 reset_alone:2 reset_min:3 tx_reset,irq_status,discard_irq,discard_clear:4 \
+  write_reset:5 handshake_reset:6 conflict_reuse:7 phase:8 slot_phase:9 axil,release_id,irq_enable:10 model:11 \
+  saturation:13 release_id:10 irq_enable:10 irq_status:4 discard_irq:4 discard_clear:4
 
 VERILATOR ?= verilator
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb -j $(THREADS)
@@ -122,7 +124,8 @@ bench-counters: $(BENCH_DIR)/counters/$(BENCH_TOP)
 	if [ -n "$$failed" ]; then echo "bench failed:$$failed"; exit 1; fi
 
 # The checks of bench-counters and the simulator's all-ones start, each on a deliberate fault of tests/faults applied
-# to a copy of the RTL: the run must fail, and its failure lines must name each of the given words.
+# to a copy of the RTL: the run must fail, and its failure lines must name each of the given words. A patch that no
+# longer applies fails the target.
 BENCH_FAULT_DIR ?= $(BENCH_DIR)/faults
 bench_fault_rtl = $(patsubst rtl/%,$(BENCH_FAULT_DIR)/$(1)/rtl/%,$(BENCH_RTL))
 
@@ -130,7 +133,7 @@ define bench_fault_copy
 	@rm -rf $(BENCH_FAULT_DIR)/$(1)
 	@mkdir -p $(BENCH_FAULT_DIR)/$(1)
 	@cp -r rtl $(BENCH_FAULT_DIR)/$(1)/
-	@patch -s -p1 -d $(BENCH_FAULT_DIR)/$(1) < tests/faults/$(1).patch
+	@patch -s -p1 -F 0 -d $(BENCH_FAULT_DIR)/$(1) < tests/faults/$(1).patch || { echo "$(1): tests/faults/$(1).patch does not apply"; exit 1; }
 endef
 
 define bench_fault_verdict
@@ -167,7 +170,54 @@ test-bench-faults: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_PROBE)
 	$(call bench_fault_counters,late_partition_events,event_timing,15,CRC_ERROR_COUNT FRAME_ERROR_COUNT OVERFLOW_COUNT CHANNEL_ERROR)
 	$(call bench_fault_counters,late_discard,event_timing,15,DISCARD_COUNT CHANNEL_ERROR)
 	$(call bench_fault_counters,late_pipeline_events,axil,10,READ_COUNT BANK_CONFLICT)
-	$(call bench_fault_ones,irq_enable_no_reset,reset_min,3,IRQ_ENABLE 0x00000003)
+	$(call bench_fault_ones,irq_enable_no_reset,reset_min,3,IRQ_ENABLE 0x00000007)
+
+# Hand mutants of the lines that release 1.3 changed (tests/faults/eco_*.patch), each run by the sign-off bench's run
+# that carries the new tests, from the bench's usual power-up: the run must fail, and a failed check must name the
+# given word. The same runs pass on the RTL itself (make bench). One entry a mutant: name:run:seed:word.
+MUTANT_RUN_A := axil,release_id,irq_enable
+MUTANT_RUN_B := tx_reset,irq_status,discard_irq,discard_clear
+HAND_MUTANTS := \
+  eco_id_old:$(MUTANT_RUN_A):10:ID \
+  eco_enable_write_two_bits:$(MUTANT_RUN_A):10:IRQ_ENABLE \
+  eco_enable_read_two_bits:$(MUTANT_RUN_A):10:IRQ_ENABLE \
+  eco_status_read_two_bits:$(MUTANT_RUN_B):4:IRQ_STATUS \
+  eco_status_bit2_faults:$(MUTANT_RUN_B):4:IRQ_STATUS \
+  eco_fault_read_with_discard:$(MUTANT_RUN_B):4:IRQ_STATUS \
+  eco_irq_two_enables:$(MUTANT_RUN_B):4:ctl_irq \
+  eco_fault_irq_with_discard:$(MUTANT_RUN_B):4:ctl_irq \
+  eco_irq1_as_release_1_2:$(MUTANT_RUN_B):4:ctl_irq \
+  eco_irq2_from_faults:$(MUTANT_RUN_B):4:ctl_irq \
+  eco_irq2_late:$(MUTANT_RUN_B):4:ctl_irq \
+  eco_top_two_status_bits:$(MUTANT_RUN_B):4:ctl_irq
+
+define hand_mutant
+	$(call bench_fault_copy,$(1))
+	@$(SIM) --timescale 1ns/1ps +incdir+tb $(BENCH_CELLS) $(call bench_fault_rtl,$(1)) $(BENCH_FILES) --top $(BENCH_TOP) \
+	  $(SIM_POWER_UP) mbr_ctl_clock --seed $(MUTANT_SEED) +test=$(MUTANT_RUN) +seed=$(MUTANT_SEED) \
+	  +period_ns=$(PERIOD_NS) > $(BENCH_FAULT_DIR)/$(1)/$(MUTANT_RUN).log 2>&1 || true
+	$(call bench_fault_verdict,$(1),$(MUTANT_RUN),$(MUTANT_SEED),$(MUTANT_WORD))
+endef
+
+define hand_mutant_rule
+.PHONY: mutant-$(word 1,$(1))
+mutant-$(word 1,$(1)): MUTANT_RUN = $(word 2,$(1))
+mutant-$(word 1,$(1)): MUTANT_SEED = $(word 3,$(1))
+mutant-$(word 1,$(1)): MUTANT_WORD = $(word 4,$(1))
+mutant-$(word 1,$(1)): $$(BENCH_RTL) $$(BENCH_FILES) $$(BENCH_INCLUDES)
+	$$(call hand_mutant,$(word 1,$(1)))
+endef
+$(foreach run,$(HAND_MUTANTS),$(eval $(call hand_mutant_rule,$(subst :, ,$(run)))))
+
+# every hand mutant has an entry, and every entry a patch
+HAND_MUTANT_NAMES := $(foreach run,$(HAND_MUTANTS),$(word 1,$(subst :, ,$(run))))
+.PHONY: bench-mutants
+bench-mutants: $(addprefix mutant-,$(HAND_MUTANT_NAMES))
+	@for patch_file in tests/faults/eco_*.patch; do \
+	  name=$$(basename $$patch_file .patch); \
+	  case " $(HAND_MUTANT_NAMES) " in *" $$name "*) ;; *) echo "$$name has no run"; exit 1 ;; esac; \
+	done
+	@echo "$(words $(HAND_MUTANT_NAMES)) hand mutants of release 1.3's lines caught"
 
 # Proofs of what the bench cannot reach, one harness each in tb/proofs. The formal front end takes no
 # concurrent assertions, so it reads a copy of the RTL without them; the read pipeline's mutant is made from that

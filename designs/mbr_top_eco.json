@@ -1,182 +1,0 @@
-{
-  "top": "mbr_top",
-  "files": [
-    "build/eco/src/rtl/mbr_pkg.sv",
-    "build/eco/src/rtl/mbr_sync.sv",
-    "build/eco/src/rtl/mbr_reset_sync.sv",
-    "build/eco/src/rtl/mbr_clock_gate.sv",
-    "build/eco/src/rtl/mbr_clock_mux.sv",
-    "build/eco/src/rtl/mbr_crc16.sv",
-    "build/eco/src/rtl/mbr_rx_fifo.sv",
-    "build/eco/src/rtl/mbr_rx_assembler.sv",
-    "build/eco/src/rtl/mbr_req_buffer.sv",
-    "build/eco/src/rtl/mbr_tx_framer.sv",
-    "build/eco/src/rtl/mbr_tx_fifo.sv",
-    "build/eco/src/rtl/mbr_chan.sv",
-    "build/eco/src/rtl/mbr_sram_128x256.sv",
-    "build/eco/src/rtl/mbr_ctl_clock.sv",
-    "build/eco/src/rtl/mbr_regfile.sv",
-    "build/eco/src/rtl/mbr_status.sv",
-    "build/eco/src/rtl/mbr_accept.sv",
-    "build/eco/src/rtl/mbr_issue.sv",
-    "build/eco/src/rtl/mbr_array_pipe.sv",
-    "build/eco/src/rtl/mbr_return_queue.sv",
-    "build/eco/src/rtl/mbr_return.sv",
-    "build/eco/src/rtl/mbr_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "rx_clk0",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "rx_clk1",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "rx_clk2",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "rx_clk3",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "tx_clk0",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "tx_clk1",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "tx_clk2",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "tx_clk3",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "scan_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "ctl_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "rx_rst_n0",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "rx_rst_n1",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "rx_rst_n2",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "rx_rst_n3",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "tx_rst_n0",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "tx_rst_n1",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "tx_rst_n2",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "tx_rst_n3",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "mbr_tb",
-    "files": [
-      "models/fakeregfile_128x64.sv",
-      "build/eco/src/tb/mbr_tb_pkg.sv",
-      "build/eco/src/tb/mbr_ref_pkg.sv",
-      "build/eco/src/tb/mbr_tb.sv"
-    ],
-    "inc": [
-      "build/eco/src/tb"
-    ],
-    "data": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload +seed=1",
-      "+test=errors +seed=1",
-      "+test=reset_alone +seed=2",
-      "+test=reset_min +seed=3",
-      "+test=tx_reset,irq_status,discard_irq,discard_clear +seed=4",
-      "+test=write_reset +seed=5",
-      "+test=handshake_reset +seed=6",
-      "+test=conflict_reuse +seed=7",
-      "+test=phase +seed=8",
-      "+test=slot_phase +seed=9",
-      "+test=axil,release_id,irq_enable +seed=10",
-      "+test=model +seed=11"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/eco/src/tb/mbr_ref_pkg.sv",
-  "macros": [
-    "fakeregfile_128x64",
-    "mbr_chan"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/mbr_top.mk",
-    "sdc": [
-      "constraints/mbr_top.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
