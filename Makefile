@@ -7,6 +7,7 @@ include formal/formal.mk
 include tests/tests.mk
 include scripts/scripts.mk
 include scripts/handoff.mk
+include scripts/power/power.mk
 
 SIGNOFF ?= signoff
 

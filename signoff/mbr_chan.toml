@@ -107,3 +107,10 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/short_frame_pulse.patch"
 fails = "bench"
+
+# The workload run's steady full-rate window, fixed once from the bench's timeline before any power change
+# (make power-window: the core clock edges at which the bench's access-rate window opens and closes, cycles 255
+# and 2255 of the workload run in the bench's build for sign-off), the same for release 1.3 and release 1.4.
+[power]
+from_ns = 256
+to_ns = 2256
