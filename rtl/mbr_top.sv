@@ -402,6 +402,7 @@ module mbr_top (
 
   mbr_sram_128x256 u_ws (
     .clk           (core_root_clk),
+    .scan_en       (scan_en),
     .write_enable  (staging_write),
     .write_address (staging_write_address),
     .write_data    (accept_wdata),
@@ -412,6 +413,7 @@ module mbr_top (
 
   mbr_sram_128x256 u_ra (
     .clk           (core_root_clk),
+    .scan_en       (scan_en),
     .write_enable  (alignment_write),
     .write_address (alignment_write_address),
     .write_data    (alignment_write_data),

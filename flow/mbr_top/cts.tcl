@@ -15,16 +15,20 @@ foreach corner $corners {
   close $file
 }
 
-# The tree builder would put the srams on a macro tree of their own, clocked well ahead of the
-# registers, so their clock pins are taken off the net here and hung on the register tree after.
-set sram_clock_pins {}
+# Each sram port's clock gate stands beside the port's clock pin, on a branch of its own from
+# the clock root that is levelled with the registers after the tree is built. Left on the root
+# net, the tree builder takes the gates for sinks and puts them a leaf's delay early, and the
+# gate's own delay then makes the macros late.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
   foreach name {rclk wclk} {
-    set iterm [$inst findITerm $name]
-    lappend sram_clock_pins $iterm
-    set sram_clock_net [$iterm getNet]
-    $iterm disconnect
+    set gate [[[$inst findITerm $name] getNet] getFirstOutput]
+    if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+      error "[$inst getName]/$name is not driven by a clock gate"
+    }
+    [[$gate getInst] findITerm CLK] disconnect
+    lappend sram_gates [$gate getInst] [$inst findITerm $name]
   }
 }
 
@@ -116,67 +120,6 @@ set spine_root [insert_buffer -load_pins [get_pins [lmap buffer $spine {string c
 lappend spine $spine_root
 puts "partition spine: [lmap buffer $spine {get_full_name $buffer}]"
 
-# srams on the register tree
-# Each sram gets a clock buffer of its own beside its pins, driven from the net above the
-# nearest leaf of the core tree, so that it takes the place of that leaf and the long wire to
-# the macro's pins stays off the registers' leaf nets.
-proc tree_leaf_buffers {root_net} {
-  set leaves {}
-  set pending [list $root_net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || ![regexp {^(clkbuf|clock_leaf)} [$inst getName]]} continue
-      set below [[$inst findITerm Y] getNet]
-      set deeper 0
-      foreach load [$below getITerms] {
-        if {[$load isInputSignal] && [regexp {^(clkbuf|clock_leaf)} [[$load getInst] getName]]} {
-          set deeper 1
-        }
-      }
-      if {$deeper} {
-        lappend pending $below
-      } else {
-        lappend leaves $inst
-      }
-    }
-  }
-  return $leaves
-}
-
-set leaves [tree_leaf_buffers $sram_clock_net]
-puts "core register tree: [llength $leaves] leaf buffers"
-set sram_buffers {}
-foreach {rclk wclk} $sram_clock_pins {
-  set box [$rclk getBBox]
-  set px [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set py [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set best ""
-  set best_distance inf
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] lx ly
-    set distance [expr {abs($lx - $px) + abs($ly - $py)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  set parent [[$best findITerm A] getNet]
-  $rclk connect $parent
-  $wclk connect $parent
-  set inst [$rclk getInst]
-  set macro_box [$inst getBBox]
-  set side [expr {$px < ([$macro_box xMin] + [$macro_box xMax]) / 2.0 ? -3.0 : 3.0}]
-  set name [string map {[ \\[ ] \\]} [$inst getName]]
-  set pins [get_pins [list $name/rclk $name/wclk]]
-  lappend sram_buffers [insert_buffer -load_pins $pins -buffer_cell BUFx8_ASAP7_75t_R \
-    -location [list [expr {$px / $dbu + $side}] [expr {$py / $dbu}]] -buffer_name sram_clock -net_name sram_clock]
-  puts [format "%s from %s, beside leaf %s %.1f um away" [$inst getName] [$parent getName] [$best getName] \
-    [expr {$best_distance / $dbu}]]
-}
 detailed_placement
 
 # clock arrivals
@@ -279,6 +222,69 @@ detailed_placement
 estimate_parasitics -placement
 read_constraints_on_tree
 report_balance "after balancing"
+
+# sram clock branch
+# A root buffer beside the core clock mux drives one buffer for each sram group, which drives the
+# group's eight gates. Each gate stands 3 um from its clock pin, as an ICGx4: the RTL's gate cell
+# is the smallest, and at the slow corner it would take about 200 ps into a macro's clock pin,
+# where an ICGx4 takes about what the old BUFx8 did. Delay buffers ahead of each group's buffer
+# then bring the group's clock pins to within 15 ps of the registers' mean arrival.
+set sram_root [[[$block findInst u_core_clock_mux.u_select] findITerm Y] getNet]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set group_buffers {}
+foreach group {u_ws u_ra} {
+  set clock_pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach {gate pin} $sram_gates {
+    if {![string match $group.* [$gate getName]]} continue
+    set box [$pin getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set macro_box [[$pin getInst] getBBox]
+    set side [expr {$px < ([$macro_box xMin] + [$macro_box xMax]) / 2.0 ? -3.0 : 3.0}]
+    $gate swapMaster $gate_master
+    $gate setLocation [expr {round($px + $side * $dbu)}] [expr {round($py)}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $sram_root
+    lappend clock_pins "[string map {[ \\[ ] \\]} [$gate getName]]/CLK"
+    set sum_x [expr {$sum_x + $px / $dbu}]
+    set sum_y [expr {$sum_y + $py / $dbu}]
+  }
+  set count [llength $clock_pins]
+  lappend group_buffers $group [insert_buffer -load_pins [get_pins $clock_pins] -buffer_cell BUFx12_ASAP7_75t_R \
+    -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] -buffer_name sram_clock_$group \
+    -net_name sram_clock_$group]
+}
+set mux_location [[$block findInst u_core_clock_mux.u_select] getLocation]
+set sram_clock_root [insert_buffer -load_pins [get_pins [lmap {group buffer} $group_buffers {string cat [get_full_name $buffer] /A}]] \
+  -buffer_cell BUFx12_ASAP7_75t_R -location [lmap value $mux_location {expr {$value / double($dbu)}}] \
+  -buffer_name sram_clock_root -net_name sram_clock_root]
+detailed_placement
+estimate_parasitics -placement
+
+proc sram_arrival {group corner} {
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64" $group.*] -filter "name == rclk || name == wclk"]
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin func_$corner core_clk]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set register_mean [mean_clock_arrival core_clk func_ss]
+foreach {group buffer} $group_buffers {
+  for {set step 0} {$step < 16 && [sram_arrival $group ss] < $register_mean - 15} {incr step} {
+    insert_buffer -load_pins [get_pins [get_full_name $buffer]/A] -buffer_cell BUFx12_ASAP7_75t_R \
+      -buffer_name clock_delay_sram -net_name clock_delay_sram
+    estimate_parasitics -placement
+  }
+  puts [format "sram group %s: clock pins at %.1f ps against the registers' %.1f ps at the slow corner, %d delay buffers" \
+    $group [sram_arrival $group ss] $register_mean $step]
+}
+set_dont_touch [concat $sram_clock_root [dict values $group_buffers]]
+detailed_placement
+estimate_parasitics -placement
+read_constraints_on_tree
 
 # the balanced tree, kept for the reports on what repair then changed
 save_stage 4_cts_tree

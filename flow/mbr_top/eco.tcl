@@ -17,12 +17,12 @@ set area_before [cell_area]
 global_route -start_incremental
 
 # The srams' clocks are set against the registers once routed, where placement estimates put
-# them level. An sram more than 30 ps ahead of the registers' mean arrival at the slow corner
-# gets a delay buffer ahead of its clock buffer for each 35 ps beyond 20 ps, at most three. One
-# more than 10 ps behind gets a stronger clock buffer, step by step, and if it is still more
-# than 15 ps behind, its clock buffer moves one level up the tree where that leaves it no more
-# than 30 ps ahead. A late sram costs hold on its inputs (delay cells) and setup on its read
-# data, and both ends of the window count in the skew bar.
+# them level. A port's clock pin more than 30 ps ahead of the registers' mean arrival at the slow
+# corner gets a delay buffer ahead of its clock gate for each 35 ps beyond 20 ps, at most three.
+# One more than 10 ps behind gets a stronger gate, step by step, and if it is still more than
+# 15 ps behind, its gate moves one level up the tree where that leaves it no more than 30 ps
+# ahead. A late sram costs hold on its inputs (delay cells) and setup on its read data, and both
+# ends of the window count in the skew bar.
 proc rise_arrival {pin} {
   with_output_to_variable text {report_arrival -scene func_ss -digits 3 $pin}
   set head "(core_clk ^) r "
@@ -35,41 +35,49 @@ proc rise_arrival {pin} {
 proc net_driver {pin} {
   get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
 }
+proc clock_input {cell} {
+  foreach name {CLK A} {
+    set pin [get_pins -quiet [get_full_name $cell]/$name]
+    if {[llength $pin]} {
+      return $pin
+    }
+  }
+  return {}
+}
 set register_mean [mean_clock_arrival core_clk func_ss]
-foreach clock_pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] -filter "name == rclk"] {
+foreach clock_pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] -filter "name == rclk || name == wclk"] {
   set early [expr {$register_mean - [rise_arrival $clock_pin]}]
-  set driver [net_driver $clock_pin]
-  set driver_input [get_pins [get_full_name $driver]/A]
+  set gate [net_driver $clock_pin]
+  set gate_clock [clock_input $gate]
   set count [expr {$early > 30 ? min(3, round(($early - 20) / 35.0)) : 0}]
   for {set step 0} {$step < $count} {incr step} {
-    insert_buffer -load_pins $driver_input -buffer_cell BUFx8_ASAP7_75t_R \
+    insert_buffer -load_pins $gate_clock -buffer_cell BUFx8_ASAP7_75t_R \
       -buffer_name clock_delay_sram -net_name clock_delay_sram
   }
-  # a late sram first gets a stronger clock buffer, which drives its two clock pins sooner
   set sized ""
-  foreach cell {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} {
+  foreach cell {ICGx5_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R} {
     if {$early >= -10} {
       break
     }
-    replace_cell $driver $cell
+    replace_cell $gate $cell
     set sized $cell
     set early [expr {$register_mean - [rise_arrival $clock_pin]}]
   }
   set moved 0
   if {$early < -15} {
-    set upper [net_driver $driver_input]
-    set upper_input [get_pins -quiet [get_full_name $upper]/A]
-    if {[llength $upper_input]} {
-      set stage [expr {[rise_arrival $driver_input] - [rise_arrival $upper_input]}]
+    set upper [net_driver $gate_clock]
+    set upper_input [clock_input $upper]
+    if {[llength $upper_input] == 1} {
+      set stage [expr {[rise_arrival $gate_clock] - [rise_arrival $upper_input]}]
       if {$early + $stage <= 30} {
-        disconnect_pin [get_nets -of_objects $driver_input] $driver_input
-        connect_pin [get_nets -of_objects $upper_input] $driver_input
+        disconnect_pin [get_nets -of_objects $gate_clock] $gate_clock
+        connect_pin [get_nets -of_objects $upper_input] $gate_clock
         set moved 1
       }
     }
   }
   puts [format "%s %.1f ps ahead of the registers, %d delay buffers%s%s" [get_full_name $clock_pin] $early $count \
-    [expr {$sized ne "" ? ", clock buffer now $sized" : ""}] [expr {$moved ? ", clock buffer moved one level up" : ""}]]
+    [expr {$sized ne "" ? ", gate now $sized" : ""}] [expr {$moved ? ", gate moved one level up" : ""}]]
 }
 repair_design {*}$repair_design_options
 # setup keeps 15 ps in hand for the hold cells that follow and for crosstalk on the long buses
