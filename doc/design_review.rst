@@ -5,7 +5,8 @@ Before design work the plan was reviewed by engineers who had no part in it and 
 plan. They worked concrete cases through it, recomputed its budgets and reported each fault with a failing case. The
 plan was changed as each row states. Rows R16 to R18 come from the review of the changed plan. Rows R19 and R20
 record faults in the top's layout that a sign-off or project check showed during the work on release 1.2, and the
-change made for each. Rows R21 to R24 come from the review of release 1.3's plan for a metal-only change.
+change made for each. Rows R21 to R24 come from the review of release 1.3's plan for a metal-only change, and rows R25 to R29 from the
+review of release 1.4's plan for power recovery.
 
 Bench runs are named by their ``+test`` argument. A result in parentheses is that of the sign-off bench at both
 levels at commit 1425f1b; run numbers are those of the runs table.
@@ -221,3 +222,52 @@ levels at commit 1425f1b; run numbers are those of the runs table.
      - bench ``release_id``, ``irq_enable`` and ``irq_status`` (with ``discard_irq`` and ``discard_clear``) against the
        register map of the Interface chapter (section Registers), which gives both releases, and ``make
        eco-bench-on-1.2``, in which each fails on release 1.2's RTL (Testbench chapter, section Release 1.3)
+   * - R25
+     - major
+     - Without the partition's own sign-off run of the same GDS in the build folder, the top's power check counts each
+       partition at 0 mW without a note. The top then reads about 76 mW and would pass a 79.9 mW goal with no design
+       change.
+     - The top's power is taken only beside the partition's passed run of the GDS that the top's configuration names.
+       The make target refuses otherwise, and each record splits the top's figure into the partitions' share, the
+       SRAMs' fixed and pin power and the top's own cells.
+     - ``make power-top``, seen to refuse on a folder with no partition run (``make test-power-top``) and on a partial
+       run; the split in records 047 and 048 (``scripts/power/power_split.py``)
+   * - R26
+     - major
+     - The top's clock-tree script hung each macro's two clock pins on one BUFx8 beside a register leaf. A gate for each
+       port there either finds no leaf or is bypassed, and the RTL's gate cell takes about 200 ps into a macro pin at
+       SS, on SRAM arrivals already 58.2 of 80 ps from the registers. An enable built from the return queue's head
+       would join the top's worst coupled path, and more SRAM hold cells may not fit under the top's 7% share.
+     - Each port's gate (an ICGx4) stands beside its pin on a clock branch of its own, levelled with the registers, and
+       the script is rewritten for it. The gates' enables are the ports' own enables, which come from registers
+       through at most a compare of the queue pointers, not from the queue's head. The ECO stage sets each pin
+       against the registers.
+     - ``make check-clocks`` (SRAM pins and registers within 39.0 ps at SS), ``make check-xtalk`` (12 verdicts pass,
+       flat setup with coupling +20.3 ps), ``make check-cells`` (top hold share 5.29%), sign-off slack, clocks and
+       power, all on the layout of record 048; the release run is not made yet
+   * - R27
+     - major
+     - Folding release 1.3 into ``rtl/`` breaks the bench's fault test (IRQ_ENABLE's all-ones value becomes
+       0x00000007), and release 1.3's checks that live only in ``eco/`` (faults, five new tests, 12 hand mutants) would
+       be dropped without a word. Patches of the status block and register file stop applying once those files change.
+     - Release 1.3's bench rules move into ``tb/tb.mk`` on ``rtl/``, and a fault or mutant patch must apply without
+       fuzz, so that one that an RTL change moved fails until it is rebased. The test of the new runs failing on
+       release 1.2's RTL is retired, with run 046's result kept.
+     - ``make bench test-bench-faults bench-mutants`` in ``make signoff`` and in CI's step ``bench-rules``; a mutant
+       with one context line changed was seen to fail (Testbench chapter, section Release 1.4)
+   * - R28
+     - minor
+     - The power figure covers the whole workload run, a sixth of which carries no traffic. SRAM clock gates save most
+       in those cycles, so part of a gain at the top would come from idle time rather than the operating point.
+     - The targets are judged over the workload's full-rate window, 256 to 2256 ns, fixed from the bench's timeline
+       before any change, for both releases; the whole-run figures are given beside.
+     - ``make power-window`` (fails where a configuration's window differs, seen once), ``make power-whole``; record
+       047 (release 1.3: 97.737 mW at the top and 5.098 mW at the partition over the window)
+   * - R29
+     - minor
+     - Once release 1.3's bench is locked, release 1.3's own commit fails the lock check, because its ``tb/`` holds
+       release 1.2's bench and the change is a patch. In a clone without the lock beside it the check has nothing to
+       compare.
+     - The README gives release 1.3's commit and command, the checksums its layouts must match (run 046), and why the
+       lock fails there.
+     - The README's section Status, against run 046's checksums

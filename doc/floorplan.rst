@@ -341,12 +341,21 @@ levels them by hand, so no tree is made to wait for another.
   two levels off it (391 against 436 ps of insertion) and keeps the typical corner's clock slew under 60 ps.
 * The partitions get a spine of their own. A BUFx16f near the ``core_clk`` pin drives one BUFx16f in the corridor for
   each pair of partitions, beside the pair's clock pins.
-* Each SRAM gets a BUFx8 beside its clock pins, in the group's channel, fed from the net above the nearest leaf of the
-  register tree, so that it takes the place of that leaf. Hung straight on a leaf, the 166 ps wire to the macro's pins
-  cost up to 205 ps of hold.
-* Where that leaf hangs high in the tree, the SRAM's clock comes up to 62 ps ahead of the registers once routed, while
-  placement estimates put it level. The ECO stage therefore reads the arrivals on extracted wires and puts one BUFx8
-  ahead of the SRAM's clock buffer for every 20 ps beyond 10 ps by which it is more than 30 ps early (run 028).
+* Each SRAM port has a clock gate of its own (Release 1.4), an ICGx4 3 um from the port's clock pin, enabled by the
+  port's access. The gates take their clock from a branch of their own: a BUFx12 beside the ``core_clk`` multiplexer
+  drives one BUFx12 for each SRAM group, which drives the group's eight gates. After the register tree and the
+  partitions' spine are levelled, BUFx12 delay buffers ahead of each group's buffer bring the group's clock pins to within
+  15 ps of the registers' mean arrival at the slow corner (one buffer for each group in run 048).
+* The ECO stage reads each port's arrival on extracted wires. A pin more than 30 ps ahead of the registers gets one BUFx8
+  ahead of its gate for every 35 ps beyond 20 ps; one more than 10 ps behind gets a stronger gate, and then moves one
+  level up the branch. In run 048 every pin was 9 to 18 ps ahead and none was changed.
+
+Release 1.2's top, and release 1.3's, hung each SRAM's two clock pins on one BUFx8 fed from the net above the nearest
+leaf of the register tree. A gate in that place does not serve. The RTL's gate cell (ICGx1) takes 203 ps into a 28 fF
+pin at the slow corner with a 399 ps slew, where the BUFx8 took 88.5 ps into two pins; an ICGx4 takes 80.8 ps with a
+106 ps slew (Liberty, 40 ps input slew). Hung on the nets above the leaves, sixteen gates and their wires of up to 50 um
+slowed those nets, and a first layout put the SRAM pins 59 to 125 ps behind the registers, against the 80 ps skew
+bar, even with the ECO stage's largest gate.
 
 The clock multiplexers (AO22x2), the divider register (SDFHx4) and the ``ctl_clk`` root buffer (BUFx12) are upsized,
 because they sit ahead of every register's tree and their delay counts into all of ``ctl_clk``'s insertion. The

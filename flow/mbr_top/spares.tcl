@@ -2,7 +2,8 @@
 # Each group holds what a fix of a few gates and a register takes. ASAP7 has no two-input mux,
 # so an AO22 with one of the inverters stands in for it. Groups are placed until every 10 um
 # tile that holds the control that a fix is most likely to touch, and 99% of the rest of the
-# logic by area, lies within $spare_reach of a group. Sites are the tiles' centres of area, and
+# logic by area, lies within $spare_reach of a group, or until $spare_groups groups stand, as
+# in release 1.2, whichever comes first. Sites are the tiles' centres of area, and
 # each next one covers the most logic not yet covered, with the control's cells weighted four
 # times. A site with more than $spare_busy_registers of the control's registers in reach gets
 # a second group.
@@ -10,6 +11,8 @@ set spare_prefix eco_spare_
 set spare_tile 10.0
 set spare_reach 17.0
 set spare_busy_registers 150
+# the plan keeps release 1.2's count of groups; the sites are taken in order of the logic they cover
+set spare_groups 23
 set spare_busy_pattern {^(u_accept|u_issue|u_regfile|u_status|u_ws|u_ra|u_return)\.}
 set spare_group {
   INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
@@ -82,6 +85,7 @@ while {1} {
     }
   }
   if {$uncovered <= 0.01 * $total_weight && $busy_left == 0} break
+  if {[llength $sites] >= $spare_groups} break
   set best ""
   set best_gain 0.0
   foreach key [lsort -dictionary [dict keys $centres]] {
@@ -101,7 +105,7 @@ while {1} {
   }
   lassign [dict get $centres $best] x y
   lappend sites [list $x $y]
-  if {$registers > $spare_busy_registers} {
+  if {$registers > $spare_busy_registers && [llength $sites] < $spare_groups} {
     lappend sites [list $x [expr {$y + 2.7}]]
   }
 }

@@ -62,3 +62,17 @@ test-power-top:
 	@if $(MAKE) --no-print-directory power-top CHAN_POWER_OUT=$(POWER_DIR)/no_partition TOP_POWER_OUT=$(POWER_DIR)/no_top \
 	    > $(POWER_DIR)/no_partition.log 2>&1; then echo "power-top ran without the partition's run"; exit 1; \
 	  else grep -m1 '^refused' $(POWER_DIR)/no_partition.log; fi
+
+# The same figures over the whole workload run, reported beside the window's: copies of both configurations without
+# the window, the partition's power alone on the same GDS, and the top's with each copy at that figure.
+WHOLE_DIR ?= $(POWER_DIR)/whole
+.PHONY: power-whole
+power-whole:
+	@mkdir -p $(WHOLE_DIR)
+	$(PYTHON3) scripts/power/whole_config.py signoff/mbr_chan.toml $(WHOLE_DIR)/mbr_chan.toml
+	$(SIGNOFF) run $(WHOLE_DIR)/mbr_chan.toml --only power -j 4 --out $(WHOLE_DIR)/mbr_chan
+	@$(PYTHON3) scripts/power/same_gds.py $(WHOLE_DIR)/mbr_chan/report.json signoff/mbr_top.toml $(CHAN_POWER_OUT)/report.json
+	$(PYTHON3) scripts/power/whole_config.py signoff/mbr_top.toml $(WHOLE_DIR)/mbr_top.toml --partition-run $(WHOLE_DIR)/mbr_chan
+	$(SIGNOFF) run $(WHOLE_DIR)/mbr_top.toml --only power -j 6 --out $(WHOLE_DIR)/mbr_top
+	$(PYTHON3) scripts/power/power_split.py $(WHOLE_DIR)/mbr_chan --label "mbr_chan, whole run"
+	$(PYTHON3) scripts/power/power_split.py $(WHOLE_DIR)/mbr_top --label "mbr_top, whole run" --partition $(WHOLE_DIR)/mbr_chan
