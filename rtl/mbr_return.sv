@@ -108,6 +108,7 @@ module mbr_return (
     mbr_return_queue u_queue (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .push        (push[channel]),
       .push_tag    (return_tag),
       .push_status (return_status),

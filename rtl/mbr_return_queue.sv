@@ -1,6 +1,7 @@
 module mbr_return_queue (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic       push,
   input  logic [4:0] push_tag,
@@ -31,7 +32,17 @@ module mbr_return_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the entries take a clock only in the cycles of a push
+  logic entry_clk;
+
+  mbr_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     for (int index = 0; index < 32; index++) begin
       if (push && tail[4:0] == 5'(index)) begin
         entries[index] <= {push_tag, push_status};

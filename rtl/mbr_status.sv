@@ -1,6 +1,7 @@
 module mbr_status (
   input  logic            core_clk,
   input  logic            core_rst_n,
+  input  logic            scan_en,
   input  logic            ctl_high,
 
   // pipeline events
@@ -138,11 +139,20 @@ module mbr_status (
     for (genvar kind = 0; kind < 8; kind++) begin : g_counter
       logic        clear;
       logic [15:0] count;
+      logic        count_clk;
 
       assign clear = clear_strobe && clear_counter && clear_counter_index == 5'(8 * channel + kind);
 
+      // a counter takes a clock only in reset, at its clear and at its events
+      mbr_clock_gate u_count_gate (
+        .clk         (core_clk),
+        .enable      (!core_rst_n || clear || count_event[channel][kind]),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+      );
+
       // an event in the cycle of the clear is counted after it
-      always_ff @(posedge core_clk) begin
+      always_ff @(posedge count_clk) begin
         if (!core_rst_n) begin
           count <= '0;
         end else if (clear) begin

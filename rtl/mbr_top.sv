@@ -491,6 +491,7 @@ module mbr_top (
   mbr_status u_status (
     .core_clk            (core_root_clk),
     .core_rst_n          (core_sync_rst_n),
+    .scan_en             (scan_en),
     .ctl_high            (ctl_high),
     .accept_valid        (passed_valid),
     .accept_write        (accept_write),
