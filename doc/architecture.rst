@@ -56,7 +56,8 @@ Clock gates, clock multiplexers, synchronizers and SRAMs are instantiated only t
    * - ``mbr_clock_mux``
      - inverter and AO22 that select ``scan_clk`` while ``scan_mode`` is 1
    * - ``mbr_sram_128x256``
-     - four ``fakeregfile_128x64`` macros side by side as 128 words of 256 bits
+     - four ``fakeregfile_128x64`` macros side by side as 128 words of 256 bits, each port's clock gated by the port's
+       enable (Release 1.4)
 
 Channel partition
 -----------------
@@ -371,8 +372,12 @@ Memories
 --------
 
 The top has eight ``fakeregfile_128x64`` macros. Each is a 1R1W register file of 128 words of 64 bits with separate
-``rclk`` and ``wclk``, and both are driven by a clock buffer of the macro's own, fed from the top's ``core_clk``
-register tree (Floorplan chapter, section Clock insertion and skew). Four macros side by side behind one
+``rclk`` and ``wclk``. From release 1.4 each of the two is driven by a clock gate of its own, enabled by the port's
+``ren_in`` or ``wen_in``, because the macros' clock pins take energy on every edge whether or not the port is used and
+were 45% of the top's power over the workload's full-rate window in release 1.3 (record 047). The gates hang on a
+clock branch of their own, levelled with the top's registers (Floorplan chapter, section Clock insertion and skew).
+A port whose enable is low does nothing at the edge, so a gated edge leaves the same state and read data as release
+1.3's. Four macros side by side behind one
 ``mbr_sram_128x256`` form each group:
 
 .. list-table::
