@@ -345,10 +345,11 @@ levels them by hand, so no tree is made to wait for another.
   port's access. The gates take their clock from a branch of their own: a BUFx12 beside the ``core_clk`` multiplexer
   drives one BUFx12 for each SRAM group, which drives the group's eight gates. After the register tree and the
   partitions' spine are levelled, BUFx12 delay buffers ahead of each group's buffer bring the group's clock pins to within
-  15 ps of the registers' mean arrival at the slow corner (one buffer for each group in run 048).
+  5 ps of the registers' mean arrival at the slow corner, or past it by up to one buffer's delay. An earlier aim of 15 ps
+  left the RA read address -13.5 ps short flat with coupling in one build (record 049).
 * The ECO stage reads each port's arrival on extracted wires. A pin more than 30 ps ahead of the registers gets one BUFx8
   ahead of its gate for every 35 ps beyond 20 ps; one more than 10 ps behind gets a stronger gate, and then moves one
-  level up the branch. In run 048 every pin was 9 to 18 ps ahead and none was changed.
+  level up the branch. In record 049's last build every pin was 7.2 to 8.8 ps behind and none was changed.
 
 Release 1.2's top, and release 1.3's, hung each SRAM's two clock pins on one BUFx8 fed from the net above the nearest
 leaf of the register tree. A gate in that place does not serve. The RTL's gate cell (ICGx1) takes 203 ps into a 28 fF

@@ -49,4 +49,12 @@ macro's capture edge came earlier against a path of the same length. The clock-t
 to within 5 ps of the registers instead of 15 ps, which gives the read address those picoseconds back at the cost of
 hold margin at the SRAM inputs. The gates are kept.
 
+With that aim the top was built again in the working tree (the same RTL, the spare-cell script stopping at 23 groups).
+The clock-tree stage put the groups 8.6 and 14.6 ps behind the registers' 409.3 ps after three delay buffers each, and
+once routed every SRAM pin was 7.2 to 8.8 ps behind them. Over the window the top draws 74.349 mW. Sign-off's slack,
+clocks, electrical and power checks pass (setup +132.0 ps, hold +15.7 ps), all twelve crosstalk verdicts pass with
+the RA read address at +10.0 ps flat with coupling (+13.1 ps in release 1.3), the SRAM pins and registers lie within
+63.4 ps at SS, and the top's hold share is 6.54% against 5.29% in record 048, for the SRAM inputs' hold cells that the
+later clock needs. The spare-cell script placed 23 groups of 506 cells, as release 1.2's top had.
+
 Excerpts: ``049-power_split.mbr_top.txt``, ``049-mbr_top-signoff.txt``.
