@@ -673,6 +673,12 @@ list with one entry reported the other mutants as having no run.
 Release 1.4
 -----------
 
+Release 1.4's RTL changes for power (record 048 and 049) gate the SRAM ports, the return queues' entries and the
+status counters. Sign-off's mutant draw on that RTL caught 30 of 30 and 18 of 20 in control logic, and its two
+survivors are the two above: 92 as before, and release 1.3's 97 (``taken_valid`` held at 1 in ``retire``), which the
+new expressions in the draw renumber as 98. All four proofs pass again on the changed RTL, since ``mbr_return``, which
+holds the return queues, is in their harnesses (``make bench-proofs``).
+
 Release 1.4 applies both patches to ``rtl/`` and ``tb/``, and the bench is locked as release 1.3 left it. Both design
 descriptions take release 1.3's sign-off runs, and the change's rules move into ``tb/tb.mk`` on ``rtl/``:
 ``make bench`` runs the thirteen sign-off runs and the five new tests alone, ``make test-bench-faults`` checks

@@ -53,7 +53,18 @@ module mbr_rx_fifo #(
     end
   end
 
-  always_ff @(posedge rx_clk) begin
+  // the flit is taken only with rx_valid, so the register and the entries behind it stay still
+  // between flits
+  logic input_clk;
+
+  mbr_clock_gate u_input_gate (
+    .clk         (rx_clk),
+    .enable      (rx_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     in_sof <= rx_sof;
     in_data <= rx_data;
   end

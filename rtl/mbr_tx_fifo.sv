@@ -135,14 +135,30 @@ module mbr_tx_fifo (
     end
   end
 
-  // output register, data zero while tx_valid is low
+  // output register, data zero while tx_valid is low; the data is clocked only to load a flit,
+  // to clear the one after it and in reset
+  logic output_clk;
+
+  mbr_clock_gate u_output_gate (
+    .clk         (tx_clk),
+    .enable      (load || tx_valid || !tx_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
   always_ff @(posedge tx_clk) begin
     if (!tx_rst_n || !load) begin
       tx_valid <= 1'b0;
+    end else begin
+      tx_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (!tx_rst_n || !load) begin
       tx_sof <= 1'b0;
       tx_data <= '0;
     end else begin
-      tx_valid <= 1'b1;
       tx_sof <= start;
       tx_data <= read_word;
     end

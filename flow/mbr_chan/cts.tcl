@@ -8,8 +8,10 @@ source flow/mbr_chan/setup.tcl
 # default (51 ohm/um) more than doubles their resistance and overbuilds the tree
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+# Leaves take up to 64 registers within 90 um, against about 18 by default, so that fewer buffers
+# switch on every edge.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -max_skew 40
+  -max_skew 40 -sink_clustering_size 64 -sink_clustering_max_diameter 90
 
 # A gated clock of a few registers can be left without a tree, which sign-off takes for an
 # unbuilt clock, so every register clock pin that a gate or the mux drives gets a buffer. It is a

@@ -58,6 +58,9 @@ foreach mode $modes {
   }
 }
 set_mode func
+if {[llength [info procs partition_loaded]]} {
+  partition_loaded
+}
 
 # The transmit outputs leave the partition with 130 ps more in hand than their budget (350 ps
 # of 1000) during layout: at the top each lane passes the tx_clk root buffer and a port buffer,
@@ -83,6 +86,9 @@ if {$coupling} {
 source $platform/setRC.tcl
 # flops stay RVT, and DFFHQx4 has no scan twin
 set_dont_use {*DFFHQx4_ASAP7* *x1p*_ASAP7* *xp*_ASAP7* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL}
+# Repair sized the clock gates up to the DC cells while each still drove its own registers. Their
+# clock pin takes about 6.4 fF against 2.2 fF, and switches on every edge, open or not.
+set_dont_use {*ICGx*DC_ASAP7*}
 
 # Once the tree is built the constraints are read again, so that the port budgets count from
 # each clock's mean arrival at the registers, on wires estimated or extracted beforehand.
