@@ -114,3 +114,8 @@ fails = "bench"
 [power]
 from_ns = 256
 to_ns = 2256
+
+# Release 1.4's power target: 10% below release 1.3's 5.098 mW over the same window (record 047)
+[[goal]]
+figure = "power_mw"
+max = 4.588
