@@ -74,7 +74,8 @@ core-side pins on the east edge, and the transmit path runs back along the other
      - Function
    * - Input register
      - ``rx_clk``
-     - takes ``rx_valid``, ``rx_sof`` and ``rx_data`` at every edge
+     - takes ``rx_valid`` at every edge, and ``rx_sof`` and ``rx_data`` only with ``rx_valid`` (a clock gate, from
+       release 1.4)
    * - FIFO write
      - ``rx_clk``
      - writes flit, sof and the lost-flit mark into one of ``RX_FIFO_DEPTH`` entries, each clocked through its own clock
@@ -113,7 +114,8 @@ core-side pins on the east edge, and the transmit path runs back along the other
      - starts a frame only when all four of its flits are visible
    * - Output register
      - ``tx_clk``
-     - drives ``tx_valid``, ``tx_sof`` and ``tx_data``
+     - drives ``tx_valid``, ``tx_sof`` and ``tx_data``; the data bits are clocked only to load a flit, to clear it
+       in the cycle after and in reset (a clock gate, from release 1.4), so they read zero whenever ``tx_valid`` is low
 
 The transmit FIFO needs at least 14 flits to cover one frame being sent, one being written, and the pointer round trip
 of about 7 cycles, so ``ret_ready`` never falls at one return every four cycles. Because the ``tx_clk`` side waits for a
