@@ -115,3 +115,7 @@ pictures: build/mbr_chan/final.def build/mbr_top/final.def
 	  $(foreach flavor,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --lef build/mbr_chan_views/mbr_chan.lef \
 	  --die 213.246,250.02,129.276,112.05 --png doc/images/mbr_top_spares.png
+	$(PYTHON_EXE) scripts/spare_picture.py --def build/mbr_top/final.def \
+	  $(foreach flavor,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --lef build/mbr_chan_views/mbr_chan.lef \
+	  --die 213.246,250.02,129.276,112.05 --gates --png doc/images/mbr_top_gates.png

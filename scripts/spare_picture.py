@@ -15,7 +15,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from spare_cells import PREFIX, read_components, read_used  # noqa: E402
 
 COLOURS = {"cells": 0xb0b0b0, "macros": 0x404040, "spares": 0xe00000, "outline": 0x000000}
-MARKS = {"nets": 0x00a060, "used": 0x0050ff, "region": 0xff8000, "legend": 0x000000}
+MARKS = {"nets": 0x00a060, "used": 0x0050ff, "region": 0xff8000, "gates": 0xc000c0, "legend": 0x000000}
 
 
 def lef_sizes(paths):
@@ -172,13 +172,14 @@ def main():
     parser.add_argument("--zoom", help="x0,y0,x1,y1 in um, to draw that region only")
     parser.add_argument("--region", help="x0,y0,x1,y1 in um, outlined in orange as the region of a detail picture")
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
+    parser.add_argument("--gates", action="store_true", help="draw the clock gates (ICG cells) in magenta")
     args = parser.parse_args()
 
     width, height, notch_x, notch_y = (float(v) for v in args.die.split(","))
     sizes = lef_sizes(args.lef)
     used = read_used(args.used) if args.used else {}
     zoom = db.DBox(*(float(v) for v in args.zoom.split(","))) if args.zoom else None
-    marked = bool(args.used or args.nets or zoom or args.region)
+    marked = bool(args.used or args.nets or zoom or args.region or args.gates)
     box = zoom or db.DBox(-5, -5, width + 5, height + 5)
     scale = box.width() / args.width
     layout = db.Layout()
@@ -190,6 +191,7 @@ def main():
     # outlines are a few pixels wide in a region, where their usual widths would cover the cells
     macro_width, outline_width = (3 * scale, 3 * scale) if zoom else (0.5, 0.6)
     spares = 0
+    gates = 0
     placed = set()
     for name, master, x, y in read_components(args.def_file):
         if master not in sizes:
@@ -204,6 +206,10 @@ def main():
             top.shapes(layers[kind]).insert(db.DBox(x - grow, y - grow, x + w + grow, y + h + grow))
             spares += 1
             placed.add(name)
+        elif args.gates and master.startswith("ICG"):
+            grow = 0 if zoom else 0.8
+            top.shapes(layers["gates"]).insert(db.DBox(x - grow, y - grow, x + w + grow, y + h + grow))
+            gates += 1
         elif master in ("fakeregfile_128x64", "mbr_chan"):
             frame(top.shapes(layers["macros"]), [db.DPoint(x, y), db.DPoint(x + w, y), db.DPoint(x + w, y + h),
                                                  db.DPoint(x, y + h)], macro_width)
@@ -244,6 +250,8 @@ def main():
             entries.append(("nets", "rerouted net" + (f" ({len(nets)})" if counts else "")))
         if args.region:
             entries.append(("region", "detail region"))
+        if args.gates:
+            entries.append(("gates", "clock gate" + (f" ({gates})" if counts else "")))
         if zoom:
             # the row of names goes in a strip above the region
             top_edge = box.top
@@ -262,7 +270,7 @@ def main():
         # names go first, under their swatches
         view.clear_layers()
         view.set_config("default-font-size", "1")
-        order = [("legend", MARKS["legend"])] + order + [(name, MARKS[name]) for name in ("nets", "used", "region")]
+        order = [("legend", MARKS["legend"])] + order + [(name, MARKS[name]) for name in ("nets", "used", "region", "gates")]
     for name, colour in order:
         props = lay.LayerPropertiesNode()
         props.source = f"{layout.get_info(layers[name]).layer}/0"
