@@ -94,6 +94,7 @@ def main():
               f"{kinds['sram']:>8.3f} {sum(kinds.values()):>9.3f}")
     for instance, total in sorted(sram_by_instance.items()):
         print(f"  sram {instance}: {total:.3f} mW on its four macros' pins")
+    shares = {}
     if args.partition:
         partition = json.load(open(f"{args.partition}/report.json"))["figures"]["power_mw"]
         macros = by_kind["sram"][0]
@@ -101,12 +102,13 @@ def main():
         fixed = macros * args.sram_fixed_mw
         pins = sum(by_kind["sram"][1:])
         own = figures["power_mw"] - partitions - fixed - pins
+        shares = {"partitions": partitions, "sram fixed": fixed, "sram pins": pins, "top's own cells": own}
         print(f"  top {figures['power_mw']:.3f} mW = partitions {args.copies} x {partition:.3f} = {partitions:.3f}"
               f" + SRAM fixed {macros} x {args.sram_fixed_mw:.1f} = {fixed:.3f} + SRAM pins {pins:.3f}"
               f" + the top's own cells {own:.3f}")
 
     if args.json:
-        json.dump({"figures": {name: figures.get(name) for name in names},
+        json.dump({"figures": {name: figures.get(name) for name in names}, "shares": shares,
                    "kinds": {kind: dict(zip(("cells", "internal", "switching", "leakage"), values))
                              for kind, values in by_kind.items()},
                    "units": {unit: dict(kinds) for unit, kinds in by_unit.items()}},
