@@ -73,6 +73,11 @@ the core is 46.224 um high, and the width that gives 58% is 1,814 sites. The die
 (96.768 um wide) would place the partition at about 60%, and one at the next lower height, 43.008 um, at about 77%. The
 height stays at 48.384 um for any area with scan flops from about 2,310 to 2,900 um².
 
+Release 1.4 changes the partition's RTL for power, and its floorplan follows the new synthesized area: 2,221.8 um² of
+logic and the same 404.7 um² of scan swap give a core of 98.010 by 46.224 um (1,815 sites) at 58.0% and a die of
+100.170 by 48.384 um (4,846.6 um², within the 4,850 um² goal), one site wider than release 1.3's (floorplan report
+of run 051). The top's outline stays as below, so the corridor beside the partitions is 0.054 um narrower, 24.786 um.
+
 The swap adds 404.7 um², 8.9% of the core. An outline sized at 58% from the synthesized netlist alone would therefore be
 placed at about 69%, which is why the core is sized from the area with scan flops. Port buffers and timing repair add
 2.9 points at placement. The rest of the core is left for the clock tree and hold buffers. The placement report reads a
