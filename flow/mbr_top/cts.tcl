@@ -228,9 +228,11 @@ report_balance "after balancing"
 # group's eight gates. Each gate stands 3 um from its clock pin, as an ICGx4: the RTL's gate cell
 # is the smallest, and at the slow corner it would take about 200 ps into a macro's clock pin,
 # where an ICGx4 takes about what the old BUFx8 did. Delay buffers ahead of each group's buffer
-# then bring the group's clock pins to within 5 ps of the registers' mean arrival: the read
-# address, which the return queues' heads select, is the top's worst path with coupling, and an
-# early clock at the macro takes from it.
+# then bring the group's clock pins to within 25 ps ahead of the registers' mean arrival. A later
+# clock at the macros gives the read address, which the return queues' heads select and which is
+# the top's worst path with coupling, a few picoseconds, but costs delay cells on every write
+# input: with 5 ps the top's hold share rose to 7.6%, over its 7% bar, once release 1.4's
+# partition came in (6.6% with 25 ps), and the ECO stage now keeps the read address's setup.
 set sram_root [[[$block findInst u_core_clock_mux.u_select] findITerm Y] getNet]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 set group_buffers {}
@@ -275,7 +277,7 @@ proc sram_arrival {group corner} {
 }
 set register_mean [mean_clock_arrival core_clk func_ss]
 foreach {group buffer} $group_buffers {
-  for {set step 0} {$step < 16 && [sram_arrival $group ss] < $register_mean - 5} {incr step} {
+  for {set step 0} {$step < 16 && [sram_arrival $group ss] < $register_mean - 25} {incr step} {
     insert_buffer -load_pins [get_pins [get_full_name $buffer]/A] -buffer_cell BUFx12_ASAP7_75t_R \
       -buffer_name clock_delay_sram -net_name clock_delay_sram
     estimate_parasitics -placement

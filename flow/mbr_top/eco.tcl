@@ -80,7 +80,23 @@ foreach clock_pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregf
     [expr {$sized ne "" ? ", gate now $sized" : ""}] [expr {$moved ? ", gate moved one level up" : ""}]]
 }
 repair_design {*}$repair_design_options
-# setup keeps 15 ps in hand for the hold cells that follow and for crosstalk on the long buses
+# Setup keeps 15 ps in hand for the hold cells that follow and for crosstalk on the long buses.
+# Flat timing with the layout tool's coupling terms reads up to 45 ps more crosstalk on the top's
+# own paths into the srams than the top on its partitions' views, which is all that the repair
+# here sees (release 1.4's RA read address: +40.2 ps on the views and -4.5 ps flat, the same
+# path), so the srams' clock pins take 45 ps more setup uncertainty than the constraints' 30 ps
+# while setup and hold are repaired: hold repair, which takes no setup slack below zero, had put
+# a 64 ps delay cell on that read address's stem.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] \
+  -filter "name == rclk || name == wclk"]
+set sram_gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" {u_ws.* u_ra.*}] -filter "name == CLK"]
+set_mode func
+set_clock_uncertainty -setup 75 [concat $sram_clock_pins $sram_gate_pins]
+# The same flat reading takes 80 to 130 ps more of the PHY ports' paths, most of it inside the
+# partitions, whose views carry no coupling: the ports' clocks take 105 ps more setup uncertainty
+# while setup and hold are repaired, so that neither gives away the top's share of those paths.
+set phy_clocks [get_clocks {rx_clk* tx_clk*}]
+set_clock_uncertainty -setup 135 $phy_clocks
 repair_timing -setup -setup_margin 15
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 # Flat timing with the layout tool's coupling terms asks up to 15 ps more hold of the srams'
@@ -88,8 +104,6 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_A
 # all that the repair here sees: hold aims 15 ps past the bar, and 20 ps at the srams, whose
 # clock pins take 5 ps more hold uncertainty than the constraints' 10 ps while it runs. Then the
 # delay cells that earlier stages added and extracted wires no longer need go.
-set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] \
-  -filter "name == rclk || name == wclk"]
 set_mode func
 set_clock_uncertainty -hold 15 $sram_clock_pins
 repair_timing -hold -hold_margin 15 {*}$repair_hold_options
@@ -119,6 +133,8 @@ foreach line [split [read $pad_file] \n] {
 close $pad_file
 set_mode func
 unset_clock_uncertainty -hold $sram_clock_pins
+unset_clock_uncertainty -setup [concat $sram_clock_pins $sram_gate_pins]
+set_clock_uncertainty -setup 30 $phy_clocks
 set eco_area [expr {[cell_area] - $area_before}]
 detailed_placement
 global_route -end_incremental
