@@ -76,3 +76,23 @@ power-whole:
 	$(SIGNOFF) run $(WHOLE_DIR)/mbr_top.toml --only power -j 6 --out $(WHOLE_DIR)/mbr_top
 	$(PYTHON3) scripts/power/power_split.py $(WHOLE_DIR)/mbr_chan --label "mbr_chan, whole run"
 	$(PYTHON3) scripts/power/power_split.py $(WHOLE_DIR)/mbr_top --label "mbr_top, whole run" --partition $(WHOLE_DIR)/mbr_chan
+
+# The README's tables of power by kind and unit, release 1.3 against release 1.4, over the window and the whole run,
+# from the splits that the records keep in runs/excerpts.
+POWER_BEFORE_CHAN := runs/excerpts/047-power_split.mbr_chan.txt
+POWER_BEFORE_TOP := runs/excerpts/047-power_split.mbr_top.txt
+POWER_AFTER_CHAN := runs/excerpts/051-power_split.mbr_chan.txt
+POWER_AFTER_TOP := runs/excerpts/051-power_split.mbr_top.txt
+.PHONY: power-tables
+power-tables:
+	@$(PYTHON3) scripts/power/power_table.py --title "Partition over the full-rate window (mW)" \
+	  "release 1.3=$(POWER_BEFORE_CHAN):2" "release 1.4=$(POWER_AFTER_CHAN):1"
+	@echo
+	@$(PYTHON3) scripts/power/power_table.py --title "Partition over the whole run (mW)" \
+	  "release 1.3=$(POWER_BEFORE_CHAN):1" "release 1.4=$(POWER_AFTER_CHAN):2"
+	@echo
+	@$(PYTHON3) scripts/power/power_table.py --title "Top over the full-rate window (mW)" \
+	  "release 1.3=$(POWER_BEFORE_TOP):2" "release 1.4=$(POWER_AFTER_TOP):1"
+	@echo
+	@$(PYTHON3) scripts/power/power_table.py --title "Top over the whole run (mW)" \
+	  "release 1.3=$(POWER_BEFORE_TOP):1" "release 1.4=$(POWER_AFTER_TOP):2"
