@@ -244,7 +244,9 @@ levels at commit 1425f1b; run numbers are those of the runs table.
        against the registers.
      - ``make check-clocks`` (SRAM pins and registers within 39.0 ps at SS), ``make check-xtalk`` (12 verdicts pass,
        flat setup with coupling +20.3 ps), ``make check-cells`` (top hold share 5.29%), sign-off slack, clocks and
-       power, all on the layout of record 048; the release run is not made yet
+       power, all on the layout of record 048; in the release build (run 051, record 051) the SRAM pins 22 ps ahead
+       of the registers' mean and within 69.0 ps of them at SS, the RA read address +18.1 ps flat with coupling, the
+       top's hold share 6.59%, after the first release build had read -4.5 ps and 7.60% with a 5 ps aim
    * - R27
      - major
      - Folding release 1.3 into ``rtl/`` breaks the bench's fault test (IRQ_ENABLE's all-ones value becomes

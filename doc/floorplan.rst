@@ -350,11 +350,15 @@ levels them by hand, so no tree is made to wait for another.
   port's access. The gates take their clock from a branch of their own: a BUFx12 beside the ``core_clk`` multiplexer
   drives one BUFx12 for each SRAM group, which drives the group's eight gates. After the register tree and the
   partitions' spine are levelled, BUFx12 delay buffers ahead of each group's buffer bring the group's clock pins to within
-  5 ps of the registers' mean arrival at the slow corner, or past it by up to one buffer's delay. An earlier aim of 15 ps
-  left the RA read address -13.5 ps short flat with coupling in one build (record 049).
+  25 ps ahead of the registers' mean arrival at the slow corner (three buffers in release 1.4's build, which put the
+  groups 22.7 and 16.4 ps ahead). Each buffer adds about 27 ps, so the aim settles the number of buffers. Record 049
+  aimed within 5 ps, for the RA read address; with release 1.4's partition that aim put the groups behind the
+  registers and took the top's hold share to 7.60%, over its 7% bar, through delay cells on the SRAMs' write inputs
+  (record 051). The ECO stage now keeps the read address's setup instead (section Hold buffers below).
 * The ECO stage reads each port's arrival on extracted wires. A pin more than 30 ps ahead of the registers gets one BUFx8
   ahead of its gate for every 35 ps beyond 20 ps; one more than 10 ps behind gets a stronger gate, and then moves one
-  level up the branch. In record 049's last build every pin was 7.2 to 8.8 ps behind and none was changed.
+  level up the branch. In release 1.4's build every pin was 23.7 to 25.4 ps ahead and none was changed; the routed pins lie
+  21.3 to 22.9 ps ahead of the registers' mean and within 69.0 ps of every register at SS (``make check-clocks``).
 
 Release 1.2's top, and release 1.3's, hung each SRAM's two clock pins on one BUFx8 fed from the net above the nearest
 leaf of the register tree. A gate in that place does not serve. The RTL's gate cell (ICGx1) takes 203 ps into a 28 fF
@@ -549,7 +553,12 @@ routes; its ECO stage, on extracted wires, aims at 15 ps (20 ps at the SRAMs' cl
 flat adds to their hold) and then takes out each delay cell whose worst hold path keeps 17 ps without it in every mode
 and corner (run 037). The top's share fell from 7.88% (run 034) to 6.27%, 150.2 um², and the partition's from 3.82% to
 3.62%, 106.9 um² (run 038). With the spare cells and the ECO stage's three scan-input pads (section Spare cells
-below), the top's share is 6.22%, 148.4 um², of its cell area without the spare cells (run 042). The rx
+below), the top's share is 6.22%, 148.4 um², of its cell area without the spare cells (run 042); in release 1.4 it
+is 6.59% (run 051). Release 1.4's ECO stage also gives the SRAM clock pins and their gates 75 ps of setup uncertainty
+and the PHY clocks 135 ps (30 ps in the constraints) while it repairs setup and hold, because the hierarchy read flat
+with coupling takes up to 45 ps more of the top's paths into the SRAMs and 80 to 130 ps more of the PHY ports' paths
+than the top on its partitions' views: hold repair, which takes no setup slack below zero, had put a 64 ps delay cell
+on the RA read address (record 051). The rx
 inputs of the partition are padded by the partition's own hold repair, because its PHY budgets count from the clock at the pin.
 
 At the top every scan input of a partition gets three HB4xp67 delay cells after the clock tree. Flat timing in shift
