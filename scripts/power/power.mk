@@ -85,14 +85,10 @@ POWER_AFTER_CHAN := runs/excerpts/051-power_split.mbr_chan.txt
 POWER_AFTER_TOP := runs/excerpts/051-power_split.mbr_top.txt
 .PHONY: power-tables
 power-tables:
-	@$(PYTHON3) scripts/power/power_table.py --title "Partition over the full-rate window (mW)" \
-	  "release 1.3=$(POWER_BEFORE_CHAN):2" "release 1.4=$(POWER_AFTER_CHAN):1"
+	@$(PYTHON3) scripts/power/power_table.py --title "Partition, release 1.3 and 1.4 (mW)" \
+	  "window, 1.3=$(POWER_BEFORE_CHAN):2" "window, 1.4=$(POWER_AFTER_CHAN):1" \
+	  "whole run, 1.3=$(POWER_BEFORE_CHAN):1" "whole run, 1.4=$(POWER_AFTER_CHAN):2"
 	@echo
-	@$(PYTHON3) scripts/power/power_table.py --title "Partition over the whole run (mW)" \
-	  "release 1.3=$(POWER_BEFORE_CHAN):1" "release 1.4=$(POWER_AFTER_CHAN):2"
-	@echo
-	@$(PYTHON3) scripts/power/power_table.py --title "Top over the full-rate window (mW)" \
-	  "release 1.3=$(POWER_BEFORE_TOP):2" "release 1.4=$(POWER_AFTER_TOP):1"
-	@echo
-	@$(PYTHON3) scripts/power/power_table.py --title "Top over the whole run (mW)" \
-	  "release 1.3=$(POWER_BEFORE_TOP):1" "release 1.4=$(POWER_AFTER_TOP):2"
+	@$(PYTHON3) scripts/power/power_table.py --title "Top, release 1.3 and 1.4 (mW)" \
+	  "window, 1.3=$(POWER_BEFORE_TOP):2" "window, 1.4=$(POWER_AFTER_TOP):1" \
+	  "whole run, 1.3=$(POWER_BEFORE_TOP):1" "whole run, 1.4=$(POWER_AFTER_TOP):2"
