@@ -472,3 +472,32 @@ Each entry costs about 200 cells, so the allowed range spans about 1,300 cells a
 depth has no effect on throughput. The assembler reads one flit per core cycle, which is the arrival rate, and 8 entries
 already cover the pointer round trip of about 7 cycles. A deeper FIFO only lets the top stop taking a channel's requests
 for longer before flits are dropped, and it covers more phase drift.
+
+Release 1.4
+-----------
+
+Release 1.4 carries release 1.3's function, register map and ID at lower power. Each RTL change was chosen from the
+power split of release 1.3's layouts (record 047) and leaves every pin's cycle behaviour as the Interface chapter
+states; the locked bench and the equivalence of each netlist to its RTL check it. Every new clock gate is an ICG
+through ``mbr_clock_gate`` with its test enable on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason from the power split
+     - Record
+   * - A clock gate on each SRAM port's clock, enabled by the port's ``ren_in`` or ``wen_in`` (section Memories)
+     - the eight macros' clock pins took 43.1 of the top's 97.7 mW over the full-rate window, both ports every cycle
+     - 048
+   * - Each return queue's entries clocked through a gate enabled by that queue's push; each status counter through a
+       gate enabled by reset, its clear or its event
+     - 896 entry bits and 32 counters of 16 bits took 1.7 mW, clocked every cycle though they change rarely
+     - 049
+   * - The receive FIFO's input register loads ``rx_sof`` and ``rx_data`` only with ``rx_valid``; the transmit FIFO's
+       output data is clocked only to load a flit, to clear it after, and in reset (section Channel partition)
+     - the partition's registers took 2.5 of its 5.1 mW, the 128-bit input and output registers every edge
+     - 050
+
+The layout changes of each level (clock trees, placement density, the ECO stage's margins) are in the Floorplan chapter
+and records 048 to 051; the figures of the release are in run 051.
