@@ -64,3 +64,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,ho
 049,2026-12-25,b4b19bc,mbr_top,queue and counter gates,128.5,0.0,15.8,,,,,,,74.210,second working tree; flat setup with coupling -13.5 ps on the RA read address with a 15 ps SRAM clock aim
 049,2026-12-25,5681236,mbr_top,SRAM aim 5 ps,132.0,0.0,15.7,,,,,158.6,6.54,74.349,RA read address +10.0 ps flat with coupling; 12 of 12 crosstalk verdicts; 23 spare groups
 050,2026-12-25,0332191,mbr_chan,partition power,128.0,0.0,10.9,0,0,2901.2,,116.7,4.02,4.642,SIGNOFF PASS with --record in a second working tree; 3.890 mW over the whole run; 10% goal missed by 0.054 mW
+051,2026-12-25,d93d708,mbr_top,first release build,101.1,0.0,15.5,,,2475.7,12299,184.5,7.60,72.527,"clean clone; flat setup with coupling -4.5 ps on the RA read address and hold share 7.60% over 7%; SIGNOFF OPEN on levels; stopped in its release-bar runs"
+051,2026-12-25,5e00e38,mbr_chan,release build,128.0,0.0,10.9,,0,2901.2,11161,116.7,4.02,4.642,"clean clone; SIGNOFF OPEN with --record on the power goal alone (pending), FAIL under --release; 3.890 mW over the whole run"
+051,2026-12-25,5e00e38,mbr_top,release build,120.7,0.0,15.5,,0,2452.7,12299,158.6,6.59,72.490,"clean clone; SIGNOFF OPEN with --record on levels alone; 64.719 mW over the whole run; flat setup with coupling +9.8 ps"
