@@ -63,4 +63,17 @@ SS with its tests (``046-handoff_check.txt``). ``046-bench-1.3.txt`` is the outp
 sign-off, its deliberate faults, the proofs and the hand mutants on release 1.3's sources, on a clean clone of commit
 7fd2f62.
 
+The files ``047-*`` to ``050-*`` come from the measurements of release 1.4's power changes, each named in its record.
+
+The files ``051-*`` come from the release build of release 1.4 (run 051, ``make release`` on a clean clone of commit
+5e00e38), unless a line at a file's head names the first release build (commit d93d708): the sign-off runs of both
+levels with ``--record`` and with ``--release``, with the lock's line, which compared the clone with the locked limits beside it (``051-mbr_chan-signoff.txt``,
+``051-mbr_top-signoff.txt``, ``051-mbr_chan-release.txt``, ``051-mbr_top-release.txt``), the CHECK lines of the project's
+checks (``051-project_checks.txt``), the power splits over the window and the whole run
+(``051-power_split.mbr_chan.txt``, ``051-power_split.mbr_top.txt``), the drop sweep with the bump and strap currents
+(``051-ir_sweep.txt``), the hand-off check's lines at SS with its tests (``051-handoff_check.txt``), and the first
+release build's crosstalk table and cell shares (``051-first_build.txt``). ``051-drc_windows.mbr_chan.txt`` and
+``051-drc_windows.mbr_top.txt`` count the DRC windows judged on release 1.4's layouts by a working tree's sign-off runs
+of the same GDS and further draws (``make drc-draws-mbr_chan``, seeds 1 and 2; ``make drc-draws-mbr_top``, seed 1).
+
 ``doc/spare_cells.txt`` is the list of the top's spare cells that ``make spare-cells`` wrote in the release build.
