@@ -23,10 +23,10 @@ only ranked ideas. The kept changes are commits 623cda1 and 0332191.
      - 5.003
      - yes; ``tx_data`` fell from 0.242 to 0.165 mW, while ``rx_valid`` was high in every cycle of the window, so the
        input gate pays only outside it
-   * - laypnr's ``set_signoff_parts -clock_power 1``
+   * - The layout tool's own clock-power option
      - not measured
      - no; global placement came out the same, byte for byte
-   * - laypnr's ``set_power_test`` with a VCD of ``u_chan0``'s ports and ``-area_per_power 1``
+   * - The layout tool's own activity-driven placement, with a VCD of ``u_chan0``'s ports
      - 5.116
      - no
    * - Global placement at density 0.80 in place of 0.68, on the gates
