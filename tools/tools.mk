@@ -15,6 +15,9 @@ PNR_HOOK_FILES = tools/hooks.tcl
 # poppy runs testbenches in four states
 SIM = poppy sim
 
+# sets a top-level parameter, followed by NAME=VALUE
+SIM_PARAMETER = -G
+
 # a module that starts from random two-state values in place of unknowns, as a free-running
 # register does at power-up
 SIM_POWER_UP = --two-state=random:1 --two-state-module
