@@ -3,6 +3,7 @@ include flow/mbr_chan.mk
 include flow/mbr_top.mk
 include flow/handoff.mk
 include tb/tb.mk
+include tb/chan.mk
 include formal/formal.mk
 include tests/tests.mk
 include scripts/scripts.mk
@@ -29,7 +30,7 @@ define signoff_steps
 	$(MAKE) --no-print-directory -k check-flat check-xtalk check-clocks check-cells test-checks test-check-flat-edges || status=1; \
 	$(MAKE) --no-print-directory -k scan-mbr_chan scan-mbr_top scan-mbr_chan-final scan-mbr_top-final xcheck || status=1; \
 	$(MAKE) --no-print-directory -k worst-paths spare-cells || status=1; \
-	$(MAKE) --no-print-directory -k bench test-bench-faults bench-mutants || status=1; \
+	$(MAKE) --no-print-directory -k bench bench-chan test-bench-faults bench-mutants || status=1; \
 	$(MAKE) --no-print-directory -k power-window power-whole test-power-top || status=1;
 endef
 define sweep_end
@@ -70,7 +71,7 @@ handoff: handoff-views handoff-black-boxes
 CI_STEPS := signoff-mbr_chan:ci-signoff-mbr_chan signoff-mbr_top:ci-signoff-mbr_top flow-mbr_chan:ci-mbr_chan \
   early-mbr_chan:ci-early-mbr_chan early-mbr_top:ci-early-mbr_top check-floorplan:ci-check-floorplan \
   checks-fail-once:test-checks scan-shift:scan-mbr_chan+scan-mbr_top xcheck:xcheck bench-starts:bench-starts \
-  bench-proofs:bench-proofs bench-counters:bench-counters bench-rules:bench+test-bench-faults+bench-mutants \
+  bench-proofs:bench-proofs bench-counters:bench-counters bench-rules:bench+bench-chan+test-bench-faults+bench-mutants \
   power-window:power-window
 
 .PHONY: ci

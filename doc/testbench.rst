@@ -79,21 +79,30 @@ of an OK return is the word the array model drove. A CONFLICT return must reach 
 its slot as an OK return after its command, within one cycle. Every read is timed from the ``rx_clk`` edge that samples
 its last request flit to the ``tx_clk`` edge that samples the first return flit, and may take at most 40 core cycles.
 
-Around a reset the specification allows several outcomes, and the model accepts exactly those:
+Every reset reaches the logic behind it through a two-flop synchronizer in the logic's own clock, so the logic takes
+the reset at the third rising edge of that clock after the pin falls, and outputs launched at the first two edges still
+come from the logic out of reset. The model applies a core reset at the third ``core_clk`` edge after the fall, after the
+array commands sampled at that edge. Around a reset the specification allows several outcomes, and the model accepts
+exactly those:
 
 * A frame whose last flit was taken less than 20 cycles before an rx or core reset may be lost without an event.
   Requests already buffered before an rx reset must still be issued. Nothing taken before a core reset may be issued
   after it.
 * A read issued before a transmit reset may be sent, discarded or lost in the partition. One issued after the reset
-  began may be sent or discarded. One issued from the reset until 9 cycles before its release must be discarded, and
-  one issued 12 or more cycles after the release must be sent within 40 cycles. DISCARD_COUNT must lie between the
-  missing reads less those the partition may have lost, and all missing reads.
+  began may be sent or discarded. One issued from the reset until 9 cycles before its release must be discarded. One
+  issued 12 or more cycles after the release must be sent within 40 cycles, once also the returns waiting at the reset
+  have had time to be discarded, which is one cycle each and a cycle more for every three, counted from the reset.
+  DISCARD_COUNT must lie between the missing reads less those the partition may have lost, and all missing reads.
+* A return sent after a transmit reset that may have dropped it must leave within 40 core cycles of the later of its
+  read's last request flit and the rise of ``tx_rst_n``. A read that has had no return by then was discarded or lost, and
+  its tag is free.
 * A read issued before a core reset may be lost. The counters start again from zero.
 
-A core reset clears the counters and sticky bits but not the register file. A register read whose address is taken
-before ``core_rst_n`` falls must return the value from before the reset, and one taken at the fifth core edge after the
-fall or later must return zero for every counter, sticky bit and IRQ_STATUS. ID, BUSY_TIME and IRQ_ENABLE keep their
-values, and writes to them during the reset take effect. ``ctl_irq`` must be low from eight core cycles after the fall
+A core reset clears the counters and sticky bits but not the register file. A register read whose address is taken at
+the second ``core_clk`` edge after ``core_rst_n`` falls or before must return the value from before the reset, and one
+taken at the third edge or later must return zero for every counter, sticky bit and IRQ_STATUS. No read address is
+taken at the third edge itself, because the divider is cleared there. ID, BUSY_TIME and IRQ_ENABLE keep their values, and writes to them
+during the reset take effect. ``ctl_irq`` must be low at every ``ctl_clk`` edge from the eighth core edge after the fall
 for as long as the reset is held.
 
 Counters and sticky bits are read over AXI4-Lite when the traffic has drained, and must equal the model's figures. The
@@ -108,6 +117,10 @@ every read issued in it must be discarded, so the model counts the discard at on
 limit. When the bench stops a ``tx_clk``, it can also tell the model that a read's tag stays held until the clock runs
 again, because no return of that channel can be taken after its transmit FIFO has filled.
 
+``tx_reset_queue`` uses two more. Forty cycles after a transmit reset is released, it lets the model drop every read
+that had no return and free its tag, as the tag rule after a transmit reset allows. It also marks reads whose tag may
+still be held, which the model accepts either issued or dropped for the tag.
+
 Checks in every run
 -------------------
 
@@ -120,17 +133,19 @@ Checks in every run
      - four consecutive flits, ``tx_sof`` on the first, opcode ``0x81``, CRC, zero reserved bits, and ``tx_data`` and
        ``tx_sof`` zero while ``tx_valid`` is low. Only a transmit or core reset may cut a frame short.
    * - transmit reset
-     - ``tx_valid`` low in every cycle after the first ``tx_clk`` edge of a transmit reset
+     - ``tx_valid`` low in every cycle after the third ``tx_clk`` edge of a transmit or core reset
    * - array port
-     - command fields and ``arr_wdata`` zero while idle, no command in any cycle of a core reset, and the write word 4
-       cycles after its command
+     - command fields and ``arr_wdata`` zero while idle, no command launched at the third ``core_clk`` edge of a core
+       reset or later, and the write word 4 cycles after its command, also for a command launched at the first or
+       second edge
    * - latency
      - every read within 40 core cycles, except around a transmit reset or while a run holds returns back on purpose
    * - AXI4-Lite
      - valid, data and response stable until ready, no response without a request, and the ready and valid outputs and
-       ``ctl_irq`` low in every cycle after the first ``ctl_clk_out`` edge of a ctl reset
+       ``ctl_irq`` low in every cycle after the third ``ctl_clk_out`` edge of a ctl reset
    * - ``ctl_clk_out``
-     - a period of two core periods that never stops, with one irregular period allowed as a core reset begins
+     - a period of two core periods that never stops, low after the third ``core_clk`` edge of a core reset, and one
+       irregular period allowed, the one that ends at the fourth edge
    * - scan and unknowns
      - ``scan_out`` low, and no control output unknown once the first reset has acted
 
@@ -139,8 +154,9 @@ Runs
 
 Runs 1 to 12 form the bench list of each level's design file, which the sign-off bench check runs. Run 13 is the
 extra bench of the top's sign-off configuration, which the mutant and coverage checks run and the bench check does not.
-``BENCH_RUNS`` in ``tb/tb.mk`` lists all thirteen. Runs 14 and 15 take too long for the repeated runs of the mutant
-and coverage checks, and run 15 needs the event probe, so ``make bench-counters`` runs both (``BENCH_COUNTER_RUNS``).
+``BENCH_RUNS`` in ``tb/tb.mk`` lists all thirteen, the five tests of release 1.3 alone (see Release 1.3 below) and runs
+16 to 18. Runs 14 and 15 take too long for the repeated runs of the mutant and coverage checks, and run 15 needs the
+event probe, so ``make bench-counters`` runs both (``BENCH_COUNTER_RUNS``).
 
 .. list-table::
    :header-rows: 1
@@ -213,9 +229,9 @@ and coverage checks, and run 15 needs the event probe, so ``make bench-counters`
      - Register access rules, strobes, write-one-to-clear, clearing by any write, SLVERR, a read and a write of one
        register together, a core reset alone, a ctl reset with the core reset and a ctl reset alone. Then every
        register read and written while a core reset is held, and in the first cycle after it, and 16 core resets of the
-       minimum length, each swept by one cycle against a read of a non-zero counter, with ``ctl_irq`` watched during
-       each. Last, reads of READ_COUNT and BANK_CONFLICT swept from six cycles before their event to eight cycles
-       after it.
+       minimum length in either phase of ``ctl_clk``, each swept by one cycle against a read of a non-zero counter, with
+       ``ctl_irq`` watched during each. Last, reads of READ_COUNT and BANK_CONFLICT swept from six cycles before their
+       event to eight cycles after it.
      - registers, counters, R3
    * - ``model``
      - 11
@@ -249,21 +265,53 @@ and coverage checks, and run 15 needs the event probe, so ``make bench-counters`
        came four or more cycles before the read's address, and no more than there were. Each sweep must cross its
        event, and each register must be read exactly four cycles after an event at least once.
      - counters, CHANNEL_ERROR
+   * - ``tx_reset_queue``
+     - 16
+     - Channel 0 reads back to back on banks that never conflict, and ``tx_clk0`` stops at the end of a frame near
+       120 ns. The partition's transmit FIFO fills, the top queues every later return, and the reads go on until all 32
+       tags are in flight. About 100 cycles later ``tx_clk0`` runs again and a transmit reset of 10.5 ns follows, 2 ns
+       after the first edge and, in a second round, 1 ps after it. No return may be sent after the reset, and 32 reads
+       that reuse every tag from 40 cycles after the release must all be issued and return the right words. The
+       partition's share is then measured at the pins: with ``tx_clk0`` stopped, a read that reuses the tag of an earlier
+       read is issued only if the partition has taken that earlier return. DISCARD_COUNT must count every other return
+       once, with one return fewer allowed in the first round (see Not checked).
+     - transmit reset and discarded returns, R1
+   * - ``core_reset_edge``
+     - 17
+     - On each channel, writes back to back and a core reset timed so that the channel's next command would be
+       launched at the first, second or third ``core_clk`` edge of the reset. The first two must be issued and get their
+       word four cycles later, and the third must not be issued.
+     - core reset at the top, R4
+   * - ``ctl_reset_edge``
+     - 18
+     - A ctl reset with ``ctl_irq`` high, four times, with the port idle and with a write response and a read response
+       waiting. The readies, ``axil_bvalid``, ``axil_rvalid`` and ``ctl_irq`` must keep their values after the first
+       and second ``ctl_clk_out`` edges of the reset and be low after the third.
+     - ctl reset, R3, R5
 
 Power-up states
 ---------------
 
-Every reset falls at the first bench event, before any clock edge, so each reset synchronizer clears at once. The
-bench judges nothing until the power-up reset is released, and the RTL's own assertions are off while their reset is
-low and start one cycle after it. After the power-up reset every run reads ID, BUSY_TIME and IRQ_ENABLE, which must
-hold their reset values. ``make bench`` starts the free-running ``ctl_clk`` divider from a random value, because a
-four-state divider never toggles. ``make bench-starts`` runs ``reset_min``, ``reset_alone``, ``tx_reset``,
-``write_reset`` and ``handshake_reset`` again from other power-up states: the whole bridge from random values and from
-all ones in the simulator, and from three random starts and from all ones in Verilator. The simulator starts the bridge
-from all ones by running ``mbr_top`` in two states from ones, an option that ``tools/tools.mk`` holds, and the run
-fails where it is not set. All 30 runs pass. A copy of the register file without the reset of IRQ_ENABLE failed
-``reset_min`` from each of the five earlier starts, and from the simulator's all-ones start it reads 0x00000003 after
-the power-up reset.
+Every reset falls at the first bench event, before any clock edge. Each reset synchronizer takes both edges of its reset
+on its own clock, so it clears at its second edge whatever state it powers up in, and the logic behind it takes the
+reset at the third. The bench judges nothing until the power-up reset is released, and the RTL's own assertions are off
+while their reset is low and start one cycle after it. After the power-up reset every run reads ID, BUSY_TIME and
+IRQ_ENABLE, which must hold their reset values.
+
+``make bench`` starts the ``ctl_clk`` divider (``mbr_ctl_clock``) from random two-state values. Its one clear waits for
+``reset_seen``, a register without a reset, and no register's state is known during a reset held low from power-up, so
+the divider's phase is free after it and a four-state divider stays unknown. ``make xcheck-divider`` and ``make
+power-up-divider`` (``tests/tests.mk``) show this and fail, as listed under Not checked.
+
+``make bench-starts`` runs ``reset_min``, ``reset_alone``, ``tx_reset``, ``write_reset`` and ``handshake_reset`` again
+from other power-up states: the whole bridge from random values and from all ones in the simulator, and from three
+random starts and from all ones in Verilator. The simulator starts the bridge from all ones by running ``mbr_top`` in
+two states from ones, an option that ``tools/tools.mk`` holds, and the run fails where it is not set. The ten runs in
+the simulator pass. Of the twenty in Verilator, the fifteen from all ones and from random starts 1 and 3 stop at the
+first or second ``rx_clk`` or ``core_clk`` edge, where the receive FIFO's pointer assertions judge the state that a
+synchronizer powered up high leaves before the reset reaches them. The same twenty runs pass in a build without the
+RTL's assertions. A copy of the register file without the reset of IRQ_ENABLE fails ``reset_min`` from the simulator's
+all-ones start, where IRQ_ENABLE reads 0x00000007 after the power-up reset.
 
 Deliberate faults
 -----------------
@@ -327,11 +375,13 @@ in a read whose address is taken one core cycle after it or later.
 Proofs
 ------
 
-Survivors 92 and 97 of the top's mutant check, in its own draw, cannot be caught at the pins, and survivor 21, which the
-bursts of ``slot_phase`` catch, changes logic that this bridge never uses. ``make bench-proofs`` runs one formal harness
-for each claim below, from ``tb/proofs``, on a copy of the RTL without its concurrent assertions, which the formal front
-end does not read. The integrated clock gate is modelled as a latch and an AND gate, the core clock has an edge at every
-other step, and the core reset pin changes only between rising edges. Each harness also has a cover task, which must
+Survivor 97 of the top's mutant check, in its own draw, cannot be caught at the pins, and survivor 21, which the bursts
+of ``slot_phase`` catch, changes logic that this bridge never uses. Survivor 92 is caught at the pins (see below).
+``make bench-proofs`` runs one formal harness for each claim below, from ``tb/proofs``, on a copy of the RTL without its
+concurrent assertions, which the formal front end does not read. The integrated clock gate is modelled as a latch and
+an AND gate, the core clock has an edge at every other step, and the core reset pin changes only between rising edges.
+The reset synchronizer powers up in any state, so each claim is judged from the edge at which the logic has taken the
+reset, and the reset's cycles are counted at the synchronizer's output. Each harness also has a cover task, which must
 reach the case that the claim is about.
 
 .. list-table::
@@ -351,15 +401,15 @@ reach the case that the claim is about.
      - 92
      - With the core reset pin low for at least 10 cycles and released through the reset synchronizer, the design's
        read pipeline and one whose ``read_valid`` is never cleared agree in every cycle outside the reset, and so do all
-       outputs of ``mbr_array_pipe``. Inside the reset ``entry_read`` is low from the first edge, so the mutant's
-       pipeline is empty after ten edges, and the synchronized reset lasts twelve.
+       outputs of ``mbr_array_pipe``. The claim fails (see below).
      - property directed reachability
    * - ``proof_return_reset``
      - 92
      - Two copies of ``mbr_return`` that see the same inputs outside the reset, and reads that differ inside it, give
        the same outputs outside the reset. Such a read reaches only registers that the reset clears, the status of the
        first return stage, which is loaded again before it is used, and entry 0 of channel 0's queue, which is written
-       again before it is read.
+       again before it is read. The harness's slot counter starts in one of its own states, because the reset reaches
+       it only at the third edge.
      - k-induction
    * - ``proof_request_buffer``
      - 21
@@ -367,22 +417,27 @@ reach the case that the claim is about.
        spare entry of the request buffer is valid only in a cycle in which the head is taken.
      - property directed reachability
 
+Survivor 92 is not equivalent. The synchronized core reset lasts as long as the pin is held, ten edges at the minimum
+length, and starts at the third edge after the fall, so a read issued at the second edge is still in the mutant's
+pipeline when the reset ends, and the mutant offers a return that the design dropped. ``proof_read_valid`` finds that
+case with the pin held 10 cycles and passes with 11. The bench catches the mutant: on a copy of the RTL with the
+mutant, ``reset_min`` fails with a return out of order and ``write_reset`` with a return frame with unknown bits, both
+in the simulator. ``make bench-proofs`` therefore runs the other three harnesses, and ``proof_read_valid`` runs only when
+named (``make bench-proofs PROOFS=proof_read_valid``), where it fails. ``proof_return_reset`` still passes.
+
 The read alignment memory is not in the harnesses of survivor 92. The mutant writes words into it during a reset, at the
 {channel, tag} entries of reads issued before the reset. After the reset a return uses a word from that memory only when
 its status is OK, and that word is the one its own read wrote at the alignment stage, one cycle earlier or more, with
 data that both pipelines agree on. The tag rule keeps the entry owned by that read until then, which the pipeline model
 of the Ordering rules chapter checks. A word written during a reset is therefore always written again before it is read.
-Together with the two harnesses this shows that survivor 92 changes no output under resets of the specified length.
-``proof_read_valid`` still passes with the reset pin held for 9 cycles and fails with 8, a length that the specification
-does not allow.
 
 Survivor 21 is not equivalent. It raises ``full`` while one request waits, so the assembler holds back a flit and the
 receive FIFO fills, which the bursts of ``slot_phase`` see as a changed overflow count. ``proof_request_buffer`` shows
 why the design's own hold is never used in this bridge: the assembler completes a frame at most once every four cycles,
 the top takes each request within one rotation, and the partition frees the head in the cycle after the take. The top
 holds its acceptance off only during a core reset, which also resets the partition's core side. The second entry and the
-hold stay in the partition because its interface allows any pattern of ``req_ready``, and a top that skips a slot would
-need them.
+hold stay in the partition for a top that skips a slot, which its interface allows. ``req_ready`` must still be low in
+the cycle after a take, because the taken request is still shown in that cycle.
 
 Decisions where the specification leaves room
 ---------------------------------------------
@@ -400,8 +455,9 @@ Decisions where the specification leaves room
   the cycle of the partition's ``evt_*`` pulse, and that of DISCARD is the cycle in which the return stage drops the
   return. A read address is taken at the ``ctl_clk_out`` edge of its handshake, and an event counts as four cycles
   before it when the edge ends the fourth core cycle after the event or a later one.
-* A read whose address is taken in the first four core cycles of a core reset may return either value, and
-  ``ctl_irq`` may take eight core cycles to follow the sticky bits that the reset clears.
+* A core reset takes effect at the third ``core_clk`` edge after ``core_rst_n`` falls, where the reset synchronizer
+  passes it to the logic. The bench holds the pins to that edge: commands, register reads, ``ctl_clk_out`` and
+  ``ctl_irq`` as given under Reference model and Checks in every run.
 
 The same-cycle rule for a clear and an event cannot be told from an equally valid clear one cycle later at the pins. The
 sweep therefore checks that the read value steps from 0 through a single 1 to 2 as two back-to-back events move past the
@@ -425,6 +481,36 @@ Not checked
 * Gray coding at the pins. The RTL's own assertions check every pointer.
 * The read alignment memory in the proofs of survivor 92, which rests on the argument above.
 * Scan shift, which is left to the project's scan simulation.
+* In the first round of ``tx_reset_queue``, where ``tx_rst_n0`` falls 2 ns after ``tx_clk0`` runs again, a frame leaves
+  the transmit FIFO before ``ret_ready0`` falls at the fifth ``core_clk`` edge of the reset, while the top starts its
+  discard at the third. The partition then takes the return that the top had out on the bus when it saw the reset, and
+  loses it in its own reset. DISCARD_COUNT reads 27 where 28 returns were waiting in the top, and the partition held
+  four. The bench cannot tell that return from one the partition held before, so it allows one fewer in that round. With
+  the reset 1 ps after the first edge the count is exact, and reads 28.
+
+These checks fail and stay listed until the design or the bench changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Result
+   * - ``make power-up-divider``
+     - From ``reset_seen`` set, the core reset synchronizer low and every reset low from time 0, ``ctl_clk_out`` is
+       high after the third ``core_clk`` edge when the divider powers up low, because the divider is never cleared. With
+       the divider powered up high it is low there by chance. The target fails.
+   * - ``make xcheck-divider``
+     - The four-state check with the divider unknown at power-up: ``ctl_clk_out``, ``axil_awready``, ``axil_wready``,
+       ``axil_bvalid``, ``axil_bresp[1]``, ``axil_arready``, ``axil_rvalid``, ``axil_rresp[1]`` and ``ctl_irq`` are
+       unknown from 0 ns to the end of the run, and ``ctl_rst_n`` is released after 16 core cycles because
+       ``ctl_clk_out`` never toggles. The target fails.
+   * - ``make bench-starts``
+     - 15 of the 20 Verilator runs stop at the receive FIFO's pointer assertions in the first two edges (see Power-up
+       states). The 10 simulator runs pass.
+   * - ``make bench-proofs PROOFS=proof_read_valid``
+     - fails, because survivor 92 is not equivalent and the bench catches it (see Proofs). ``make bench-proofs`` runs
+       the other three, which pass.
 
 Running
 -------
@@ -435,10 +521,11 @@ gate and clock mux wrappers place, where the kit keeps them. ``make bench-starts
 power-up states, and ``make bench-proofs`` runs the proofs (about six minutes in all). ``make bench-counters`` builds
 the bench in Verilator with the event probe and runs ``saturation_long`` and ``event_timing``. ``make
 test-bench-faults`` runs the faults of the last table above, with a build of its own for each. Logs are written to
-``build/tb`` and ``build/proofs``, and those of the faults to ``build/tb/faults``.
+``build/tb`` and ``build/proofs``, and those of the faults to ``build/tb/faults``. ``make xcheck-divider`` and ``make
+power-up-divider`` are rules of ``tests/tests.mk`` beside ``make xcheck``, and write to ``build/xcheck``.
 
-The twelve runs of the design's list take 7.1 s together in Verilator, and ``saturation`` 7.6 s. Measured with
-``THREADS=4`` while other jobs shared the machine, the twelve took 9.1 s and ``saturation`` 11.0 s:
+Measured with ``THREADS=4`` while other jobs shared the machine, the twelve runs of the design's list took 12.4 s
+together in Verilator and ``saturation`` 11.8 s:
 
 .. list-table::
    :header-rows: 1
@@ -447,23 +534,26 @@ The twelve runs of the design's list take 7.1 s together in Verilator, and ``sat
      - Verilator
      - Simulator, four states
    * - ``saturation_long`` (307,458 cycles)
-     - 34 to 44 s
+     - 44 s
      - 106 s
    * - ``event_timing`` (69,796 cycles)
-     - 7 to 11 s
+     - 10 s
      - 19 s
    * - ``make bench-counters``, build included
-     - 57 to 61 s
+     - 73 s
      -
    * - ``make bench-starts``, build included (30 runs)
-     - 34 s
+     - 47 s
      -
    * - ``make test-bench-faults`` (four builds and runs, and one run in the simulator)
-     - 105 s
+     - 154 s
      -
-   * - ``make bench`` (13 runs)
+   * - ``make bench`` (21 entries)
      -
-     - 50 s
+     - 69 s
+   * - ``make bench-verilator`` (21 entries), build included
+     - 49 s
+     -
 
 Release 1.3
 -----------

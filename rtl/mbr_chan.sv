@@ -1,5 +1,5 @@
 module mbr_chan #(
-  parameter int RX_FIFO_DEPTH = 14
+  parameter int RX_FIFO_DEPTH = 12
 ) (
   // phy receive
   input  logic         rx_clk,
@@ -135,14 +135,33 @@ module mbr_chan #(
   // no return is taken into a framer that is in reset
   assert property (@(posedge core_root_clk) disable iff (scan_mode !== 1'b0 || core_rst_n !== 1'b1) ret_valid && ret_ready |-> framer_rst_n);
 
-  // Returns come at most once every four cycles, the length of one frame, and the transmit FIFO's
-  // write pointer code moves in one bit at a time. The framer takes the transmit reset three
-  // cycles after the pins, so both checks also wait while the reset is low at the pins, and never
-  // judge the state that a power-up leaves before that reset arrives.
+  // A frame starts only in an idle framer, nothing is taken while a return is held, and the transmit FIFO's
+  // write pointer code moves in one bit at a time. The framer takes the transmit reset five cycles after the
+  // pins, so the checks also wait while the reset is low at the pins, and never judge the state that a power-up
+  // leaves before that reset arrives.
   assert property (@(posedge core_root_clk) disable iff (framer_rst_n !== 1'b1 || tx_any_rst_n !== 1'b1)
-    1'b1 |=> !(u_framer.take && u_framer.active));
+    1'b1 |=> !(u_framer.start && u_framer.active));
+  assert property (@(posedge core_root_clk) disable iff (framer_rst_n !== 1'b1 || tx_any_rst_n !== 1'b1)
+    1'b1 |=> !(ret_valid && ret_ready && u_framer.held));
   assert property (@(posedge core_root_clk) disable iff (framer_rst_n !== 1'b1 || tx_any_rst_n !== 1'b1)
     1'b1 |=> $onehot0(u_tx_fifo.write_gray ^ $past(u_tx_fifo.write_gray)));
+
+  // The other FIFO pointer codes also move in one bit at a time. Each check waits while its reset is low at the
+  // pins, because a reset synchronizer leaves its power-up state for two edges before the reset reaches the logic.
+  assert property (@(posedge tx_root_clk) disable iff (tx_side_rst_n !== 1'b1 || tx_any_rst_n !== 1'b1)
+    1'b1 |=> $onehot0(u_tx_fifo.read_gray ^ $past(u_tx_fifo.read_gray)));
+  assert property (@(posedge rx_root_clk) disable iff (rx_side_rst_n !== 1'b1 || rx_any_rst_n !== 1'b1)
+    1'b1 |=> $onehot0(u_rx_fifo.write_gray ^ $past(u_rx_fifo.write_gray)));
+  assert property (@(posedge core_root_clk) disable iff (rx_core_rst_n !== 1'b1 || rx_any_rst_n !== 1'b1)
+    1'b1 |=> $onehot0(u_rx_fifo.read_gray ^ $past(u_rx_fifo.read_gray)));
+
+  // The assembler holds back a closing flit while both request entries stay full, and a request is still shown in
+  // the cycle after its take, so req_ready must not be high then. Both checks wait while the core reset is low at
+  // the pins.
+  assert property (@(posedge core_root_clk) disable iff (core_side_rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    1'b1 |=> !(u_req_buffer.push && u_req_buffer.full));
+  assert property (@(posedge core_root_clk) disable iff (core_side_rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    u_req_buffer.pop |=> !u_req_buffer.pop);
 
   // receive
   logic         flit_valid;
@@ -222,6 +241,7 @@ module mbr_chan #(
 
   // return framing
   logic         tx_room;
+  logic         tx_slot_free;
   logic         ret_take;
   logic         flit_write;
   logic [1:0]   flit_index;
@@ -238,6 +258,7 @@ module mbr_chan #(
     .ret_tag     (ret_tag),
     .ret_rdata   (ret_rdata),
     .room        (tx_room),
+    .slot_free   (tx_slot_free),
     .take        (ret_take),
     .flit_write  (flit_write),
     .flit_index  (flit_index),
@@ -253,6 +274,7 @@ module mbr_chan #(
     .flit_index (flit_index),
     .flit_data  (frame_flit),
     .room       (tx_room),
+    .slot_free  (tx_slot_free),
     .tx_clk     (tx_root_clk),
     .tx_rst_n   (tx_side_rst_n),
     .tx_valid   (tx_valid),

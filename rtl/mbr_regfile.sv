@@ -79,9 +79,8 @@ module mbr_regfile (
 
   logic [2:0]  irq_enable;
 
-  // the ports take ctl_rst_n itself and the rest a copy two cycles later, so that a ready falls a full cycle before
-  // the logic behind it enters reset even if its flop sees the reset a cycle late, and rises only after that logic
-  // has left reset
+  // the ports take ctl_rst_n itself and the rest a copy two cycles later, so that a ready falls two cycles before
+  // the logic behind it enters reset, and rises only after that logic has left reset
   always_ff @(posedge ctl_clk) begin
     reset_delay <= {reset_delay[0], ctl_rst_n};
   end

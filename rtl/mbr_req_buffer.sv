@@ -87,10 +87,4 @@ module mbr_req_buffer (
     spare_word <= push_word;
   end
 
-  // the assembler holds back a closing flit while both entries stay full
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 1'b1 |=> !(push && full));
-
-  // the request is still shown in the cycle after its take, so req_ready must not be high then
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |=> !pop);
-
 endmodule

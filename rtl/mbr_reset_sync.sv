@@ -8,14 +8,11 @@ module mbr_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Both edges of the reset are taken on clk, so that a reset falling inside a cycle never reaches the data input
+  // of a flop whose fan-out lies outside that reset.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
   end
 
   // held inactive in scan mode, so that shift never sees a reset

@@ -69,12 +69,13 @@ module mbr_return (
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
     assign in_slot[channel] = slot_select[channel];
 
-    // From the tx reset until ret_ready is seen high after its release, every return of the channel is dropped.
+    // From the tx reset until ret_ready is seen high after its release with the queue empty, every return of the
+    // channel is dropped, so that no return queued before the reset outlives it.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         discarding[channel] <= 1'b0;
       end else begin
-        discarding[channel] <= tx_reset[channel] || (discarding[channel] && !ret_ready[channel]);
+        discarding[channel] <= tx_reset[channel] || (discarding[channel] && (!ret_ready[channel] || !empty[channel]));
       end
     end
 

@@ -53,8 +53,4 @@ module mbr_return_queue (
   assign empty = head == tail;
   assign {head_tag, head_status} = entries[head[4:0]];
 
-  // not judged at the first edge, where a reset held from power-up has not yet reached rst_n
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 1'b1 |=> !(push && head[4:0] == tail[4:0] && !empty));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 1'b1 |=> !(pop && empty));
-
 endmodule

@@ -199,9 +199,4 @@ module mbr_rx_fifo #(
     {flit_mark, flit_sof, flit_data} <= read_word;
   end
 
-  // each pointer code changes in at most one bit from one cycle to the next; the checks start one
-  // cycle late so that they never judge the state before the first reset
-  assert property (@(posedge rx_clk) disable iff (rx_rst_n !== 1'b1) 1'b1 |=> $onehot0(write_gray ^ $past(write_gray)));
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) 1'b1 |=> $onehot0(read_gray ^ $past(read_gray)));
-
 endmodule

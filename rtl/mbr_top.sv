@@ -478,6 +478,17 @@ module mbr_top (
     .discard           (discard)
   );
 
+
+  // Every waiting return holds its own tag, so no queue overflows, and none is popped empty. The checks wait while
+  // the core reset is low at the pins.
+  for (genvar channel = 0; channel < 4; channel++) begin : g_queue_check
+    assert property (@(posedge core_root_clk) disable iff (core_sync_rst_n !== 1'b1 || core_rst_n !== 1'b1)
+      1'b1 |=> !(u_return.g_channel[channel].u_queue.push && !u_return.g_channel[channel].u_queue.empty &&
+                 u_return.g_channel[channel].u_queue.head[4:0] == u_return.g_channel[channel].u_queue.tail[4:0]));
+    assert property (@(posedge core_root_clk) disable iff (core_sync_rst_n !== 1'b1 || core_rst_n !== 1'b1)
+      1'b1 |=> !(u_return.g_channel[channel].u_queue.pop && u_return.g_channel[channel].u_queue.empty));
+  end
+
   // counters and sticky bits
   logic [9:0]            status_read_address;
   logic [19:0]           status_read_data;

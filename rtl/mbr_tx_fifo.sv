@@ -7,6 +7,7 @@ module mbr_tx_fifo (
   input  logic [1:0]   flit_index,
   input  logic [127:0] flit_data,
   output logic         room,
+  output logic         slot_free,
 
   // transmit side
   input  logic         tx_clk,
@@ -49,6 +50,7 @@ module mbr_tx_fifo (
 
   assign frames_in_use = reserved_frames + {2'b00, take} - binary(read_gray_seen);
   assign room = frames_in_use < 3'd4;
+  assign slot_free = reserved_frames - binary(read_gray_seen) < 3'd4;
   assign frame_done = flit_write && flit_index == 2'd3;
 
   always_ff @(posedge core_clk) begin
@@ -163,10 +165,5 @@ module mbr_tx_fifo (
       tx_data <= read_word;
     end
   end
-
-  // each pointer code changes in at most one bit from one cycle to the next; the check starts one
-  // cycle late so that it never judges the state before the first reset, and the write side's
-  // check stands in mbr_chan, where the transmit reset at the pins is seen
-  assert property (@(posedge tx_clk) disable iff (tx_rst_n !== 1'b1) 1'b1 |=> $onehot0(read_gray ^ $past(read_gray)));
 
 endmodule

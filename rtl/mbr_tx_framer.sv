@@ -13,6 +13,7 @@ module mbr_tx_framer (
 
   // transmit fifo
   input  logic         room,
+  input  logic         slot_free,
   output logic         take,
   output logic         flit_write,
   output logic [1:0]   flit_index,
@@ -21,19 +22,35 @@ module mbr_tx_framer (
 
   import mbr_pkg::*;
 
-  // handshake, both sides seen one cycle late
-  logic valid_seen;
-  logic ready_shown;
+  // A return taken while the framer still needs its return register waits in the hold register, and ret_ready
+  // falls while the hold register is full. A loaded return starts its frame once the transmit FIFO has a free
+  // slot. At one return every four cycles the framer is free at each take, so the hold register stays empty.
+  logic       taken;
+  logic       loaded;
+  logic       start;
+  logic       active;
+  logic [1:0] phase;
+  logic       framer_free;
+  logic       held;
+  logic       load;
+  logic       hold_load;
+  logic       held_next;
 
-  assign take = valid_seen && ready_shown;
+  assign taken = ret_valid && ret_ready;
+  assign framer_free = !loaded && (!active || phase == 2'd3);
+  assign load = framer_free && (held || taken);
+  assign hold_load = taken && !framer_free;
+  assign held_next = hold_load || (held && !framer_free);
+  assign start = loaded && slot_free;
+  assign take = start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_seen <= 1'b0;
-      ready_shown <= 1'b0;
+      loaded <= 1'b0;
+      held <= 1'b0;
     end else begin
-      valid_seen <= ret_valid;
-      ready_shown <= ret_ready;
+      loaded <= load || (loaded && !start);
+      held <= held_next;
     end
   end
 
@@ -43,61 +60,82 @@ module mbr_tx_framer (
     if (!ready_rst_n) begin
       ret_ready <= 1'b0;
     end else begin
-      ret_ready <= rst_n && room;
+      ret_ready <= rst_n && room && !held_next;
     end
+  end
+
+  // hold register
+  logic         hold_clk;
+  logic [1:0]   hold_status;
+  logic [4:0]   hold_tag;
+  logic [255:0] hold_rdata;
+
+  mbr_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_status <= ret_status;
+    hold_tag <= ret_tag;
+    hold_rdata <= ret_rdata;
   end
 
   // return register; the low half takes the high half after flit 1 is written, so that both data
   // flits and their crc steps come from one register and no wide select sits before the crc
-  logic         capture;
   logic         shift;
   logic         capture_clk;
   logic         low_clk;
+  logic [1:0]   load_status;
+  logic [4:0]   load_tag;
+  logic [255:0] load_rdata;
   logic [1:0]   status;
   logic [4:0]   tag;
   logic         word_ok;
   logic [127:0] word_high;
   logic [127:0] word_low;
 
-  assign capture = ret_valid && ret_ready;
+  assign load_status = held ? hold_status : ret_status;
+  assign load_tag = held ? hold_tag : ret_tag;
+  assign load_rdata = held ? hold_rdata : ret_rdata;
 
   mbr_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (capture),
+    .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 
   mbr_clock_gate u_low_gate (
     .clk         (clk),
-    .enable      (capture || shift),
+    .enable      (load || shift),
     .test_enable (scan_en),
     .gated_clk   (low_clk)
   );
 
   always_ff @(posedge capture_clk) begin
-    status <= ret_status;
-    tag <= ret_tag;
-    word_ok <= ret_status == STATUS_OK;
-    word_high <= ret_rdata[255:128];
+    status <= load_status;
+    tag <= load_tag;
+    word_ok <= load_status == STATUS_OK;
+    word_high <= load_rdata[255:128];
   end
 
   always_ff @(posedge low_clk) begin
     if (shift) begin
       word_low <= word_high;
     end else begin
-      word_low <= ret_rdata[127:0];
+      word_low <= load_rdata[127:0];
     end
   end
 
-  // flit sequence: header in the cycle after the take, then the two halves and the crc
-  logic         active;
-  logic [1:0]   phase;
+  // flit sequence: header in the start cycle, then the two halves and the crc
   logic [127:0] header;
   logic [15:0]  crc;
 
-  // a take finds the framer idle, so the flit select needs only active and phase
-  assign flit_write = take || active;
+  // a start finds the framer idle, so the flit select needs only active and phase
+  assign flit_write = start || active;
   assign flit_index = active ? phase : 2'd0;
   assign shift = active && phase == 2'd1;
 
@@ -123,7 +161,7 @@ module mbr_tx_framer (
     if (!rst_n) begin
       active <= 1'b0;
       phase <= 2'd0;
-    end else if (take) begin
+    end else if (start) begin
       active <= 1'b1;
       phase <= 2'd1;
     end else if (active) begin
@@ -157,7 +195,7 @@ module mbr_tx_framer (
   );
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (start) begin
       crc <= header_crc;
     end else if (active && phase != 2'd3) begin
       crc <= state_part ^ (word_ok ? half_part : 16'h0000);

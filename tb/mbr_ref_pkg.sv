@@ -16,6 +16,7 @@ package mbr_ref_pkg;
     real          sent_ns;
     int           sent_cycle;
     bit           maybe;
+    bit           tag_probe;
     int           overflow;
   } request_t;
 
@@ -103,13 +104,19 @@ package mbr_ref_pkg;
     frame_t frame[4];
     bit     stray_reported[4];
     bit     frame_maybe[4];
+    // set while the bench sends reads whose tag may still be held by an earlier read, so that each is either issued
+    // or dropped for its tag
+    bit     tag_probe[4];
 
     // transmit resets
-    bit tx_in_reset[4];
-    bit tx_window[4];
-    int tx_assert_cycle[4];
-    bit tx_release_known[4];
-    int tx_release_cycle[4];
+    bit  tx_in_reset[4];
+    bit  tx_window[4];
+    int  tx_assert_cycle[4];
+    bit  tx_release_known[4];
+    int  tx_release_cycle[4];
+    real tx_release_ns[4];
+    int  tx_window_end[4];
+    int  tx_waiting[4];
     // set while the bench holds a transmit reset until its traffic has stopped, so that every read issued in it
     // must be discarded
     bit tx_held[4];
@@ -120,6 +127,10 @@ package mbr_ref_pkg;
     int  return_delay_count[4];
     real worst_latency_ns = 0.0;
     int  checked_reads = 0;
+    // returns sent after a transmit reset that the reset may have dropped, timed from the later of the last request
+    // flit and the rise of tx_rst_n
+    real worst_reset_ns = 0.0;
+    int  reset_returns = 0;
     int  returns_seen = 0;
     int  commands_seen = 0;
 
@@ -137,11 +148,15 @@ package mbr_ref_pkg;
         frame[c] = '0;
         stray_reported[c] = 0;
         frame_maybe[c] = 0;
+        tag_probe[c] = 0;
         tx_in_reset[c] = 0;
         tx_window[c] = 0;
         tx_assert_cycle[c] = 0;
         tx_release_known[c] = 0;
         tx_release_cycle[c] = 0;
+        tx_release_ns[c] = 0.0;
+        tx_window_end[c] = 0;
+        tx_waiting[c] = 0;
         tx_held[c] = 0;
         latency_exempt[c] = 0;
         return_delay_min[c] = 0;
@@ -239,6 +254,7 @@ package mbr_ref_pkg;
       r.sent_cycle = sent_cycle;
       r.overflow = overflow_episodes[channel];
       r.maybe = frame_maybe[channel] || r.overflow > 0;
+      r.tag_probe = tag_probe[channel];
       if (r.address[23:22] != 2'(channel)) begin
         fail($sformatf("bench: request on channel %0d carries the address of channel %0d", channel, r.address[23:22]));
       end
@@ -284,30 +300,50 @@ package mbr_ref_pkg;
       end
     endfunction
 
+    // The returns waiting at the reset bound the top's queue, which the top discards before the discard ends.
     function void tx_reset_assert(int channel, int cycle);
       tx_in_reset[channel] = 1;
       tx_window[channel] = 1;
       tx_release_known[channel] = 0;
       tx_assert_cycle[channel] = cycle;
+      tx_waiting[channel] = 0;
       for (int i = 0; i < returns[channel].size(); i++) begin
         if (!returns[channel][i].may_miss) begin
           returns[channel][i].may_miss = 1;
           returns[channel][i].lostable = 1;
           returns[channel][i].expire = cycle + 12;
         end
+        tx_waiting[channel]++;
       end
     endfunction
 
-    // a read issued at least 9 cycles before the release is still queued when the top sees the reset
-    function void tx_reset_release(int channel, int cycle);
+    // A read issued at least 9 cycles before the release is still queued when the top sees the reset. The discard
+    // ends once the top has seen ret_ready high after the release with the queue empty. The top discards the queue
+    // from the third cycle of the reset, one return a cycle but none while a new return is discarded in the slot,
+    // and a read's return reaches its slot nine or more cycles after its command. A read issued 12 cycles after the
+    // release, and after the queue's time from the reset, is therefore sent.
+    function void tx_reset_release(int channel, int cycle, real now_ns);
+      int drain = tx_assert_cycle[channel] + tx_waiting[channel] + (tx_waiting[channel] + 2) / 3;
       tx_in_reset[channel] = 0;
       tx_held[channel] = 0;
       tx_release_known[channel] = 1;
       tx_release_cycle[channel] = cycle;
+      tx_release_ns[channel] = now_ns;
+      tx_window_end[channel] = cycle + 12 > drain ? cycle + 12 : drain;
       for (int i = 0; i < returns[channel].size(); i++) begin
         if (returns[channel][i].discard_candidate && returns[channel][i].cycle <= cycle - 9) begin
           returns[channel][i].must_discard = 1;
         end
+      end
+    endfunction
+
+    // The tag rule after a transmit reset: a read that has had no return LATENCY_LIMIT core cycles after the later of
+    // its last request flit and the rise of tx_rst_n was discarded or lost, and its tag is free.
+    function void tx_reset_settle(int channel, real now_ns, int cycle);
+      while (returns[channel].size() > 0 && returns[channel][0].may_miss && tx_release_known[channel] &&
+             now_ns >= tx_release_ns[channel] + LATENCY_LIMIT * period_ns &&
+             now_ns >= returns[channel][0].sent_ns + LATENCY_LIMIT * period_ns) begin
+        drop_missing(channel, cycle);
       end
     endfunction
 
@@ -323,7 +359,7 @@ package mbr_ref_pkg;
       e.no_latency = latency_exempt[channel];
       e.expire = -1;
       e.exact_cycle = 1;
-      if (tx_window[channel] && tx_release_known[channel] && cycle >= tx_release_cycle[channel] + 12) begin
+      if (tx_window[channel] && tx_release_known[channel] && cycle >= tx_window_end[channel]) begin
         tx_window[channel] = 0;
       end
       if (tx_window[channel]) begin
@@ -437,6 +473,11 @@ package mbr_ref_pkg;
         all_plain &= free && !busy;
       end
 
+      if (r.tag_probe) begin
+        count_event(channel, COUNT_TAG, ERROR_TAG);
+        next_cycle[channel] = candidates[0] + 4;
+        return;
+      end
       if (r.maybe) begin
         if (!all_plain) begin
           fail($sformatf("bench: %s near a reset or overflow could have met a busy bank or tag", what));
@@ -645,6 +686,18 @@ package mbr_ref_pkg;
                      (delay < return_delay_min[channel] - 1 || delay > return_delay_max[channel] + 1)) begin
           fail($sformatf("channel %0d CONFLICT return tag %0d came %0d cycles after its slot, reads take %0d to %0d",
                          channel, tag, delay, return_delay_min[channel], return_delay_max[channel]));
+        end
+      end
+      if (e.may_miss && !e.no_latency && !latency_exempt[channel] && tx_release_known[channel] &&
+          first_ns > tx_release_ns[channel]) begin
+        real since = first_ns - (e.sent_ns > tx_release_ns[channel] ? e.sent_ns : tx_release_ns[channel]);
+        reset_returns++;
+        if (since > worst_reset_ns) begin
+          worst_reset_ns = since;
+        end
+        if (since > LATENCY_LIMIT * period_ns + 0.001) begin
+          fail($sformatf("channel %0d return tag %0d left %0.2f core cycles after the later of its last request flit and the rise of tx_rst_n, over the limit of %0d",
+                         channel, tag, since / period_ns, LATENCY_LIMIT));
         end
       end
       if (!e.may_miss && !e.no_latency) begin

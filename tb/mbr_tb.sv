@@ -8,8 +8,8 @@ module mbr_tb;
 
   // design ports
   logic         core_clk;
-  // the resets start released and fall at the first bench event, so that the reset
-  // synchronizers see a falling edge and clear at once, whatever state they power up in
+  // the resets start released and fall at the first bench event; each reset synchronizer
+  // then clears at the second edge of its own clock, whatever state it powers up in
   logic         core_rst_n = 1'b1;
   logic         ctl_rst_n = 1'b1;
   logic [3:0]   rx_clk;
@@ -195,8 +195,9 @@ module mbr_tb;
   bit  checks_on = 0;
   int  last_activity = 0;
   bit  core_reset_reported = 0;
-  bit  core_rst_prev = 0;
-  int  ctl_irregular_until = -1;
+  int  core_reset_edges = 0;
+  int  core_launch_reset_edges = 0;
+  int  ctl_irregular_at = -1;
   int  core_edges_since_ctl = 0;
   bit  ctl_stopped_reported = 0;
   logic [31:0] irq_enable_value = 0;
@@ -232,6 +233,9 @@ module mbr_tb;
   int           write_command_history [4][$];
   logic [23:0]  command_log [4][$];
 
+  // Rising core_clk edges with core_rst_n low, this one included. The reset reaches the core logic through a
+  // two-flop synchronizer, so the logic takes it at the third edge, and outputs launched at the first two edges
+  // still come from the logic out of reset.
   always @(posedge core_clk) begin
     cycle = cycle + 1;
     if (error_count > 200) begin
@@ -240,20 +244,25 @@ module mbr_tb;
     if (probe_present === 1'b1) begin
       record_probe();
     end
+    core_launch_reset_edges = core_reset_edges;
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
     core_edges_since_ctl++;
     if (checks_on && core_edges_since_ctl > 4 && !ctl_stopped_reported) begin
       fail($sformatf("ctl_clk_out stopped toggling, at %b", ctl_clk_out));
       ctl_stopped_reported = 1;
     end
+    if (checks_on && core_reset_edges == 4 && ctl_clk_out !== 1'b0) begin
+      fail($sformatf("ctl_clk_out is %b after the third core_clk edge of a core reset, where the divider is cleared",
+                     ctl_clk_out));
+    end
     array_step();
-    if (!core_rst_n && !core_reset_reported) begin
+    if (core_reset_edges == 3 && !core_reset_reported) begin
       model.core_reset(cycle);
       core_reset_reported = 1;
     end else if (core_rst_n && core_reset_reported) begin
       model.core_release(cycle);
       core_reset_reported = 0;
     end
-    core_rst_prev = core_rst_n;
   end
 
   // each strobe sampled at this edge names the core cycle that the edge ends; the last 1,024 of each are kept
@@ -293,8 +302,12 @@ module mbr_tb;
       if ($isunknown({arr_cmd_write, arr_cmd_bank, arr_cmd_addr})) begin
         fail("array command fields unknown while arr_cmd_valid is high");
       end else begin
-        if (!core_rst_prev) begin
-          fail($sformatf("array command at cycle %0d while core_rst_n was low", cycle));
+        if (core_launch_reset_edges >= 3) begin
+          fail($sformatf("array command at cycle %0d, launched at core_clk edge %0d of a core reset", cycle,
+                         core_launch_reset_edges));
+        end else if (core_launch_reset_edges > 0) begin
+          $display("array command at cycle %0d, launched at core_clk edge %0d of a core reset", cycle,
+                   core_launch_reset_edges);
         end
         access.id = model.on_command(cycle, arr_cmd_write, arr_cmd_bank, arr_cmd_addr);
         access.bank = arr_cmd_bank;
@@ -431,7 +444,8 @@ module mbr_tb;
     end
   end
 
-  // phy transmit monitors
+  // phy transmit monitors; the transmit side takes either reset through a two-flop synchronizer on tx_clk, so a flit
+  // launched at the first two tx_clk edges of a reset may still be valid, and none from the third on
   int  tx_reset_edges [4] = '{default: 0};
   int  tx_core_reset_edges [4] = '{default: 0};
   int  tx_cut_window [4] = '{default: 0};
@@ -463,8 +477,11 @@ module mbr_tb;
           fail($sformatf("tx_valid%0d or tx_sof%0d unknown", c, c));
         end else if (valid) begin
           last_activity = cycle;
-          if (tx_reset_edges[c] >= 2 || tx_core_reset_edges[c] >= 4) begin
+          if (tx_reset_edges[c] >= 4 || tx_core_reset_edges[c] >= 4) begin
             fail($sformatf("tx_valid%0d high while the transmit side is in reset", c));
+          end else if (tx_reset_edges[c] >= 2 || tx_core_reset_edges[c] >= 2) begin
+            $display("tx_valid%0d launched at tx_clk edge %0d of a reset", c,
+                     tx_reset_edges[c] > tx_core_reset_edges[c] ? tx_reset_edges[c] - 1 : tx_core_reset_edges[c] - 1);
           end
           if (sof) begin
             if (collected_count != 0 && tx_cut_window[c] == 0) begin
@@ -559,18 +576,24 @@ module mbr_tb;
   logic [1:0]  axil_rresp_held = '0;
   logic [31:0] axil_rdata_held = '0;
   bit   ctl_rst_prev = 0;
+  int   ctl_reset_edges = 0;
   real  ctl_last_rise = -1.0;
   real  ctl_tolerance_ns = 0.003;
 
+  // The ctl reset reaches the register file's ports through a two-flop synchronizer on ctl_clk, so outputs launched
+  // at the first two ctl_clk edges of a reset still follow the protocol, and those from the third edge on are low.
+  // The divider is cleared at the third core_clk edge of a core reset, so the one irregular period ends with the
+  // rise at the fourth.
   always @(posedge ctl_clk_out) begin
     core_edges_since_ctl = 0;
+    ctl_reset_edges = ctl_rst_n ? 0 : ctl_reset_edges + 1;
     if (checks_on) begin
       if (ctl_last_rise >= 0.0) begin
         real interval;
         interval = now_ns() - ctl_last_rise;
         if (interval < 2.0 * period_ns - ctl_tolerance_ns || interval > 2.0 * period_ns + ctl_tolerance_ns) begin
-          if (cycle <= ctl_irregular_until) begin
-            ctl_irregular_until = -1;
+          if (cycle == ctl_irregular_at) begin
+            ctl_irregular_at = -1;
           end else begin
             fail($sformatf("ctl_clk_out period %0.3f ns, expected %0.3f ns", interval, 2.0 * period_ns));
           end
@@ -579,7 +602,7 @@ module mbr_tb;
       if ($isunknown({axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid, ctl_irq})) begin
         fail("AXI4-Lite ready, valid or ctl_irq unknown");
       end
-      if (!ctl_rst_n && !ctl_rst_prev) begin
+      if (ctl_reset_edges >= 4) begin
         if ({axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid, ctl_irq} !== 6'b0) begin
           fail("AXI4-Lite ready or valid outputs, or ctl_irq, not low during ctl reset");
         end
@@ -600,7 +623,7 @@ module mbr_tb;
     end
     ctl_last_rise = now_ns();
 
-    if (!ctl_rst_n) begin
+    if (ctl_reset_edges >= 4) begin
       axil_aw_count = 0;
       axil_w_count = 0;
       axil_b_count = 0;
@@ -904,7 +927,7 @@ module mbr_tb;
       if (core) begin
         core_rst_n_drive = 1'b0;
         -> inputs_changed;
-        ctl_irregular_until = cycle + 4;
+        ctl_irregular_at = cycle + 4;
       end
       if (ctl) begin
         ctl_rst_n_drive = 1'b0;
@@ -944,7 +967,7 @@ module mbr_tb;
         if (tx[c]) begin
           tx_rst_n_drive[c] = 1'b1;
           -> inputs_changed;
-          model.tx_reset_release(c, cycle + 1);
+          model.tx_reset_release(c, cycle + 1, now_ns());
         end
       end
     endtask
@@ -1133,6 +1156,10 @@ module mbr_tb;
     $display("FIGURE cycles %0d", cycle);
     if (model.checked_reads > 0) begin
       $display("FIGURE read_latency_cycles %0d", int'($ceil(model.worst_latency_ns / period_ns - 0.001)));
+    end
+    if (model.reset_returns > 0) begin
+      $display("returns after a transmit reset: %0d, the latest %0.2f core cycles after the later of the last request flit and the rise of tx_rst_n",
+               model.reset_returns, model.worst_reset_ns / period_ns);
     end
     $display("test %s: %0d commands, %0d returns, %0d reads timed", test_name, model.commands_seen,
              model.returns_seen, model.checked_reads);

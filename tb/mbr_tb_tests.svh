@@ -55,6 +55,9 @@ task automatic run_test();
     "irq_status": test_irq_status();
     "discard_irq": test_discard_irq();
     "discard_clear": test_discard_clear();
+    "tx_reset_queue": test_tx_reset_queue();
+    "core_reset_edge": test_core_reset_edge();
+    "ctl_reset_edge": test_ctl_reset_edge();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
@@ -1105,9 +1108,9 @@ task automatic test_axil_reset();
   expect_register(REG_BUSY_TIME, 32'h0000_0A03, "BUSY_TIME in the first cycle after a core reset");
   check_registers("after a long core reset");
 
-  // Core resets of the minimum length swept across a read of a non-zero counter. A read whose address is taken
-  // before the reset falls returns the count, and one taken at the fifth core edge after the fall or later returns
-  // zero.
+  // Core resets of the minimum length swept across a read of a non-zero counter, falling in either phase of ctl_clk.
+  // The counters take the reset at the third core edge after the fall, so a read whose address is taken at the
+  // second edge or before returns the count, and one taken at the third edge or later returns zero.
   write_register(REG_IRQ_ENABLE, 32'h2);
   irq_enable_value = 32'h2;
   set_busy_time(4, 4);
@@ -1127,7 +1130,7 @@ task automatic test_axil_reset();
         axil_read_op(counter_address(c, COUNT_CRC), trial % 2, result);
       end
       begin
-        wait_cycles(6);
+        wait_cycles(6 + trial % 2);
         #(151 + 2 * random_range(0, 300));
         fall_cycle = cycle;
         assert_resets(1, 0, 0, 0);
@@ -1140,11 +1143,13 @@ task automatic test_axil_reset();
     join
     wait fork;
     value = result.data;
-    if (result.address_cycle <= fall_cycle && value !== 32'(old_count)) begin
-      fail($sformatf("counter read taken %0d cycles before a core reset returned %0d, expected %0d",
-                     fall_cycle - result.address_cycle, value, old_count));
+    $display("counter read taken %0d core cycles from the fall of core_rst_n returned %0d (count %0d)",
+             result.address_cycle - fall_cycle, value, old_count);
+    if (result.address_cycle <= fall_cycle + 2 && value !== 32'(old_count)) begin
+      fail($sformatf("counter read taken at core edge %0d of a core reset returned %0d, expected %0d",
+                     result.address_cycle - fall_cycle, value, old_count));
     end
-    if (result.address_cycle >= fall_cycle + 5 && value !== 0) begin
+    if (result.address_cycle >= fall_cycle + 3 && value !== 0) begin
       fail($sformatf("counter read taken %0d cycles into a core reset returned %0d, expected 0",
                      result.address_cycle - fall_cycle, value));
     end
@@ -1159,16 +1164,24 @@ task automatic test_axil_reset();
   event_read_sweep(1'b1);
 endtask
 
-// ctl_irq must be low once the sticky bits have been cleared by the core reset, while that reset is held
+// ctl_irq must be low once the sticky bits have been cleared by the core reset, while that reset is held. They are
+// cleared at the third core edge after the fall, where the divider is also cleared, so the ctl_clk edges that follow
+// fall on even core edges. The status block and the register file each add a ctl_clk cycle, and the edge at the
+// eighth core edge is the first that finds ctl_irq low.
 task automatic irq_low_during_core_reset(int fall_cycle, int held);
   int reported = 0;
+  int last_high = -1;
   while (cycle < fall_cycle + held) begin
     @(posedge ctl_clk_out);
+    if (core_rst_n === 1'b0 && ctl_irq === 1'b1) begin
+      last_high = cycle - fall_cycle;
+    end
     if (cycle >= fall_cycle + 8 && core_rst_n === 1'b0 && ctl_irq !== 1'b0 && reported == 0) begin
       fail($sformatf("ctl_irq high %0d cycles into a core reset", cycle - fall_cycle));
       reported = 1;
     end
   end
+  $display("ctl_irq last seen high %0d core cycles into a core reset", last_high);
 endtask
 
 // A read command on the array port in cycle t passed its tag check in cycle t - 1, the event that READ_COUNT
@@ -2374,4 +2387,303 @@ task automatic test_discard_clear();
   drain();
   clear_registers();
   set_irq_enable(0);
+endtask
+
+// Returns of channel 0 that the top holds in its queue when it sees a transmit reset. With tx_clk0 stopped the
+// partition fills its transmit FIFO and the top queues every later return. Reads go on until all 32 tags are in
+// flight, and then tx_clk0 runs again and a transmit reset of the minimum length follows. Every return that the top
+// had queued must be discarded, counted once in DISCARD_COUNT and have its tag freed, and none may be sent. How many
+// returns the partition held is measured afterwards at the pins.
+//
+// The case runs twice. With the reset 2 ns after the first edge of tx_clk0, a frame that leaves the transmit FIFO
+// frees room before ret_ready falls at the fifth core edge of the reset, so the partition may still take the return
+// that the top had out on the bus when it saw the reset, and that return is lost in the partition. With the reset
+// just after the first edge, ret_ready falls first, and the count is exact.
+task automatic test_tx_reset_queue();
+  int          held;
+  logic [31:0] discarded [2];
+
+  tx_reset_queue_case(2001, discarded[0]);
+  tx_reset_queue_case(1, discarded[1]);
+  partition_share(held);
+  if (discarded[0] !== 32'(32 - held) && discarded[0] !== 32'(31 - held)) begin
+    fail($sformatf("DISCARD_COUNT of channel 0 reads %0d after a transmit reset 2 ns after tx_clk0 ran again, which found %0d returns waiting in the top, one of them perhaps on the bus",
+                   discarded[0], 32 - held));
+  end
+  if (discarded[1] !== 32'(32 - held)) begin
+    fail($sformatf("DISCARD_COUNT of channel 0 reads %0d after a transmit reset at the first edge of tx_clk0, which found %0d returns waiting in the top",
+                   discarded[1], 32 - held));
+  end
+  $display("tx_reset_queue: DISCARD_COUNT %0d and %0d, with %0d returns held in the partition", discarded[0],
+           discarded[1], held);
+endtask
+
+// one case, with the reset falling fall_ps after the first edge of tx_clk0 that follows its restart
+task automatic tx_reset_queue_case(input int fall_ps, output logic [31:0] discarded);
+  int  sent = 0;
+  int  outstanding = 0;
+  int  returned_at_start;
+  int  stopped_frames;
+  int  frames_at_release;
+  int  release_cycle;
+  int  reuse_cycle;
+  int  commands;
+  real start_ns = now_ns();
+  real worst_before;
+  real reuse_worst;
+
+  // Reads back to back on banks that never conflict, each reusing a tag only once the first flit of its return has
+  // arrived. About 60 ns after the first read tx_clk0 stops at the end of a frame, and the reads go on until all 32
+  // tags are in flight.
+  returned_at_start = tx_sof_count[0];
+  fork
+    begin
+      while (outstanding < 32) begin
+        wait_rx_edge(0);
+        #1;
+        outstanding = sent - (tx_sof_count[0] - returned_at_start);
+        if (outstanding < 32 && rx_queue[0].size() <= 2) begin
+          send_request(0, 1'b0, fresh_tag(0), sent % 4, channel_address(0, 3000 + sent));
+          sent++;
+          outstanding++;
+        end
+      end
+    end
+    begin
+      int frames_before;
+      wait_cycles(60);
+      frames_before = tx_sof_count[0];
+      do begin
+        wait_tx_edge(0);
+        #1;
+      end while (tx_sof_count[0] == frames_before);
+      repeat (3) wait_tx_edge(0);
+      #1;
+      clock_stopped[TX + 0] = 1;
+      model.latency_exempt[0] = 1;
+      stopped_frames = tx_sof_count[0];
+      $display("tx_reset_queue: tx_clk0 stopped at %0.3f ns", now_ns());
+    end
+  join
+  wait_rx_empty(0);
+  $display("tx_reset_queue: %0d reads sent from %0.3f ns, %0d returned before tx_clk0 stopped, 32 in flight at %0.3f ns",
+           sent, start_ns, stopped_frames - returned_at_start, now_ns());
+
+  // about 100 cycles later tx_clk0 runs again, and the reset follows and lasts 10.5 ns
+  wait_cycles(100);
+  if (tx_sof_count[0] != stopped_frames) begin
+    fail("bench: a return frame started while tx_clk0 was stopped");
+  end
+  clock_stopped[TX + 0] = 0;
+  wait_tx_edge(0);
+  #(fall_ps);
+  assert_resets(0, 0, 0, 4'h1);
+  #10500;
+  release_resets(0, 0, 0, 4'h1);
+  release_cycle = cycle;
+  model.latency_exempt[0] = 0;
+  frames_at_release = tx_sof_count[0];
+  $display("tx_reset_queue: tx_rst_n0 fell %0d ps after the first edge of tx_clk0 and rose at %0.3f ns, %0d return frames started in between",
+           fall_ps, now_ns(), frames_at_release - stopped_frames);
+
+  // nothing is sent, and after the tag-reuse bound every tag is free
+  wait_cycles(LATENCY_LIMIT);
+  #1;
+  if (tx_sof_count[0] != frames_at_release) begin
+    fail($sformatf("%0d returns of channel 0 sent after a transmit reset that found them waiting in the top",
+                   tx_sof_count[0] - frames_at_release));
+  end
+  read_register(counter_address(0, COUNT_DISCARD), discarded);
+  model.tx_reset_settle(0, now_ns(), cycle);
+
+  // every tag again, on addresses that no earlier read used, so that a stale return would carry the wrong word
+  commands = read_command_count[0];
+  reuse_cycle = cycle;
+  worst_before = model.worst_latency_ns;
+  model.worst_latency_ns = 0.0;
+  for (int i = 0; i < 32; i++) begin
+    send_request(0, 1'b0, fresh_tag(0), i % 4, channel_address(0, 3500 + i));
+  end
+  drain();
+  reuse_worst = model.worst_latency_ns;
+  if (worst_before > model.worst_latency_ns) begin
+    model.worst_latency_ns = worst_before;
+  end
+  if (read_command_count[0] - commands != 32) begin
+    fail($sformatf("%0d of 32 reads that reuse the tags of a transmit reset were issued",
+                   read_command_count[0] - commands));
+  end
+  $display("tx_reset_queue: reads that reuse every tag from %0d cycles after the release return within %0.2f core cycles",
+           reuse_cycle - release_cycle, reuse_worst / period_ns);
+  checkpoint($sformatf("after the tag reuse of the reset %0d ps after tx_clk0 ran again", fall_ps));
+endtask
+
+// returns that the partition takes from the top while tx_clk0 is stopped
+task automatic partition_share(output int held);
+  logic [4:0] tags [8];
+  bit         taken [8];
+  int         issued;
+
+  held = 0;
+  model.latency_exempt[0] = 1;
+  clock_stopped[TX + 0] = 1;
+  wait_cycles(20);
+  for (int i = 0; i < 8; i++) begin
+    tags[i] = 5'(fresh_tag(0));
+    send_request(0, 1'b0, tags[i], i % 4, channel_address(0, 2000 + i));
+  end
+  wait_rx_empty(0);
+  wait_cycles(80);
+  model.tag_probe[0] = 1;
+  for (int i = 0; i < 8; i++) begin
+    issued = read_command_count[0];
+    send_request(0, 1'b0, tags[i], i % 4, channel_address(0, 2100 + i));
+    wait_rx_empty(0);
+    wait_cycles(40);
+    taken[i] = read_command_count[0] != issued;
+    if (taken[i]) begin
+      held++;
+    end
+  end
+  model.tag_probe[0] = 0;
+  for (int i = 1; i < 8; i++) begin
+    if (taken[i] && !taken[i - 1]) begin
+      fail($sformatf("the partition took the return of read %0d of 8 with tx_clk0 stopped, but not that of read %0d",
+                     i, i - 1));
+    end
+  end
+  $display("tx_reset_queue: the partition takes %0d returns while tx_clk0 is stopped", held);
+  if (held == 0 || held == 8) begin
+    fail($sformatf("bench: the partition took %0d of 8 returns while tx_clk0 was stopped", held));
+  end
+  clock_stopped[TX + 0] = 0;
+  drain();
+  model.latency_exempt[0] = 0;
+endtask
+
+// The core reset reaches the core logic at the third rising core_clk edge after core_rst_n falls. A write that the
+// slot rotation puts on the array port at the first or second edge is still issued and gets its word four cycles
+// later, and none is issued at the third. Each channel sends writes back to back, and the reset falls so that the
+// channel's next command would be launched at edge 1, 2 or 3 of the reset.
+task automatic test_core_reset_edge();
+  int launch;
+  int fall;
+  int seen;
+  for (int c = 0; c < 4; c++) begin
+    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+      wait_cycles(40);
+      for (int i = 0; i < 12; i++) begin
+        send_request(c, 1'b1, fresh_tag(c), 4 * c + i % 4, channel_address(c, 4000 + 16 * edge_index + i));
+      end
+
+      // the channel's commands are four cycles apart once the writes flow
+      seen = write_command_cycle[c];
+      while (write_command_cycle[c] == seen) begin
+        @(posedge core_clk);
+        #101;
+      end
+      seen = write_command_cycle[c];
+      while (write_command_cycle[c] == seen) begin
+        @(posedge core_clk);
+        #101;
+      end
+      if (write_command_cycle[c] != seen + 4) begin
+        fail($sformatf("bench: channel %0d writes came %0d cycles apart", c, write_command_cycle[c] - seen));
+      end
+      launch = write_command_cycle[c] - 1 + 8;
+      fall = launch - edge_index;
+      while (cycle < fall) begin
+        @(posedge core_clk);
+        #1;
+      end
+      #(150 + 2 * random_range(0, 300));
+      assert_resets(1, 0, 0, 0);
+      for (int i = 0; i < 4; i++) begin
+        rx_early_flit[i] = 1;
+      end
+      #(10 * period_ps);
+      release_resets(1, 0, 0, 0);
+      if (edge_index < 3 && !((launch + 1) inside {write_command_history[c]})) begin
+        fail($sformatf("no write command of channel %0d launched at core_clk edge %0d of a core reset", c, edge_index));
+      end else if (edge_index < 3) begin
+        $display("core_reset_edge: a write of channel %0d launched at core_clk edge %0d of a core reset, its word sampled at cycle %0d",
+                 c, edge_index, launch + 5);
+      end
+      if (edge_index == 3 && (launch + 1) inside {write_command_history[c]}) begin
+        fail($sformatf("a write command of channel %0d launched at core_clk edge 3 of a core reset", c));
+      end
+      wait_rx_empty(c);
+      wait_cycles(40);
+    end
+  end
+  wait_cycles(40);
+endtask
+
+// The ctl reset reaches the register file's ports at the third rising ctl_clk edge after ctl_rst_n falls. The
+// readies, bvalid, rvalid and ctl_irq keep their values after the first and second edges and are low after the third.
+// The reset falls once with the port idle, where the readies are high, and once with a write response and a read
+// response waiting, with ctl_irq high both times.
+task automatic test_ctl_reset_edge();
+  logic [5:0] at_fall;
+  logic [5:0] after_edge [5];
+  string      names = "awready, wready, arready, bvalid, rvalid and ctl_irq";
+
+  for (int trial = 0; trial < 4; trial++) begin
+    bit waiting = trial % 2 == 1;
+    send_crc_error(trial);
+    drain();
+    set_irq_enable(32'h2);
+    @(posedge ctl_clk_out);
+    #(launch_ps);
+    if (waiting) begin
+      axil_awvalid_drive = 1'b1;
+      axil_awaddr_drive = REG_IRQ_ENABLE;
+      axil_wvalid_drive = 1'b1;
+      axil_wdata_drive = 32'h2;
+      axil_wstrb_drive = 4'hF;
+      axil_arvalid_drive = 1'b1;
+      axil_araddr_drive = REG_ID;
+      -> inputs_changed;
+      @(posedge ctl_clk_out);
+      #(launch_ps);
+      axil_awvalid_drive = 1'b0;
+      axil_wvalid_drive = 1'b0;
+      axil_arvalid_drive = 1'b0;
+      -> inputs_changed;
+      repeat (3) @(posedge ctl_clk_out);
+    end else begin
+      repeat (2) @(posedge ctl_clk_out);
+    end
+    #(launch_ps);
+    at_fall = {axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid, ctl_irq};
+    if (at_fall !== (waiting ? 6'b000111 : 6'b111001)) begin
+      fail($sformatf("bench: %s are %b before the ctl reset of trial %0d", names, at_fall, trial));
+    end
+
+    // the fall between two edges, then the value after each of the next five
+    #(250 + 2 * random_range(0, 300));
+    assert_resets(0, 1, 0, 0);
+    for (int k = 0; k < 5; k++) begin
+      @(posedge ctl_clk_out);
+      #(launch_ps);
+      after_edge[k] = {axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid, ctl_irq};
+    end
+    $display("ctl_reset_edge: %s %b before the fall and %b, %b, %b, %b, %b after each ctl_clk edge", names, at_fall,
+             after_edge[0], after_edge[1], after_edge[2], after_edge[3], after_edge[4]);
+    for (int k = 0; k < 2; k++) begin
+      if (after_edge[k] !== at_fall) begin
+        fail($sformatf("%s are %b after ctl_clk edge %0d of a ctl reset, %b before it", names, after_edge[k], k + 1,
+                       at_fall));
+      end
+    end
+    for (int k = 2; k < 5; k++) begin
+      if (after_edge[k] !== 6'b0) begin
+        fail($sformatf("%s are %b after ctl_clk edge %0d of a ctl reset", names, after_edge[k], k + 1));
+      end
+    end
+    #(8 * period_ps);
+    release_resets(0, 1, 0, 0);
+    wait_cycles(20);
+    checkpoint($sformatf("ctl reset %0d", trial));
+  end
 endtask

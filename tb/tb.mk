@@ -15,10 +15,12 @@ PERIOD_NS ?= 1.0
 
 # one entry a run, as test:seed; the design's bench list carries the first twelve (the runs of axil and tx_reset carry
 # the tests that release 1.3 adds, because sign-off's bench takes twelve runs at most), the extra bench of the top's
-# sign-off configuration the thirteenth, and the five tests of release 1.3 then run alone
+# sign-off configuration the thirteenth, the five tests of release 1.3 then run alone, and last the tests of the
+# queued returns at a transmit reset and of the edges at which each reset reaches the logic
 BENCH_RUNS ?= workload:1 errors:1 reset_alone:2 reset_min:3 tx_reset,irq_status,discard_irq,discard_clear:4 \
   write_reset:5 handshake_reset:6 conflict_reuse:7 phase:8 slot_phase:9 axil,release_id,irq_enable:10 model:11 \
-  saturation:13 release_id:10 irq_enable:10 irq_status:4 discard_irq:4 discard_clear:4
+  saturation:13 release_id:10 irq_enable:10 irq_status:4 discard_irq:4 discard_clear:4 tx_reset_queue:16 \
+  core_reset_edge:17 ctl_reset_edge:18
 
 VERILATOR ?= verilator
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb -j $(THREADS)
@@ -224,7 +226,9 @@ bench-mutants: $(addprefix mutant-,$(HAND_MUTANT_NAMES))
 # copy.
 SBY ?= sby
 PROOF_DIR ?= build/proofs
-PROOFS := proof_retire proof_read_valid proof_return_reset proof_request_buffer
+# proof_read_valid claimed survivor 92 equivalent; the bench catches that mutant, and the claim fails, so it runs
+# only when named (make bench-proofs PROOFS=proof_read_valid)
+PROOFS ?= proof_retire proof_return_reset proof_request_buffer
 
 $(PROOF_DIR)/src/.copied: $(wildcard rtl/*.sv) $(wildcard tb/proofs/*)
 	@rm -rf $(@D)

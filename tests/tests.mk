@@ -149,3 +149,31 @@ xcheck: $(XCHECK_RTL) tests/xcheck/mbr_top_xcheck_tb.sv
 	status=$$?; \
 	grep '^XCHECK' $(XCHECK_DIR)/xcheck.log; \
 	[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
+
+# The same check with the ctl_clk divider unknown at power-up like every other register. Its one clear waits for
+# reset_seen, a register without a reset, so the divider stays unknown, and this target fails (a listed miss).
+.PHONY: xcheck-divider
+xcheck-divider: $(XCHECK_RTL) tests/xcheck/mbr_top_xcheck_tb.sv
+	@mkdir -p $(XCHECK_DIR)
+	@$(SIM) --timescale 1ns/1ps $(XCHECK_CELLS) $(XCHECK_RTL) tests/xcheck/mbr_top_xcheck_tb.sv --top mbr_top_xcheck_tb \
+	  > $(XCHECK_DIR)/xcheck_divider.log 2>&1; \
+	status=$$?; \
+	grep '^XCHECK' $(XCHECK_DIR)/xcheck_divider.log; \
+	[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck_divider.log
+
+# The divider from the power-up state that skips its clear (reset_seen set, the core reset synchronizer low), with
+# the divider low and high, and every reset low from time 0. ctl_clk_out must be low after the third core_clk edge.
+# With the divider low it is high there, so this target fails (a listed miss).
+.PHONY: power-up-divider
+power-up-divider: $(XCHECK_RTL) tests/xcheck/mbr_top_power_up_tb.sv
+	@mkdir -p $(XCHECK_DIR)
+	@failed=""; \
+	for divider in 0 1; do \
+	  log=$(XCHECK_DIR)/power_up_divider$$divider.log; \
+	  $(SIM) --timescale 1ns/1ps $(XCHECK_CELLS) $(XCHECK_RTL) tests/xcheck/mbr_top_power_up_tb.sv \
+	    --top mbr_top_power_up_tb +divider=$$divider > $$log 2>&1; \
+	  status=$$?; \
+	  grep '^POWER-UP' $$log; \
+	  { [ $$status -eq 0 ] && grep -q '^POWER-UP PASS' $$log; } || failed="$$failed $$divider"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "power-up divider failed from divider$$failed"; exit 1; fi

@@ -182,17 +182,24 @@ module proof_read_valid;
 
   // The write data outputs agree in every cycle once the first reset has reached the write data pipe, which
   // takes it five cycles late, and the channel and tag pipelines once it has flushed them. Outside the reset, so
-  // do the read pipelines themselves and every other output, each word where its valid is high. The cycle in
-  // which the reset pin has fallen but no edge has yet seen it counts as outside.
-  logic settled = 1'b0;
-  logic flushed = 1'b0;
-  logic in_reset = 1'b1;
+  // do the read pipelines themselves and every other output, each word where its valid is high. The reset reaches
+  // the logic through the synchronizer two edges after the pin, so its edges are counted at the synchronizer's
+  // output, and the cycles in which the pin has fallen but the logic has not yet taken the reset count as outside.
+  logic       settled = 1'b0;
+  logic       flushed = 1'b0;
+  logic       in_reset = 1'b1;
+  logic [4:0] reset_edges = '0;
 
   always_ff @(posedge clk) begin
-    if (u_clock.low_edges >= 5'd6) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != '1) begin
+      reset_edges <= reset_edges + 5'd1;
+    end
+    if (reset_edges >= 5'd6) begin
       settled <= 1'b1;
     end
-    if (u_clock.low_edges >= 5'd10) begin
+    if (reset_edges >= 5'd10) begin
       flushed <= 1'b1;
     end
     in_reset <= !rst_n;

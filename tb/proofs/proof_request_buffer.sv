@@ -27,9 +27,17 @@ module proof_request_buffer;
     rx_rst_n_pin <= free_rx_rst_n;
   end
 
-  // the top's core reset and the partition's are two equal synchronizers on one pin and one clock
+  // The top's core reset and the partition's are two equal synchronizers on one pin and one clock. Both pass the
+  // power-up reset on at their second edge, whatever state they power up in, and the logic takes it at the third.
   logic core_side_rst_n;
   logic rx_core_rst_n;
+  logic reset_acted = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_side_rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
 
   mbr_reset_sync u_core_reset (
     .clk       (clk),
@@ -166,9 +174,9 @@ module proof_request_buffer;
     .accept_wdata          (accept_wdata)
   );
 
-  // judged from the first rising edge on, where the resets have acted
+  // judged from the edge where the resets have acted
   always_comb begin
-    if (started) begin
+    if (reset_acted) begin
       assert (!buffer_full);
       assert (!read_hold);
       assert (!u_buffer.spare_valid || u_buffer.pop);

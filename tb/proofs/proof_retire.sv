@@ -24,6 +24,16 @@ module proof_retire;
     .rst_n_out (rst_n)
   );
 
+  // The synchronizer passes the reset on at its second edge and the logic takes it at the third, whatever state
+  // the synchronizer powers up in.
+  logic reset_acted = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   // inputs, free at every rising edge
   (* anyseq *) logic [1:0] free_slot;
   (* anyseq *) logic [3:0] free_slot_select;
@@ -87,9 +97,9 @@ module proof_retire;
     .discard           (discard)
   );
 
-  // judged from the first rising edge on, where the reset has acted
+  // judged from the edge where the reset has acted
   always_comb begin
-    if (started) begin
+    if (reset_acted) begin
       assert (!u_return.taken || u_return.taken_valid);
       for (int channel = 0; channel < 4; channel++) begin
         assert (u_return.retire[channel] == (u_return.taken && u_return.taken_channel == 2'(channel)));

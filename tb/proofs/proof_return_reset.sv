@@ -28,6 +28,16 @@ module proof_return_reset;
     .rst_n_out (rst_n)
   );
 
+  // The synchronizer passes the reset on at its second edge and the logic takes it at the third, whatever state
+  // the synchronizer powers up in.
+  logic reset_acted = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   // the reset has been seen by an edge and is still held
   logic in_reset = 1'b0;
   logic apart;
@@ -94,9 +104,7 @@ module proof_return_reset;
 
   // what an edge inside the reset leaves
   always_comb begin
-    if (started) begin
-      assert (slot_select == 4'b0001 << slot);
-    end
+    assert (slot_select == 4'b0001 << slot);
     if (in_reset) begin
       assert (slot == 2'd0 && slot_select == 4'b0001);
       assert (g_return[0].u_return.discarding == '0 && !g_return[0].u_return.first_valid &&
@@ -150,7 +158,7 @@ module proof_return_reset;
 
   // outputs, outside the reset, each word where its valid is high
   always_comb begin
-    if (started && !apart) begin
+    if (reset_acted && !apart) begin
       assert (alignment_read[1] == alignment_read[0]);
       assert (!alignment_read[0] || alignment_address[1] == alignment_address[0]);
       assert (ret_valid[1] == ret_valid[0]);
@@ -170,9 +178,11 @@ module proof_return_reset;
 
   // The two copies start alike, as the mutant and the design do, and their registers stay alike, but for the
   // status of the first stage while it is not valid and for entry 0 of channel 0 while that queue has not been
-  // written since the reset.
+  // written since the reset. The slot counter starts in one of its own states, because the reset reaches it only
+  // at the third edge, and two channels in one slot would mix a free status into a valid offer before then.
   always_comb begin
     if (!started) begin
+      assume (slot_select == 4'b0001 << slot);
       assume (g_return[1].u_return.first_status == g_return[0].u_return.first_status);
       assume (g_return[1].u_return.discarding == g_return[0].u_return.discarding);
       assume (g_return[1].u_return.first_valid == g_return[0].u_return.first_valid);
@@ -188,7 +198,7 @@ module proof_return_reset;
       assume (g_return[1].u_return.taken_channel == g_return[0].u_return.taken_channel);
       assume (g_return[1].u_return.taken_tag == g_return[0].u_return.taken_tag);
     end
-    if (started && g_return[0].u_return.first_valid) begin
+    if (reset_acted && g_return[0].u_return.first_valid) begin
       assert (g_return[1].u_return.first_status == g_return[0].u_return.first_status);
     end
     assert (g_return[1].u_return.discarding == g_return[0].u_return.discarding);

@@ -168,18 +168,25 @@ module mbr_top_xcheck_tb;
     end
   endfunction
 
-  // sampled every 100 ps once the last reset is released; a name is reported once
+  // sampled every 100 ps from time 0 and judged once the last reset is released; a name is reported once, with the
+  // time from which it has been unknown
+  real unknown_from [CONTROLS];
+
   initial begin
     bit reported [CONTROLS];
     forever begin
       #0.1;
-      if (checking) begin
-        for (int bit_index = 0; bit_index < CONTROLS; bit_index++) begin
-          if ($isunknown(controls[bit_index]) && !reported[bit_index]) begin
-            reported[bit_index] = 1;
-            errors++;
-            $display("XCHECK FAIL %s is %b at %0.1f ns", names[bit_index], controls[bit_index], $realtime);
-          end
+      for (int bit_index = 0; bit_index < CONTROLS; bit_index++) begin
+        if (!$isunknown(controls[bit_index])) begin
+          unknown_from[bit_index] = -1.0;
+        end else if (unknown_from[bit_index] < 0.0) begin
+          unknown_from[bit_index] = $realtime;
+        end
+        if (checking && $isunknown(controls[bit_index]) && !reported[bit_index]) begin
+          reported[bit_index] = 1;
+          errors++;
+          $display("XCHECK FAIL %s is %b at %0.1f ns, unknown from %0.1f ns", names[bit_index], controls[bit_index],
+                   $realtime, unknown_from[bit_index]);
         end
       end
     end
@@ -193,9 +200,21 @@ module mbr_top_xcheck_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // An unknown divider never gives ctl_clk_out an edge, so the ctl reset is then released after 16 core cycles,
+  // where a running ctl_clk gives it four cycles in eight.
   task automatic release_ctl();
-    repeat (4) @(posedge ctl_clk_out);
-    @(negedge ctl_clk_out);
+    fork
+      begin
+        repeat (4) @(posedge ctl_clk_out);
+        @(negedge ctl_clk_out);
+      end
+      begin
+        repeat (16) @(posedge core_clk);
+        @(negedge core_clk);
+        $display("XCHECK ctl_clk_out has not toggled in 16 core cycles; ctl_rst_n released without it");
+      end
+    join_any
+    disable fork;
     ctl_rst_n = 1'b1;
   endtask
 
@@ -241,6 +260,12 @@ module mbr_top_xcheck_tb;
 
     repeat (CYCLES_AFTER_RESET) @(posedge core_clk);
     #0.5;
+    for (int bit_index = 0; bit_index < CONTROLS; bit_index++) begin
+      if ($isunknown(controls[bit_index])) begin
+        $display("XCHECK FAIL %s still unknown at %0.1f ns, from %0.1f ns", names[bit_index], $realtime,
+                 unknown_from[bit_index]);
+      end
+    end
     if (errors == 0) begin
       $display("XCHECK PASS %0d control outputs known for %0d core cycles after reset", CONTROLS, CYCLES_AFTER_RESET);
     end else begin
