@@ -43,7 +43,7 @@ set_output_delay {*}$core_outside -max 500 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # resets
-# each reset is asserted asynchronously and only reaches reset synchronizers, so it is bounded
+# each reset only reaches the two-flop reset synchronizers of its domains, so it is bounded
 # to one period instead of being timed to a clock
 set_max_delay 1000 -from [get_ports {core_rst_n rx_rst_n tx_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n tx_rst_n}]

@@ -27,9 +27,12 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the sram has a typical view only
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+# The sram has a typical view only. Its slow and fast views are that view scaled by the kit's own spread
+# between corners (BUFx4_ASAP7_75t_R's delay tables against typical: slow 1.26 to 1.59, fast 0.68 to 0.78), delays by
+# the middle of it and setup and hold checks by its top and 10% more. This derate of 12% covers both ends of the
+# spread, and the 10% that a typical-only view carries at the typical corner.
+set_timing_derate -cell_delay -early 0.88 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.12 [get_lib_cells */fakeregfile_128x64]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -78,8 +81,8 @@ set_input_delay -clock ctl_clk_out -min 0 -add_delay $manager_inputs
 set_output_delay -clock ctl_clk_out -max 1100 -add_delay $manager_outputs
 set_output_delay -clock ctl_clk_out -min 0 -add_delay $manager_outputs
 
-# resets are asserted asynchronously and released through a synchronizer in their own
-# domain, so only the release is bounded
+# each reset enters every domain through a two-flop synchronizer of that domain, so it is
+# bounded to one period instead of being timed to a clock
 set reset_inputs [get_ports {core_rst_n ctl_rst_n rx_rst_n* tx_rst_n*}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

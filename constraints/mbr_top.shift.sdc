@@ -20,9 +20,12 @@ create_generated_clock -name ctl_clk_out -source [get_ports scan_clk] -divide_by
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the sram has a typical view only
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+# The sram has a typical view only. Its slow and fast views are that view scaled by the kit's own spread
+# between corners (BUFx4_ASAP7_75t_R's delay tables against typical: slow 1.26 to 1.59, fast 0.68 to 0.78), delays by
+# the middle of it and setup and hold checks by its top and 10% more. This derate of 12% covers both ends of the
+# spread, and the 10% that a typical-only view carries at the typical corner.
+set_timing_derate -cell_delay -early 0.88 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.12 [get_lib_cells */fakeregfile_128x64]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

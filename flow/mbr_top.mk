@@ -12,17 +12,21 @@ TOP_FLOW := $(sort $(wildcard flow/common/*.tcl)) flow/mbr_top/setup.tcl $(TOP_S
 CHAN_VIEW_FILES := $(CHAN_VIEWS)/mbr_chan.lef $(foreach corner,SS TT FF,$(CHAN_VIEWS)/mbr_chan_$(corner).lib)
 CHAN_LATENCY_FILES := $(foreach corner,SS TT FF,$(CHAN_VIEWS)/mbr_chan_$(corner).latency)
 SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
-TOP_PNR = BUILD_DIR=$(TOP_DIR) CHAN_VIEWS=$(CHAN_VIEWS) $(PNR)
+SRAM_VIEWS ?= build/sram_views
+SRAM_VIEW_FILES := $(foreach corner,SS TT FF,$(SRAM_VIEWS)/fakeregfile_128x64_$(corner).lib)
+TOP_FLOW += $(SRAM_VIEW_FILES)
+TOP_PNR = BUILD_DIR=$(TOP_DIR) CHAN_VIEWS=$(CHAN_VIEWS) SRAM_VIEWS=$(SRAM_VIEWS) $(PNR)
 
-# the partition enters as its slow view and the sram as its typical view, both after the cells
+# the partition and the sram enter as their slow views, both after the cells
 TOP_SYNTH_OPTIONS = -top mbr_top -vt "R L SL" -sdc constraints/mbr_top.func.sdc \
-  -lib $(CHAN_VIEWS)/mbr_chan_SS.lib -lib $(SRAM_LIB)
+  -lib $(CHAN_VIEWS)/mbr_chan_SS.lib -lib $(SRAM_VIEWS)/fakeregfile_128x64_SS.lib
 
-.PHONY: mbr_chan-views mbr_top-synth mbr_top-floorplan mbr_top-place-global mbr_top-scan mbr_top-place mbr_top-cts mbr_top-route mbr_top-eco mbr_top-gds \
+.PHONY: mbr_chan-views sram-views mbr_top-synth mbr_top-floorplan mbr_top-place-global mbr_top-scan mbr_top-place mbr_top-cts mbr_top-route mbr_top-eco mbr_top-gds \
         early-mbr_top mbr_top-clean FORCE
 .DELETE_ON_ERROR:
 
 mbr_chan-views: $(CHAN_VIEW_FILES)
+sram-views: $(SRAM_VIEW_FILES)
 mbr_top-synth: $(TOP_DIR)/1_synth.v
 mbr_top-floorplan: $(TOP_DIR)/2_floorplan.odb
 mbr_top-place-global: $(TOP_DIR)/3_place_global.odb
@@ -50,6 +54,11 @@ define top_run
 	$(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
+# the sram's corner views, scaled from its typical view by the kit's own spread
+$(SRAM_VIEW_FILES) &: scripts/sram_views.py $(SRAM_LIB)
+	@mkdir -p $(SRAM_VIEWS)
+	python3 scripts/sram_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM $(SRAM_LIB) $(SRAM_VIEWS)
+
 # partition views, one corner per session, from the functional constraints without drivers and
 # with the scan arcs
 $(CHAN_VIEWS)/views.inputs: $(CHAN_VIEW_DB) FORCE
@@ -72,8 +81,8 @@ $(CHAN_VIEWS)/mbr_chan_%.lib $(CHAN_VIEWS)/mbr_chan_%.latency: $(CHAN_VIEWS)/vie
 	  $(PNR) flow/mbr_chan/views.tcl,$(CHAN_VIEWS)/views_$*.log)
 
 # synthesis
-$(TOP_DIR)/1_synth.inputs: $(CHAN_VIEWS)/mbr_chan_SS.lib FORCE
-	$(call top_inputs,$(TOP_RTL) $< constraints/mbr_top.func.sdc tools/synth.tcl,$(SYNTH) $(TOP_SYNTH_OPTIONS))
+$(TOP_DIR)/1_synth.inputs: $(CHAN_VIEWS)/mbr_chan_SS.lib $(SRAM_VIEW_FILES) FORCE
+	$(call top_inputs,$(TOP_RTL) $< $(SRAM_VIEW_FILES) constraints/mbr_top.func.sdc tools/synth.tcl,$(SYNTH) $(TOP_SYNTH_OPTIONS))
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.inputs
 	rm -rf $(TOP_DIR)/1_synth.stages

@@ -71,6 +71,7 @@ if {[llength $missing]} {
 
 # cells of the corner, as the flow lists them, and the sram's typical view
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set sram_views [expr {[info exists ::env(SRAM_VIEWS)] ? $::env(SRAM_VIEWS) : "build/sram_views"}]
 set libs {}
 foreach flavor {RVT LVT SLVT} {
   foreach group {AO_%_211120 INVBUF_%_220122 OA_%_211120 SIMPLE_%_211120} {
@@ -78,7 +79,7 @@ foreach flavor {RVT LVT SLVT} {
   }
   lappend libs $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
 }
-lappend libs $lib_dir/fakeregfile_128x64.lib
+lappend libs $sram_views/fakeregfile_128x64_$corner.lib
 foreach file $libs {
   read_liberty $file
 }

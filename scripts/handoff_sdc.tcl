@@ -4,6 +4,7 @@
 set level $::env(LEVEL)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
+set sram_views [expr {[info exists ::env(SRAM_VIEWS)] ? $::env(SRAM_VIEWS) : "build/sram_views"}]
 set corners {SS TT FF}
 
 define_corners {*}$corners
@@ -16,7 +17,7 @@ foreach corner $corners {
   }
   if {$level eq "mbr_top"} {
     read_liberty -corner $corner $::env(CHAN_VIEWS)/mbr_chan_$corner.lib
-    read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+    read_liberty -corner $corner $sram_views/fakeregfile_128x64_$corner.lib
   }
 }
 

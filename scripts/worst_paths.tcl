@@ -13,6 +13,7 @@ if {$view eq "flat"} {
 } else {
   set platform $::env(FLOW_HOME)/platforms/asap7
   set lib_dir $platform/lib/NLDM
+  set sram_views [expr {[info exists ::env(SRAM_VIEWS)] ? $::env(SRAM_VIEWS) : "build/sram_views"}]
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavor {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
@@ -26,7 +27,7 @@ if {$view eq "flat"} {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
   }
   read_liberty $::env(CHAN_VIEWS)/mbr_chan_$corner.lib
-  read_liberty $lib_dir/fakeregfile_128x64.lib
+  read_liberty $sram_views/fakeregfile_128x64_$corner.lib
   read_verilog $::env(TOP_OUT)/layout/final.v
   link_design mbr_top
   set ::clock_tree_built 1

@@ -22,6 +22,7 @@ proc load_top {corner} {
   }
 
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  set sram_views [expr {[info exists ::env(SRAM_VIEWS)] ? $::env(SRAM_VIEWS) : "build/sram_views"}]
   set libs {}
   foreach flavor {RVT LVT SLVT} {
     foreach group {AO_%_211120 INVBUF_%_220122 OA_%_211120 SIMPLE_%_211120} {
@@ -29,7 +30,7 @@ proc load_top {corner} {
     }
     lappend libs $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
   }
-  lappend libs $::env(CHAN_VIEWS)/mbr_chan_$corner.lib $lib_dir/fakeregfile_128x64.lib
+  lappend libs $::env(CHAN_VIEWS)/mbr_chan_$corner.lib $sram_views/fakeregfile_128x64_$corner.lib
   foreach file [concat $libs $netlists [dict values $parasitics] [dict values $constraints]] {
     if {![file readable $file]} {
       error "missing input: $file"

@@ -25,7 +25,7 @@ what = "latch"
 names = ["scan_lockup*"]
 reason = "a lockup latch sits where a scan chain passes from one clock tree to another"
 
-# clock domain crossings; in shift every domain runs on scan_clk, so only the resets cross
+# clock domain crossings; in shift every domain runs on scan_clk, so nothing crosses
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray"]
@@ -40,13 +40,7 @@ reason = "a FIFO word is written before the pointer that covers it moves, and is
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and reaches only the clear of reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
-modes = ["shift"]
-reason = "scan_mode holds every reset synchronizer output inactive, so no reset reaches a shifting flop"
+reason = "each reset reaches only two-flop reset synchronizers, which take both of its edges on their own clock"
 
 # port budgets of the partition, as the top's floorplan allots them
 [[timing.port]]

@@ -24,8 +24,7 @@ proc scan_swap_area {} {
 }
 
 # Each flop is rebuilt as its scan twin under the same name, with SE on the scan enable and SI
-# left open for the stitch. Flops with an asynchronous clear (the reset synchronizers) have no
-# twin and stay as they are.
+# left open for the stitch. A flop with an asynchronous clear has no twin and stays as it is.
 proc scan_swap {scan_enable} {
   set db [ord::get_db]
   set block [ord::get_db_block]

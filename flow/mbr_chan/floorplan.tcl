@@ -7,8 +7,10 @@ report_cell_counts $reports/synth_counts.txt
 # placed partition lands on the planned utilization; the height is a whole number of M6
 # strap pitches, because the top stacks four copies under one grid. The strap pitch is a
 # multiple of 0.192 um, the least common multiple of the M4 and M6 track pitches, so that a
-# copy placed on the strap grid keeps its pins on the top's tracks.
+# copy placed on the strap grid keeps its pins on the top's tracks. The width never takes the
+# outline past its 4,850 um2 goal, and the utilization rises above the planned 58% instead.
 set utilization 0.58
+set max_die_area 4850.0
 set strap_pitch 5.376
 set margin 1.08
 set site_width 0.054
@@ -19,6 +21,8 @@ set ideal_height [expr {sqrt($needed / 2.0) + $margin}]
 set height [expr {max(1, round($ideal_height / $strap_pitch)) * $strap_pitch}]
 set core_height [expr {$height - 2 * $margin}]
 set core_width [expr {ceil($needed / $core_height / $site_width) * $site_width}]
+set max_core_width [expr {floor(($max_die_area / $height - 2 * $margin) / $site_width) * $site_width}]
+set core_width [expr {min($core_width, $max_core_width)}]
 set width [expr {$core_width + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \

@@ -5,6 +5,7 @@ set reports $build/reports
 file mkdir $reports
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
+set sram_views [expr {[info exists ::env(SRAM_VIEWS)] ? $::env(SRAM_VIEWS) : "build/sram_views"}]
 
 foreach script {scan reports checks hold} {
   source flow/common/$script.tcl
@@ -26,7 +27,7 @@ read_lef $views/mbr_chan.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 
 # the slow corner for setup, and the typical and fast ones where a stage asks for hold; the
-# partition has a view per corner, the sram a typical one that the constraints derate
+# partition and the sram have a view per corner
 if {![info exists corners]} {
   set corners {ss}
 }
@@ -40,7 +41,7 @@ foreach corner $corners {
     }
     lappend libs $lib_dir/asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
   }
-  lappend libs $views/mbr_chan_$tag.lib $lib_dir/fakeregfile_128x64.lib
+  lappend libs $views/mbr_chan_$tag.lib $sram_views/fakeregfile_128x64_$tag.lib
   foreach file $libs {
     read_liberty $file
   }

@@ -5,6 +5,7 @@ set views $::env(VIEW_DIR)
 set chan_views $::env(CHAN_VIEWS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
+set sram_views [expr {[info exists ::env(SRAM_VIEWS)] ? $::env(SRAM_VIEWS) : "build/sram_views"}]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
@@ -19,7 +20,7 @@ foreach flavor {RVT LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
 }
 read_liberty $chan_views/mbr_chan_$corner.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty $sram_views/fakeregfile_128x64_$corner.lib
 read_db $::env(VIEW_DB)
 
 # constraints without drivers and without case analysis, so that the model has the scan arcs

@@ -7,6 +7,7 @@ set report_file $::env(REPORT)
 if {[catch {
   # cells of the corner, the partition's view and the sram's typical view
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  set sram_views [expr {[info exists ::env(SRAM_VIEWS)] ? $::env(SRAM_VIEWS) : "build/sram_views"}]
   set libs {}
   foreach flavor {RVT LVT SLVT} {
     foreach group {AO_%_211120 INVBUF_%_220122 OA_%_211120 SIMPLE_%_211120} {
@@ -14,7 +15,7 @@ if {[catch {
     }
     lappend libs $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
   }
-  lappend libs $views/mbr_chan/mbr_chan_$corner.lib $lib_dir/fakeregfile_128x64.lib
+  lappend libs $views/mbr_chan/mbr_chan_$corner.lib $sram_views/fakeregfile_128x64_$corner.lib
   set netlist $views/mbr_top/mbr_top.v
   set spef $views/mbr_top/mbr_top_$corner.spef
   foreach file [concat $libs [list $netlist $spef $::env(TOP_SDC)]] {
