@@ -50,7 +50,8 @@ Clock gates, clock multiplexers, synchronizers and SRAMs are instantiated only t
    * - ``mbr_sync``
      - two-flop synchronizer without reset, for Gray pointers and slow levels
    * - ``mbr_reset_sync``
-     - two-flop reset synchronizer with asynchronous clear, held inactive in scan mode
+     - two-flop reset synchronizer without an asynchronous clear, so that a reset asserts and releases on edges of its
+       clock, held inactive in scan mode
    * - ``mbr_clock_gate``
      - ICG cell with its test enable on ``scan_en``
    * - ``mbr_clock_mux``
@@ -102,13 +103,20 @@ core-side pins on the east edge, and the transmit path runs back along the other
      - Function
    * - Return register
      - ``core_clk``
-     - takes ``ret_*`` when ``ret_valid`` and ``ret_ready`` are both high at the boundary
+     - takes ``ret_*`` when ``ret_valid`` and ``ret_ready`` are both high at the boundary and the framer is free, and
+       otherwise takes the held return once the framer is free
+   * - Hold register
+     - ``core_clk``
+     - one entry that takes a return arriving while the return register is still in use. ``ret_ready`` is low while it
+       is full.
    * - Framer
      - ``core_clk``
-     - writes the header flit, two data flits and the CRC flit into the transmit FIFO
+     - writes the header flit, two data flits and the CRC flit into the transmit FIFO in four cycles, starting in the
+       cycle after the return register is loaded or, when the FIFO is full, once it has a free frame slot
    * - Transmit FIFO
      - both
-     - four frames of four flits, with Gray frame pointers crossing through ``mbr_sync``
+     - four frames of four flits, a frame reserved as the framer starts it, with Gray frame pointers crossing through
+       ``mbr_sync``
    * - Frame start
      - ``tx_clk``
      - starts a frame only when all four of its flits are visible
@@ -118,7 +126,9 @@ core-side pins on the east edge, and the transmit path runs back along the other
        in the cycle after and in reset (a clock gate, from release 1.4), so they read zero whenever ``tx_valid`` is low
 
 The transmit FIFO needs at least 14 flits to cover one frame being sent, one being written, and the pointer round trip
-of about 7 cycles, so ``ret_ready`` never falls at one return every four cycles. Because the ``tx_clk`` side waits for a
+of about 7 cycles, so ``ret_ready`` never falls at one return every four cycles. At that rate each return finds the
+framer free, so the hold register stays empty. A return that comes sooner waits in the hold register, because a return
+register loaded while the framer still sends from it would corrupt the frame. Because the ``tx_clk`` side waits for a
 whole frame, a pointer sample that resolves one cycle late delays the frame but never opens a gap inside it.
 
 The event outputs ``evt_crc_error``, ``evt_frame_error`` and ``evt_overflow`` come from registers and pulse for one core
@@ -168,10 +178,13 @@ sent on the single return bus (``ret_tag``, ``ret_status``, ``ret_rdata``), whic
 ``ret_valid`` paired with the partition's ``ret_ready`` of the same cycle.
 
 The top synchronizes each ``tx_rst_n``\ *i* into ``core_clk``. From the cycle in which it sees a channel's transmit
-reset until it has seen the release and then sampled that channel's ``ret_ready`` high, it discards the channel's
-returns, queued and new, counts them and frees their tags. Waiting for ``ret_ready`` matters because the partition's
-registered ``ret_ready`` rises two cycles after the release is seen, and a return refused in between would otherwise
-stay queued.
+reset until it has seen the release and then sampled that channel's ``ret_ready`` high with the channel's queue empty,
+it discards the channel's returns, queued and new, counts them and frees their tags. It discards one return per cycle, a
+new return in the channel's return slot and otherwise the oldest waiting one, but never the head while it is out on the
+return bus, where the partition may still take it. A long queue therefore outlasts the reset, and the discard goes on
+after the release until the queue is empty, so that no return queued before the reset is sent after it. Waiting for
+``ret_ready`` matters because the partition's registered ``ret_ready`` rises two cycles after the release is seen, and a
+return refused in between would otherwise stay queued.
 
 Event counters and sticky bits are kept in ``core_clk`` (``mbr_status``) and read by the register file in ``ctl_clk``
 over timed paths, because a one-cycle event can fall between two ``ctl_clk`` edges. A clear from the register file
@@ -273,13 +286,18 @@ The rx, tx and core clocks have the same frequency and unrelated phase, so every
 synchronizer or a Gray-coded FIFO and is treated as asynchronous. ``ctl_clk`` is synchronous to ``core_clk``, with every
 ``ctl_clk`` edge on a ``core_clk`` edge, so paths between them are timed single-cycle paths without synchronizers.
 
-The divider register is clocked from the top's ``core_clk`` register tree. It is cleared in the first core cycle of a
-core reset, which gives it a known state after power-up, and then toggles freely through the rest of the reset.
-``ctl_clk`` therefore keeps running during a core reset, and the register file can take its own synchronous reset at any
-time. The ``ctl_clk`` root is a buffer after the divider register, where the generated clock is defined, followed by the
-domain's clock multiplexer. The same root drives ``ctl_clk_out`` through a buffer, so that the manager and the testbench
-launch and sample AXI4-Lite on the forwarded clock. The AXI4-Lite port delays are counted on ``ctl_clk``, never on
-``core_clk``.
+The divider register is clocked from the top's ``core_clk`` register tree and takes the core reset from the top's reset
+synchronizer. It is cleared once in a core reset, at the first edge at which that reset copy is low, and then toggles
+freely through the rest of the reset. ``ctl_clk`` therefore keeps running during a core reset, and the register file can
+take its own synchronous reset at any time. A flag, ``reset_seen``, holds the reset copy of the cycle before and so
+tells the first edge of the reset from the later ones. The clear needs ``reset_seen`` low, which it is only after a
+period out of reset. No register's state is known during a reset held low from power-up, so the logic cannot tell that
+reset from a later reset of every domain, and a divider cleared from every power-up state would also stop in every later
+core reset, against the rule that ``ctl_clk`` keeps running through it. The reset held from power-up therefore does not
+set the phase of ``ctl_clk``, and the first core reset that follows a release of ``core_rst_n`` does. The ``ctl_clk``
+root is a buffer after the divider register, where the generated clock is defined, followed by the domain's clock
+multiplexer. The same root drives ``ctl_clk_out`` through a buffer, so that the manager and the testbench launch and
+sample AXI4-Lite on the forwarded clock. The AXI4-Lite port delays are counted on ``ctl_clk``, never on ``core_clk``.
 
 Each level multiplexes its own clock roots. The top has one multiplexer on ``core_clk`` (its registers, the SRAMs and
 the divider) and one on ``ctl_clk``. Each partition has one on each of ``core_clk``, ``rx_clk`` and ``tx_clk`` and
@@ -309,12 +327,14 @@ carry the scan arcs, so the gating is not visible in them.
 Resets
 ------
 
-Every reset is asserted asynchronously and released through a two-flop reset synchronizer in its own clock. Functional
-flops have synchronous resets, because no ASAP7 scan flop has an asynchronous one, so every clock of a domain must run
-while its reset is held. A reset that clears one side of a FIFO is also synchronized into the FIFO's other clock, so
-that both pointers restart together. While a domain is in reset its port accepts nothing. A port's ready falls at least
-one cycle before the logic behind it enters reset, so a transfer completes either before the reset or not at all, and
-every reset copy that guards a ready asserts synchronously in that port's clock.
+Every reset copy asserts and releases in its own clock through a two-flop reset synchronizer without an asynchronous
+clear, so that no reset reaches a flop's data input inside a cycle. This matters wherever a flop's fan-out lies outside
+the reset, as for the ``ctl_clk`` divider, the array command register and the partition's receive side, which feeds the
+request buffer. Functional flops have synchronous resets, because no ASAP7 scan flop has an asynchronous one, so every
+clock of a domain must run while its reset is held. A reset that clears one side of a FIFO is also synchronized into the
+FIFO's other clock, so that both pointers restart together. While a domain is in reset its port accepts nothing. A
+port's ready falls at least one cycle before the logic behind it enters reset, so a transfer completes either before the
+reset or not at all.
 
 .. list-table:: One reset alone
    :header-rows: 1
@@ -325,14 +345,15 @@ every reset copy that guards a ready asserts synchronously in that port's clock.
    * - ``core_rst_n``
      - Every core-side register is cleared, and both FIFOs through their other sides. ``req_valid``, ``ret_ready`` and the
        event outputs are low, flits are dropped and ``tx_valid`` is low.
-     - New array commands stop in the first cycle. The write-data pipeline takes the reset five cycles late, so writes
-       already on the array port still get their word. Read words arriving during the reset are ignored. The slot
-       counter, busy counters, tag table, return queues, counters and sticky bits are cleared. The divider is cleared once
-       and ``ctl_clk`` keeps running. The register file is untouched.
+     - No array command is issued at the third or a later rising ``core_clk`` edge after ``core_rst_n`` falls. The
+       write-data pipeline takes the reset five cycles after the rest of the top, so writes already on the array port
+       still get their word. Read words arriving during the reset are ignored. The slot counter, busy counters, tag
+       table, return queues, counters and sticky bits are cleared. The divider is cleared once and ``ctl_clk`` keeps
+       running. The register file is untouched.
    * - ``ctl_rst_n``
      - none
      - The register file returns to its reset values. The AXI4-Lite ready and valid outputs and ``ctl_irq`` are low, the
-       readies falling one ``ctl_clk`` cycle before the register file enters reset. Counters and sticky bits keep their
+       readies falling two ``ctl_clk`` cycles before the register file enters reset. Counters and sticky bits keep their
        values, because they live in ``core_clk``.
    * - ``rx_rst_n``\ *i*
      - The input register, both sides of the receive FIFO and the frame being assembled are cleared. Flits are dropped
@@ -342,7 +363,8 @@ every reset copy that guards a ready asserts synchronously in that port's clock.
      - Both sides of the transmit FIFO, the framer and the output register are cleared. ``ret_ready`` is low from at least
        one core cycle before the core-side part enters reset until that part leaves it. Frames taken but not yet sent are
        lost.
-     - Returns of the channel are discarded and counted until the top has seen the release and sampled ``ret_ready`` high.
+     - Returns of the channel are discarded and counted until the top has seen the release and sampled ``ret_ready`` high
+       with the channel's queue empty.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -351,24 +373,25 @@ The minimum length of each reset is given in the Interface chapter. Each is long
 pipeline and handshake that the reset must clear.
 
 The core reset must last 10 core cycles. Its longest chain is the write-data pipeline, whose reset copy asserts five
-cycles after the reset and needs one more edge to clear the pipeline, six cycles in all. The core reset also holds the
-FIFOs' sides in ``rx_clk`` and ``tx_clk``, and each side must stay in reset until the other side's cleared pointer has
-passed the two-flop pointer synchronizer, about four cycles of its clock. Ten cycles cover the longest of these with
-margin for the unknown phase between the clocks.
+cycles after the top's own copy and needs one more edge to clear the pipeline, six cycles in all. The core reset also
+holds the FIFOs' sides in ``rx_clk`` and ``tx_clk``, and each side must stay in reset until the other side's cleared
+pointer has passed the two-flop pointer synchronizer, about four cycles of its clock. Ten cycles cover the longest of
+these with margin for the unknown phase between the clocks.
 
 The receive reset must last 10 ``rx_clk`` cycles and 10 ``core_clk`` cycles. It is synchronized into ``core_clk`` to
 clear the FIFO's read side and the assembler. Each side must stay in reset until the other side's cleared pointer has
 passed its two-flop pointer synchronizer, which is about one edge to clear the pointer and three edges to cross, so
 about four cycles of each clock. Ten cycles of each clock leave the same margin as for the core reset.
 
-The transmit reset must last 10 ``tx_clk`` cycles and 10 ``core_clk`` cycles. In ``core_clk`` the guarding copy takes up
-to three edges to pass its synchronizer, ``ret_ready`` falls, the core-side part enters reset one cycle later and needs
-one edge to clear, which makes five cycles. The top's own synchronizer of ``tx_rst_n``\ *i* takes up to three edges, and
-the top must see the reset for at least one cycle to start discarding. In ``tx_clk`` the FIFO's read side must stay in
-reset until the cleared write pointer has crossed, as for the receive reset.
+The transmit reset must last 10 ``tx_clk`` cycles and 10 ``core_clk`` cycles. In ``core_clk`` the reset passes the
+two-flop reset synchronizer and a second two-flop synchronizer, so ``ret_ready`` falls at the fifth edge, and the framer
+and the FIFO's core side enter reset at the sixth, six cycles in all. The top's own synchronizer of ``tx_rst_n``\ *i*
+takes up to three edges, and the top must see the reset for at least one cycle to start discarding. In ``tx_clk`` the
+FIFO's read side must stay in reset until the cleared write pointer has crossed, as for the receive reset.
 
-The ``ctl_clk`` reset must last 4 ``ctl_clk`` cycles. The guarding copy passes the two-flop synchronizer in two edges,
-the ready outputs fall, and the register file enters reset one edge later and is cleared at the next.
+The ``ctl_clk`` reset must last 4 ``ctl_clk`` cycles. The reset passes the two-flop synchronizer in two edges and the
+ready outputs fall at the third. The rest of the register file takes a copy two cycles later, so it enters reset two
+cycles after the readies fall. Each copy is as long as the reset at the pin, so every flop sees it for four edges.
 
 Memories
 --------
@@ -407,7 +430,8 @@ The kit's simulation model of the macro has other ports than its LEF, so the pro
 the LEF's pins (``models/fakeregfile_128x64.sv``). A read at the edge that writes the same entry returns the old word.
 
 The macro's Liberty view exists only at the typical corner (0.7 V, 25 C). It gives 218 ps from clock to output and 50 ps
-of setup and hold on every input. It is used at every corner with a 10% derate, so every figure that depends on timing
+of setup and hold on every input. The build scales it to each corner by the kit's own spread, and the constraints
+derate the macro's delays further (Integration chapter, section Estimates), so every figure that depends on timing
 through the macros is an estimate. The macro's LEF outline is 8.36 by 33.6 um with all 210 signal pins on one long edge
 on M4. In the IR-drop analysis each macro draws about 8.5 mW, the specification's 3 mW added to about 5.5 mW that the
 Liberty view gives at the workload's activity.
@@ -436,8 +460,8 @@ inverts its data at each flop.
      - 787, 787, 787 and 788 in its own chains, one lockup latch on the last (stitching report)
 
 A lockup latch (DLLx1) is inserted wherever a chain passes from one clock tree to another, and no chain ends on the
-first stage of a synchronizer. The only non-scan flops are those of the reset synchronizers, whose outputs are held
-inactive while ``scan_mode`` is 1, so that shift never sees a reset. Every clock gate is an ICG with its test enable on
+first stage of a synchronizer. Every functional flop is a scan flop, the reset synchronizers' included, and their
+outputs are held inactive while ``scan_mode`` is 1, so that shift never sees a reset. Every clock gate is an ICG with its test enable on
 ``scan_en``, so every flop is clocked in shift. The scan outputs are forced low while ``scan_mode`` is 0.
 
 Capture runs with ``scan_mode`` at 1 and ``scan_en`` at 0 on ``scan_clk``. It is not one of the timed modes.

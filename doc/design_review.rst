@@ -6,7 +6,8 @@ plan. They worked concrete cases through it, recomputed its budgets and reported
 plan was changed as each row states. Rows R16 to R18 come from the review of the changed plan. Rows R19 and R20
 record faults in the top's layout that a sign-off or project check showed during the work on release 1.2, and the
 change made for each. Rows R21 to R24 come from the review of release 1.3's plan for a metal-only change, and rows R25 to R29 from the
-review of release 1.4's plan for power recovery.
+review of release 1.4's plan for power recovery. Rows R30 to R34 record faults in release 1.4's design, each with a
+failing case worked at its pins, and the change made for each.
 
 Bench runs are named by their ``+test`` argument. A result in parentheses is that of the sign-off bench at both
 levels at commit 1425f1b; run numbers are those of the runs table.
@@ -42,22 +43,25 @@ levels at commit 1425f1b; run numbers are those of the runs table.
      - With ``core_rst_n`` and ``ctl_rst_n`` low together, a divider held in reset stops ``ctl_clk``. The ``ctl_clk``
        flops, whose resets are synchronous, never reset, and the AXI4-Lite valid and ready outputs stay unknown or stuck
        at 1.
-     - ``ctl_clk`` keeps running through a core reset. The divider is cleared once as the core reset takes effect.
-     - bench ``axil`` (pass), and every bench run in the four-state simulator (pass, with the free-running divider
-       given a power-up value)
+     - ``ctl_clk`` keeps running through a core reset. The divider is cleared once in each core reset that follows a
+       release of ``core_rst_n``, and then runs free.
+     - bench ``axil`` (AXI4-Lite outputs low in a ctl reset taken with the core reset) and ``ctl_reset_edge`` (low
+       exactly from the third ``ctl_clk`` edge of a ctl reset); ``make xcheck``, no control output unknown after reset,
+       with the divider started from random two-state values; ``make xcheck-divider`` (divider unknown at power-up)
+       and ``make power-up-divider`` (``reset_seen`` set at power-up) fail, listed misses (row R32)
    * - R4
      - major
      - A write is issued and ``core_rst_n`` falls before its data cycle, 4 cycles later. The cleared data pipeline leaves
        the array with a write command and no data.
-     - New commands stop at once, and the write-data pipeline takes the reset five cycles late. The core reset lasts at
-       least 10 core cycles.
+     - New commands stop as soon as the top's copy of the core reset asserts, and the write-data pipeline takes the reset
+       five cycles later. The core reset lasts at least 10 core cycles.
      - bench ``write_reset`` (pass)
    * - R5
      - major
      - ``ret_valid`` and ``ret_ready`` are high in channel 2's slot when ``tx_rst_n2`` falls. The top retires the return
        at the next edge, where the partition's return register enters reset, so the return is lost without a record.
-     - A port's ready falls at least one cycle before the logic behind it enters reset. Every reset copy that guards a
-       ready asserts synchronously in that port's clock.
+     - A port's ready falls at least one cycle before the logic behind it enters reset. Every reset copy asserts and
+       releases synchronously in its own clock.
      - bench ``handshake_reset`` (pass)
    * - R6
      - major
@@ -143,8 +147,8 @@ levels at commit 1425f1b; run numbers are those of the runs table.
        when it sees the release, but the partition's registered ``ret_ready`` rises two cycles later, so a return offered
        in between is refused and queued. A held return may use only a slot without a new return, so at full rate it is
        never sent.
-     - After a transmit reset the top keeps discarding until it samples ``ret_ready`` high. In every slot it sends the
-       channel's oldest waiting return, and new returns queue behind it.
+     - After a transmit reset the top keeps discarding until it samples ``ret_ready`` high with the channel's queue
+       empty. In every slot it sends the channel's oldest waiting return, and new returns queue behind it.
      - bench ``tx_reset`` (pass) and the Murphi model of the pipeline
    * - R17
      - major
@@ -273,3 +277,48 @@ levels at commit 1425f1b; run numbers are those of the runs table.
      - The README gives release 1.3's commit and command, the checksums its layouts must match (run 046), and why the
        lock fails there.
      - The README's section Status, against run 046's checksums
+   * - R30
+     - major
+     - Channel 0 sends reads at full rate with ``tx_clk0`` stopped until all 32 tags wait in its return queue, then
+       takes a transmit reset of the minimum length. The discard ends at the first ``ret_ready0`` high after the release,
+       one return per cycle, so the 16 newest queued returns leave from 19.5 ns after the release, and a requester that
+       reuses their tags takes another read's word.
+     - The discard lasts until ``ret_ready`` is sampled high with the channel's queue empty, so every return queued at
+       the reset is discarded, counted and its tag freed (Ordering chapter, rule 6).
+     - ``tx_reset_queue`` (fails on release 1.4's RTL), the model's counterexample ``discard_until_ready``
+       (``make model``), and every run's check that a return sent after a transmit reset leaves within 40 cycles of
+       the later of its last flit and the release
+   * - R31
+     - major
+     - At the partition's pins, returns one, two or three core cycles apart are both taken. The second overwrites the
+       framer's return register while the first frame is written, and the first frame leaves with a wrong CRC.
+     - A one-entry hold register in the partition takes a return that arrives while the return register is in use,
+       ``ret_ready`` is low while it is full, and a frame starts only into a free FIFO slot. At one return every four
+       cycles nothing is held, so ``ret_ready`` stays high as before.
+     - ``make bench-chan`` and ``bench-chan-verilator`` (fails on release 1.4's RTL), with ``ret_ready`` held high
+       at one return every four cycles under ``tx_clk`` jitter across the core edge
+   * - R32
+     - major
+     - A part whose ``reset_seen`` powers up set skips the divider's clear in the reset held from power-up, so
+       ``ctl_clk``'s phase against ``core_clk`` is the one it powered up in.
+     - None possible within the rules. No register's state is known in a reset held low from power-up, so that reset
+       cannot be told from a later reset of every domain, in which ``ctl_clk`` must keep running. The phase is set by
+       the first core reset that follows a release (Interface chapter, section Clocks).
+     - ``make power-up-divider`` and ``make xcheck-divider`` fail, listed in ``signoff/pending``
+   * - R33
+     - major
+     - A reset that falls inside a clock cycle reaches, through its asynchronously asserted copy, the data inputs of
+       flops whose fan-out lies outside that reset: the ``ctl_clk`` divider, ``arr_cmd_*`` beside the write-data
+       pipeline, the receive FIFO's read register and the assembler ahead of the request buffer, and the AXI4-Lite
+       readies, valids and ``ctl_irq``.
+     - Every reset synchronizer takes both edges of its reset on its own clock, so a reset reaches the logic at the
+       third edge after the fall and releases as before (Architecture chapter, section Resets).
+     - ``core_reset_edge`` and ``ctl_reset_edge`` (both fail on release 1.4's RTL), the bench's reset checks at the
+       repaired edges, and sign-off's crossings check
+   * - R34
+     - minor
+     - The SRAM's typical-only view was derated by 10% at every corner, while the kit's own cells spread from 1.26 to
+       1.59 times typical at SS and 0.68 to 0.78 at FF, and its setup and hold checks were not scaled.
+     - Slow and fast views of the SRAM are scaled from the typical one by the kit's spread, and the constraints keep a
+       12% derate on the macro. Figures through the SRAMs are estimates (Integration chapter, section Estimates).
+     - ``make sram-views``, and sign-off's slack check at every corner with those views

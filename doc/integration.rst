@@ -65,8 +65,8 @@ The partition's abstract keeps its real shapes within 1 um of the edge, where th
 closes the rest of every layer in use. The top's abstract is closed over the whole L, because its own signals use M1 to
 M7 and the power mesh takes M8 and M9 everywhere, so the chip can route over the block on no layer.
 
-Timing through the SRAMs rests on their typical-only Liberty with a 10% derate, so those figures in the top's views are
-estimates until a characterized memory is available (section Estimates).
+Timing through the SRAMs rests on corner views scaled from their typical-only Liberty (section Estimates), so those
+figures in the top's views are estimates until a characterized memory is available.
 
 Black boxes of the neighbours
 -----------------------------
@@ -307,6 +307,8 @@ Clocks
 
 ``core_clk``, the four ``rx_clk`` and the four ``tx_clk`` must come from one reference. Their phases may differ freely,
 but their FIFOs absorb phase only, so a frequency offset between them eventually overflows or starves a FIFO.
+``rx_clk``\ *i* and ``tx_clk``\ *i* may pause between any two edges and resume at another phase. A paused ``tx_clk``\ *i*
+holds returns back (Interface chapter, section Return path).
 
 The manager launches and samples AXI4-Lite on the rising edge of ``ctl_clk_out``. The forwarded clock keeps running
 through a core reset and stops only when ``core_clk`` stops. Its arrival at the port is balanced to the register file's
@@ -315,9 +317,10 @@ clock, and the budgets above are met against both.
 Resets
 ------
 
-Every reset is active low and asynchronous in assertion, and its release is synchronized inside the block. Functional
-flops have synchronous resets, so the clocks named below must run for the whole minimum length. A reset applied while
-its clocks are stopped has no effect until they run.
+Every reset is active low and may change at any time. Inside the block both its assertion and its release pass a
+two-flop synchronizer in each clock that it reaches, so it acts on the logic only at later edges of that clock, which the
+Interface chapter gives for each port. Functional flops have synchronous resets, so the clocks named below must run for
+the whole minimum length. A reset applied while its clocks are stopped has no effect until they run.
 
 .. list-table::
    :header-rows: 1
@@ -344,10 +347,15 @@ its clocks are stopped has no effect until they run.
      - ``tx_clk``\ *i* and ``core_clk``
 
 At power-up every clock must be running before any reset is released, and every reset is held low together for at least
-its minimum length, which is how the testbench starts each run. ``core_rst_n`` clears the ``ctl_clk`` divider once when
-it takes effect, so the first core reset gives ``ctl_clk`` and ``ctl_clk_out`` a known phase. After power-up each
-reset may be applied alone and in any order. What each does at the ports is given in the Interface chapter and in the
-Architecture chapter's section on resets.
+its minimum length, which is how the testbench starts each run. After power-up each reset may be applied alone and in
+any order. What each does at the ports is given in the Interface chapter and in the Architecture chapter's section on
+resets.
+
+The reset held from power-up does not set the phase of ``ctl_clk`` and ``ctl_clk_out`` against ``core_clk``, which
+depends on the state in which the divider and its reset logic powered up. No register's state is known during a reset
+held low from power-up, so only a core reset that follows a release of ``core_rst_n`` is sure to clear the divider, at
+the third rising ``core_clk`` edge after ``core_rst_n`` falls (Interface chapter, section Clocks, and Architecture
+chapter, section Clocks and modes). That reset sets the phase, and ``ctl_clk`` keeps running through it.
 
 Scan
 ----
@@ -358,7 +366,8 @@ The block has full scan in 20 chains. Chains 0 to 3 belong to the top, and chain
 
 * Each chain inverts its data at every scan flop, because SDFHx1 has only an inverted output.
 * Lockup latches sit wherever a chain passes from one clock tree to another.
-* The reset synchronizers are not scanned, and their outputs are held inactive while ``scan_mode`` is 1.
+* The reset synchronizers are in the chains like every other flop, and their outputs are held inactive while
+  ``scan_mode`` is 1.
 * Capture (``scan_mode`` 1, ``scan_en`` 0) is not a timed mode. Paths between the functional clock domains are timed
   only as asynchronous crossings, so patterns must not rely on a capture across them.
 
@@ -515,10 +524,14 @@ and two neighbours that the router redrew (``make eco-rerouted``).
 Estimates
 ---------
 
-These figures rest on the SRAMs' typical-only Liberty view, which the constraints derate by 10% at every corner, or on
-the specification's allowance for the macros, and are estimates until a characterized memory is available:
+The SRAM macro has a Liberty view at the typical corner only. The build makes a view for each corner from it, with the
+delays and output transitions scaled by the middle of the kit's own spread at that corner and the setup and hold checks
+by the top of it and 10% more. The spread is read off the delay tables of ``BUFx4_ASAP7_75t_R`` against the typical
+corner, 1.26 to 1.59 at the slow corner and 0.68 to 0.78 at the fast one. The constraints derate the macro's delays by a
+further 12%, which covers both ends of the spread. These figures rest on those views, or on the specification's
+allowance for the macros, and are estimates until a characterized memory is available:
 
-* every timing path that starts or ends at an SRAM pin, and the SRAM hold repair (the macros' 50 ps hold),
+* every timing path that starts or ends at an SRAM pin, and the SRAM hold repair (the macros' hold checks),
 * the SRAM clock pins' balance with the registers (58.2 ps at SS, run 042),
 * the SRAMs' 68.3 mW of the power figure and so the top's IR drop.
 

@@ -323,8 +323,7 @@ Ports
      - east
      - chain outputs, low while ``scan_mode`` is 0
 
-Every partition port is registered inside the partition, so each side of the core-side handshakes sees the other one
-cycle late.
+Every partition output comes from a register.
 
 Receive path
 ~~~~~~~~~~~~
@@ -344,8 +343,8 @@ checks each frame as it completes, in this order:
 A flit that arrives while the FIFO is full is dropped. The next flit that is written into the FIFO carries a mark that
 flits were lost before it. When the assembler reads a marked flit, it pulses ``evt_overflow`` once, drops any partly
 assembled frame without a frame error, and then treats the marked flit by the rules above, except that stray flits up to
-the next ``rx_sof`` raise no frame error. The FIFO fills only when the core side reads more slowly than flits arrive,
-which in the chiplet happens only if the top stops taking requests.
+the next ``rx_sof`` raise no frame error. The FIFO fills only when the core side reads more slowly than flits arrive. In
+the bridge that happens only while ``core_clk`` is stopped and the PHY goes on sending.
 
 Each event output pulses for exactly one core cycle per event. Events of different kinds may pulse in the same cycle.
 
@@ -355,27 +354,33 @@ Request handshake
 Good frames wait in a two-entry request buffer. The partition drives ``req_valid`` and the request fields from registers
 and holds them stable until the request is taken. A request is taken at a ``core_clk`` edge at which ``req_valid`` and
 ``req_ready`` are both high at the partition's pins. Each side registers the other's signal and pairs it with its own
-signal of the same cycle, so a ``req_ready`` that meets a cycle without ``req_valid`` takes nothing. While both buffer
-entries are full, the assembler reads flits 0 to 2 of the next frame but holds back the flit that would complete it, and
-the FIFO fills behind it. For a read, ``req_wdata`` carries flits 1 and 2 as received and is
-ignored by the top.
+signal of the same cycle, so a ``req_ready`` that meets a cycle without ``req_valid`` takes nothing. The taken request is
+still shown in the cycle after the take, so ``req_ready`` must be low in that cycle. While both buffer entries are full,
+the assembler reads flits 0 to 2 of the next frame but holds back the next flit, whatever it is, until an entry is free,
+and the FIFO fills behind it. For a read, ``req_wdata`` carries flits 1 and 2 as received and is ignored by the top.
 
 Return handshake and transmit path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ret_ready`` is high while the transmit FIFO has room for a whole frame and both the core side and the transmit side are
-out of reset. A return is taken at a ``core_clk`` edge at which ``ret_valid`` and ``ret_ready`` are both high at the
-partition's pins. The partition builds the return frame, writes its four flits into the transmit FIFO (at least 14 flits
-deep), and the ``tx_clk`` side sends a frame only once all four of its flits are visible there. A frame therefore leaves
-on four consecutive ``tx_clk`` cycles with ``tx_sof`` high on the first. Return frames leave in the order in which they
-were taken. ``ret_ready`` never falls while returns arrive at most once every four core cycles and the transmit side is
-out of reset.
+A return is taken at a ``core_clk`` edge at which ``ret_valid`` and ``ret_ready`` are both high at the partition's pins.
+The framer writes its frame's four flits into the transmit FIFO (at least 14 flits deep) in four consecutive core cycles,
+starting once the FIFO has a free frame slot, and the ``tx_clk`` side sends a frame only once all four of its flits are
+visible there. A frame therefore leaves on four consecutive ``tx_clk`` cycles with ``tx_sof`` high on the first.
+
+A return taken while the framer still holds the previous one, less than four core cycles after it or while that frame
+waits for a free slot, waits in a one-entry hold register and is framed whole after it. Return frames leave in the order
+in which they were taken. ``ret_ready`` is high while the transmit FIFO has room for a whole frame, no return is held,
+and both the core side and the transmit side are out of reset. After a take that fills the hold register, ``ret_ready``
+is low until the held return moves into the framer, and rises at that edge if the FIFO has room. At one return every
+four core cycles no return is ever held, so ``ret_ready`` never falls while returns arrive at most once every four core
+cycles and the transmit side is out of reset.
 
 Resets
 ~~~~~~
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its own clock. A reset is also
-synchronized into the other clock of each FIFO that it touches, so that both pointers restart together.
+Each reset passes a two-flop synchronizer in every clock that it reaches, so it both asserts and releases on edges of
+that clock. A reset is also synchronized into the other clock of each FIFO that it touches, so that both pointers
+restart together.
 
 .. list-table::
    :header-rows: 1
@@ -387,21 +392,25 @@ synchronized into the other clock of each FIFO that it touches, so that both poi
    * - ``rx_rst_n``
      - 10 ``rx_clk`` cycles and 10 ``core_clk`` cycles
      - input register, receive FIFO (both sides), frame being assembled
-     - flits are dropped without an event; requests already in the buffer are kept and still offered
+     - The input register and the FIFO's write side enter reset at the third rising ``rx_clk`` edge after ``rx_rst_n``
+       (or ``core_rst_n``) falls, and the FIFO's read side and the assembler at the third rising ``core_clk`` edge. Flits
+       are dropped without an event. Requests already in the buffer are kept and still offered.
    * - ``tx_rst_n``
      - 10 ``tx_clk`` cycles and 10 ``core_clk`` cycles
      - transmit FIFO (both sides), framer, output register
-     - ``ret_ready`` low from at least one core cycle before the core-side part enters reset until it leaves it;
-       ``tx_valid`` low from the first ``tx_clk`` edge of the reset, so a frame that is leaving is cut short; frames
-       taken but not yet sent are lost
+     - ``ret_ready`` falls at the fifth rising ``core_clk`` edge after ``tx_rst_n`` (or ``core_rst_n``) falls, and the
+       framer enters reset one cycle later. ``ret_ready`` stays low until the framer has left reset. ``tx_valid`` is low
+       after the third rising ``tx_clk`` edge after the fall, so a frame that is leaving is cut short. Frames taken but not
+       yet sent are lost.
    * - ``core_rst_n``
      - 10 ``core_clk`` cycles
      - every core-side register, and both FIFOs through their other sides
      - ``req_valid``, ``ret_ready`` and the event outputs low; flits dropped; ``tx_valid`` low
 
-A reset counts as a frame boundary for the stray-flit rule. A port's ready falls at least one cycle before the logic behind it enters reset, so a transfer at that port completes
-either before the reset or not at all. After ``rx_rst_n`` (and ``core_rst_n``) rise, a flit sampled at the third rising
-``rx_clk`` edge after the rise, or later, is accepted. Earlier flits are dropped.
+A reset counts as a frame boundary for the stray-flit rule. A port's ready falls at least one cycle before the logic
+behind it enters reset, so a transfer at that port completes either before the reset or not at all. After the later of
+``rx_rst_n`` and ``core_rst_n`` rises, a flit sampled at the third rising ``rx_clk`` edge after that rise, or later, is
+accepted. Earlier flits are dropped.
 
 Top
 ---
@@ -542,10 +551,13 @@ Every array output and ``ctl_irq`` come from registers. The command fields are z
 Clocks
 ~~~~~~
 
-``ctl_clk`` is ``core_clk`` divided by two in the top. The divider is cleared once, at the first core cycle of a core
-reset, and then runs freely, so ``ctl_clk`` keeps running through a core reset. The manager and the testbench launch and
-sample AXI4-Lite on the rising edge of ``ctl_clk_out``. In scan shift (``scan_mode`` and ``scan_en`` at 1) every clock
-root inside the bridge takes ``scan_clk``.
+``ctl_clk`` is ``core_clk`` divided by two in the top. A core reset that follows a release of ``core_rst_n`` clears the
+divider once, at the third rising ``core_clk`` edge after ``core_rst_n`` falls (the fourth when the fall lies within a
+flop's setup or hold window of the first edge), so ``ctl_clk_out`` is low after that edge. The divider then runs on, so
+``ctl_clk`` keeps running through a core reset. A core reset held low from power-up does not set the phase of
+``ctl_clk`` against ``core_clk``, which stays unknown until the first core reset after a release of ``core_rst_n``. The
+manager and the testbench launch and sample AXI4-Lite on the rising edge of ``ctl_clk_out``. In scan shift
+(``scan_mode`` and ``scan_en`` at 1) every clock root inside the bridge takes ``scan_clk``.
 
 Accept, issue and array
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -600,24 +612,32 @@ goes to the back of the queue, so a channel's returns leave in the order in whic
 
 The worst read latency, from the last request flit at a partition's PHY pins to the first flit of its return frame at the
 PHY pins, is at most 40 core cycles while the channel's transmit side is out of reset and has not held a return back.
+After it has, the bound applies again once the channel's return queue is empty. Each return slot of the channel that
+brings no new return takes one waiting return off the queue.
 
 Transmit reset and discarded returns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top synchronizes ``tx_rst_n``\ *i* into ``core_clk`` itself. From the cycle in which it sees channel *i*'s transmit
-reset until it has seen the reset released and then sampled ``ret_ready``\ *i* high, the top discards every return of
-channel *i*, both those already queued and those that arrive. A discarded return is never sent, counts once in the
-channel's DISCARD_COUNT, sets its DISCARD bit, and frees its tag. Every accepted read therefore either reaches the
-channel's transmit pins exactly once, is discarded and counted, or is lost inside the partition because the partition had
-taken it before its transmit side entered reset.
+reset until it has seen the reset released and then sampled ``ret_ready``\ *i* high with the channel's return queue
+empty, the top discards every return of channel *i*, both those already queued and those that arrive. A discarded return
+is never sent, counts once in the channel's DISCARD_COUNT, sets its DISCARD bit, and frees its tag. The top discards one
+return per cycle, so with a long queue the discard goes on after the reset until the queue is empty (Ordering chapter,
+rule 6). Every accepted read therefore either reaches the channel's transmit pins exactly once, is discarded and counted,
+or is lost inside the partition because the partition had taken it before its transmit side entered reset.
+
+Unless the channel has held a return back since the rise of ``tx_rst_n``\ *i*, a read of channel *i* that has had no
+return 40 core cycles after the later of its last flit at the PHY pins and the rise of ``tx_rst_n``\ *i* was discarded
+or lost, and its tag is free.
 
 Core reset at the top
 ~~~~~~~~~~~~~~~~~~~~~
 
-A core reset stops new array commands from its first cycle. Writes already on the array port still get their word four
-cycles later, because the write-data pipeline takes the reset five cycles late. Read words that arrive during the reset
-are ignored. The slot counter, busy state, tags in use, return queues, counters and sticky bits are cleared. The register
-file in ``ctl_clk`` is not.
+Array commands may still be issued at the first two rising ``core_clk`` edges after ``core_rst_n`` falls, and none is
+issued at the third or a later edge of the reset. A write issued at one of those two edges still gets its word four
+cycles later, because the write-data pipeline takes the reset five cycles after the rest of the top. Read words that
+arrive during the reset are ignored. The slot counter, busy state, tags in use, return queues, counters and sticky bits
+are cleared. The register file in ``ctl_clk`` is not.
 
 .. list-table:: Reset minimum lengths at the top
    :header-rows: 1
@@ -633,8 +653,9 @@ file in ``ctl_clk`` is not.
    * - ``tx_rst_n``\ *i*
      - 10 ``tx_clk``\ *i* cycles and 10 ``core_clk`` cycles
 
-While ``ctl_rst_n`` is low, ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``, ``axil_rvalid`` and
-``ctl_irq`` are low, and the ready outputs fall at least one ``ctl_clk`` cycle before the register file enters reset.
+``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``, ``axil_rvalid`` and ``ctl_irq`` are low from the
+third rising ``ctl_clk`` edge after ``ctl_rst_n`` falls until the register file has left reset. The ready outputs fall at
+least one ``ctl_clk`` cycle before the register file enters reset (two cycles in this design).
 
 Registers
 ---------
@@ -730,16 +751,25 @@ gives it, and the fields changed from release 1.2 are listed with both values at
      - 0
      - 15:0 returns of channel *c* discarded
 
-RC marks a counter that any write clears, whatever the data and strobes. Counters saturate at 0xFFFF, and bits 31:16
-read zero. ``ctl_irq`` is high while any bit of IRQ_STATUS and the same bit of IRQ_ENABLE are both set. The IRQ_STATUS
-bits are all taken from the sticky bits at the same point, so bit 2 follows a discard and a clear of DISCARD with the same
-timing as bits 0 and 1 follow their own events and clears.
+RC marks a counter that any write clears, whatever the data and strobes. Counters saturate at 0xFFFF. Bits outside the
+listed fields read zero and ignore writes. ``ctl_irq`` is high while any bit of IRQ_STATUS and the same bit of IRQ_ENABLE
+are both set. It rises or falls within four core cycles of the event, clear or IRQ_ENABLE write that changes it. The
+IRQ_STATUS bits are all taken from the sticky bits at the same point, so bit 2 follows a discard and a clear of DISCARD
+with the same timing as bits 0 and 1 follow their own events and clears.
+
+A BUSY_TIME write takes effect at the ``ctl_clk`` edge that raises its ``axil_bvalid``. A request whose tag and bank check
+falls in the core cycle after that edge, or later, loads the new busy time.
 
 Counters and sticky bits live in ``core_clk`` and are read over timed paths, so every one-cycle event is counted. A clear
 reaches them as a strobe that lasts exactly one core cycle. An event in the same core cycle as the clear wins: a counter
 reads 1 afterwards and a sticky bit stays set. The write response is sent after the clear has taken effect. An event in a
-core cycle at least four core cycles before a read's address is taken is included in the value read. The counters and
-sticky bits are cleared by a core reset, and the other registers by ``ctl_rst_n``.
+core cycle at least four core cycles before a read's address is taken is included in the value read. A request's counts
+and sticky bits take their event in the cycle of its tag and bank check, one cycle before its command would be on the
+array port.
+
+The counters and sticky bits are cleared by a core reset, and the other registers by ``ctl_rst_n``. ``ctl_rst_n`` is the
+AXI4-Lite interface reset (ARESETn), so the manager holds its valid outputs low while it is low. A write whose address
+and data were both taken before the readies fell still acts.
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -100,17 +100,23 @@ Rules
 6. **Discard under a tx reset.** The top discards the returns of channel k
    while its synchronized copy of ``tx_rst_n`` is asserted, and after the copy
    releases it goes on discarding until a cycle in which ``ret_ready`` is
-   sampled high. While discarding it presents no return and discards one
-   return per cycle, a new return in its slot and otherwise the oldest waiting
-   one. Each discard clears the in-flight bit, frees the RA entry and is
-   counted.
+   sampled high and the channel's queue is empty. While discarding it presents
+   no return and discards one return per cycle, a new return in its slot and
+   otherwise the oldest waiting one, but never the head while it is out on the
+   return bus. A queue that is longer than the reset therefore keeps the
+   discard going after ``ret_ready`` rises, and no return queued before the
+   reset is sent after it. Each discard clears the in-flight bit, frees the RA
+   entry and is counted.
 
 7. **Ready before reset.** ``ret_ready`` falls at least one cycle before the
-   partition's return register enters reset, so a return transfers either
-   before the reset or not at all.
+   partition's return and hold registers enter reset, so a return transfers
+   either before the reset or not at all.
 
-8. **Core reset.** New commands stop at once, but a command already on
-   ``arr_cmd_*`` in the cycle the reset asserts still reaches the array. The
+8. **Core reset.** The top takes ``core_rst_n`` through a two-flop
+   synchronizer, and the rules count from its copy. New commands stop as soon
+   as the copy asserts, so none is issued at the third or a later rising
+   ``core_clk`` edge after ``core_rst_n`` falls, but a command already on
+   ``arr_cmd_*`` in the cycle the copy asserts still reaches the array. The
    write-data pipe is reset by the AND of the core reset and its own copy
    delayed by 5 cycles, so its reset asserts 5 cycles late and releases
    together with the core reset. Read data that arrives during the reset is
@@ -253,6 +259,19 @@ with the review's fix removed to show that the checks catch them.
     3. The return transfers into logic in reset and is lost without being
        counted.
 
+13. **A discard that ends before the queue is empty** (pipeline model, checked
+    with one channel, tx resets and ``ret_ready`` drops).
+
+    1. A one-cycle drop of ``ret_ready0`` leaves the return of tag 1 waiting.
+    2. In channel 0's next return slot the return of tag 0 queues behind it
+       and tag 1 is presented again. In that cycle the top's copy of
+       ``tx_rst_n0`` asserts.
+    3. The copy lasts three cycles, while tag 1 is out on the return bus and
+       cannot be discarded.
+    4. ``ret_ready0`` rises with the release. The top discards tag 1 and stops
+       discarding at the same edge, and tag 0, queued before the reset, is left
+       to be sent after it.
+
 Decisions in the models
 -----------------------
 
@@ -293,12 +312,13 @@ waiting return stays in a cycle in which a new return is discarded.
 The message model lets a requester learn at once of each read that ends
 without a return: a read discarded under a tx reset, a return lost in the
 partition's transmit FIFO at a tx reset, a read dropped for tag reuse, and
-every read at a core reset. The interface specification has to tell a
-requester when it may use such a tag again. A conflicting read's return is
-made before any later read data, as the fixed slot timing does. A bank's busy
-time may end at any moment. A core reset ends only after the array has
-answered each read issued before it and each staged write word has been sent,
-which is the untimed form of the minimum length.
+every read at a core reset. The Interface chapter (section Transmit reset and
+discarded returns) tells a requester when it may use the tag of a read that
+had no return after a tx reset. A conflicting read's return is made before any
+later read data, as the fixed slot timing does. A bank's busy time may end at
+any moment. A core reset ends only after the array has answered each read
+issued before it and each staged write word has been sent, which is the
+untimed form of the minimum length.
 
 What the models leave out
 -------------------------
@@ -321,7 +341,8 @@ Last run
 --------
 
 All checks passed, and each counterexample was found again. The run of
-``make model`` took 5 minutes 46 seconds with 6 threads (``MODEL_THREADS=6``), compilation included.
+``make model`` took 9 minutes 22 seconds with 4 threads (``MODEL_THREADS=4``),
+compilation included.
 The target fails if a check finds an error, if a counterexample run does not
 stop at its expected error, or if any run takes more than 5 minutes. The
 pipeline model fires three rules per core cycle (frame, link event, clock
@@ -338,50 +359,51 @@ edge), so its state counts include the states between them.
    * - ``pipeline_collide``
      - 2 channels, 2 banks, 2 tags, no resets
      - 7,852,538
-     - 40
+     - 70
    * - ``pipeline_link``
      - 1 channel, tx resets, ``ret_ready`` drops
-     - 1,485,075
-     - 5
+     - 1,498,237
+     - 9
    * - ``pipeline_core``
      - 1 channel, tx and core resets
-     - 1,056,204
-     - 9
+     - 1,062,423
+     - 8
    * - ``pipeline_full_rate``
      - 1 channel, 5 tags, reads, tx resets
-     - 45,768
+     - 46,888
      - 1
    * - ``pipeline_full_rate_pauses``
      - as above, with ``ret_ready`` drops
-     - 1,454,831
-     - 11
+     - 512,333
+     - 4
    * - ``pipeline_reuse``
      - 1 channel, tag rule broken, tag check on
      - 556,532
-     - 2
+     - 3
    * - ``messages_traffic``
      - 2 channels, 1 bank, 2 tags, no resets
      - 218,052
-     - 6
+     - 9
    * - ``messages_transmit``
      - 2 channels, reads, tx resets
      - 1,632,480
-     - 43
+     - 66
    * - ``messages_resets``
      - 1 channel, 2 banks, tx and core resets
      - 502,189
-     - 8
+     - 12
    * - ``messages_reuse``
      - 1 channel, tag rule broken, tag check on
      - 314,711
-     - 4
+     - 6
 
-Each counterexample run stopped at its expected error within 5 seconds,
-except the overwrite run of case 5, which took 36 seconds. The runs use
+Each counterexample run stopped at its expected error within 6 seconds,
+except the overwrite run of case 5, which took 64 seconds. The runs use
 several threads, so a counterexample's trace can differ from run to run, and the
 traces above are ones the models gave. Each passing check
 also confirms that the cases it is about are reached (a conflicting read returned, a
-return waiting and discarded, a reused tag at the issue decision, a write
+return waiting and discarded, a discard that goes on after ``ret_ready`` rises
+until the queue is empty, a reused tag at the issue decision, a write
 reusing its tag in the channel's next slot, a frame loaded in its own slot, and data
 crossing a core reset).
 
@@ -458,3 +480,9 @@ conflicts.
      - Channel 2 reads at full rate, and ``tx_rst_n2`` falls in one of 8
        consecutive cycles around a return, one run each.
      - Each read returns on tx2 or is counted as discarded, once.
+   * - 13
+     - Channel 0 reads at full rate while ``tx_clk0`` is stopped, so that its
+       returns queue at the top, until all 32 tags are in flight. ``tx_clk0``
+       then runs again, and ``tx_rst_n0`` is held low for its minimum length.
+     - No return queued when the top sees the reset leaves on tx0. Each of
+       them is counted once as discarded and its tag is free again.

@@ -48,11 +48,12 @@ MODEL_CHECKS := pipeline_collide pipeline_link pipeline_core pipeline_full_rate 
 # counterexamples, each of which must fail with its own message
 
 held_return_MODEL := mbr_pipeline
-held_return_SET := $(pipeline_full_rate_SET) OLDEST_RETURN_FIRST=false DISCARD_UNTIL_READY=false CHECK_ORDER=false
+held_return_SET := $(pipeline_full_rate_SET) OLDEST_RETURN_FIRST=false DISCARD_UNTIL_READY=false CHECK_ORDER=false \
+  CHECK_DISCARD=false
 held_return_EXPECT := passed over for WAIT_LIMIT cycles
 
 held_return_order_MODEL := mbr_pipeline
-held_return_order_SET := $(pipeline_full_rate_SET) OLDEST_RETURN_FIRST=false DISCARD_UNTIL_READY=false
+held_return_order_SET := $(pipeline_full_rate_SET) OLDEST_RETURN_FIRST=false DISCARD_UNTIL_READY=false CHECK_DISCARD=false
 held_return_order_EXPECT := return overtook an earlier read
 
 discard_only_MODEL := mbr_pipeline
@@ -60,7 +61,7 @@ discard_only_SET := $(pipeline_full_rate_pauses_SET) OLDEST_RETURN_FIRST=false
 discard_only_EXPECT := return overtook an earlier read
 
 oldest_first_only_MODEL := mbr_pipeline
-oldest_first_only_SET := $(pipeline_full_rate_SET) DISCARD_UNTIL_READY=false
+oldest_first_only_SET := $(pipeline_full_rate_SET) DISCARD_UNTIL_READY=false CHECK_DISCARD=false
 oldest_first_only_EXPECT := queued behind too many others
 
 ready_drop_at_full_rate_MODEL := mbr_pipeline
@@ -100,13 +101,17 @@ short_core_reset_MODEL := mbr_pipeline
 short_core_reset_SET := CHANNEL_COUNT=1 FIRST_SLOT=3 BUSY_CYCLES=4 TX_RESETS=false PAUSES=false CORE_RESETS=true CORE_RESET_CYCLES=8
 short_core_reset_EXPECT := read data with no read waiting
 
+discard_until_ready_MODEL := mbr_pipeline
+discard_until_ready_SET := $(pipeline_link_SET) DISCARD_UNTIL_EMPTY=false
+discard_until_ready_EXPECT := outlived the discard
+
 ready_with_reset_MODEL := mbr_messages
 ready_with_reset_SET := $(messages_transmit_SET) READY_BEFORE_RESET=false
 ready_with_reset_EXPECT := transmit side in reset
 
 MODEL_COUNTEREXAMPLES := held_return held_return_order discard_only oldest_first_only \
   ready_drop_at_full_rate tag_reuse tag_reuse_overwrite write_reuse delayed_pipe_reset \
-  unpaired_ready status_lost pipe_reset_at_once short_core_reset ready_with_reset
+  unpaired_ready status_lost pipe_reset_at_once short_core_reset ready_with_reset discard_until_ready
 
 # each run writes NAME.m with its constants set, NAME.c, the verifier and NAME.log
 define model_verifier

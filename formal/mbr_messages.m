@@ -877,8 +877,10 @@ ruleset k: Channel do
     end;
   end;
 
+  -- only with no return of the channel left waiting or out on the bus, so that none outlives the reset
   rule "top stops discarding"
     DISCARD_UNTIL_READY & discard[k] & !reset_seen[k] & ready_seen[k]
+    & queue[k].count = 0 & !presented[k].valid
   ==>
   begin
     discard[k] := false;

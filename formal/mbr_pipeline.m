@@ -29,6 +29,7 @@ const
   -- rules under check
   OLDEST_RETURN_FIRST: true;
   DISCARD_UNTIL_READY: true;
+  DISCARD_UNTIL_EMPTY: true;
   TAG_RULE: true;
   TAG_CHECK: true;
   PAIRED_READY: true;
@@ -37,6 +38,7 @@ const
   LATE_RESET_ENDS_WITH_CORE: true;
   CHECK_ORDER: true;
   CHECK_OWNERSHIP: true;
+  CHECK_DISCARD: true;
   FREE_ENTRIES_UNDEFINED: true;
 
 type
@@ -422,6 +424,8 @@ var
   staged: StagedWrite;
   staged_word: Word;
   popped: boolean;
+  waiting_before: boolean;
+  discarding_before: boolean;
   releasing: boolean;
 begin
   resetting := reset_now | core_reset > 0;
@@ -617,6 +621,8 @@ begin
   -- returns
   for k: Channel do
     popped := false;
+    waiting_before := queue[k].count > 0;
+    discarding_before := discard[k];
 
     if returning[k].valid then
       if returning[k].stage = 3 then
@@ -680,10 +686,16 @@ begin
       waited[k] := waited[k] + 1;
     end;
 
-    if DISCARD_UNTIL_READY then
+    -- the queue is judged as it was before this edge, as the top's flop sees it
+    if DISCARD_UNTIL_READY & DISCARD_UNTIL_EMPTY then
+      discard[k] := link[k].top_reset | (discard[k] & (!ready_now(k) | waiting_before));
+    elsif DISCARD_UNTIL_READY then
       discard[k] := link[k].top_reset | (discard[k] & !ready_now(k));
     else
       discard[k] := link[k].top_reset;
+    end;
+    if discarding_before & !discard[k] & CHECK_DISCARD then
+      assert queue[k].count = 0 "a return waiting at a tx reset outlived the discard";
     end;
   end;
 
@@ -980,6 +992,12 @@ cover "discarding outlasts the top's copy of the tx reset"
   !TX_RESETS
   | exists k: Channel do
       discard[k] & !link[k].top_reset & !link[k].ready
+    end;
+
+cover "discarding goes on after ret_ready rises until the queue is empty"
+  !(TX_RESETS & DISCARD_UNTIL_EMPTY)
+  | exists k: Channel do
+      discard[k] & !link[k].top_reset & link[k].ready & queue[k].count > 0
     end;
 
 cover "a reused tag reaches the issue decision"
