@@ -44,8 +44,13 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # resets
 # each reset only reaches the two-flop reset synchronizers of its domains, so it is bounded
-# to one period instead of being timed to a clock
-set_max_delay 1000 -from [get_ports {core_rst_n rx_rst_n tx_rst_n}]
+# to one period instead of being timed to a clock; the input delays give the synchronizers'
+# data pins a launching clock, rx_rst_n at the budget of the other PHY inputs
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock rx_clk -max 350 [get_ports rx_rst_n]
+set_input_delay -clock rx_clk -min 0 [get_ports rx_rst_n]
+set_input_delay -clock tx_clk 0 [get_ports tx_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n tx_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n tx_rst_n}]
 
 # clock domain crossings

@@ -31,8 +31,6 @@ set_input_delay {*}$shift_outside -min 0 $shift_inputs
 set_output_delay {*}$shift_outside -max 4000 $shift_outputs
 set_output_delay {*}$shift_outside -min 0 $shift_outputs
 
-# resets
-# each reset only reaches the two-flop reset synchronizers of its domains, whose outputs
-# scan_mode holds inactive, so it is bounded to one period of the functional clocks
-set_max_delay 1000 -from [get_ports {core_rst_n rx_rst_n tx_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n rx_rst_n tx_rst_n}]
+# the tester holds every reset inactive while scan_clk shifts, and scan_mode holds the
+# synchronizers' outputs inactive as well
+set_case_analysis 1 [get_ports {core_rst_n rx_rst_n tx_rst_n}]
