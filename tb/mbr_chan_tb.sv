@@ -1,5 +1,5 @@
 module mbr_chan_tb #(
-  parameter int RX_FIFO_DEPTH = 14
+  parameter int RX_FIFO_DEPTH = 12
 );
 
   timeunit 1ps;
