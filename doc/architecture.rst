@@ -453,11 +453,11 @@ inverts its data at each flop.
    * - Partition
      - 4
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 1,388, 1,388, 1,388 and 1,387, one lockup latch on each (stitching report)
+     - 1,391, 1,391, 1,391 and 1,389, one lockup latch on each (stitching report, run 052)
    * - Top
      - 4 of its own, 16 through the partitions
      - ``scan_in[19:0]``, ``scan_out[19:0]``, chains 4\ *i* + 4 to 4\ *i* + 7 through ``u_chan``\ *i*
-     - 787, 787, 787 and 788 in its own chains, one lockup latch on the last (stitching report)
+     - 789, 789, 789 and 788 in its own chains, one lockup latch on the last (stitching report, run 052)
 
 A lockup latch (DLLx1) is inserted wherever a chain passes from one clock tree to another, and no chain ends on the
 first stage of a synchronizer. Every functional flop is a scan flop, the reset synchronizers' included, and their
@@ -470,8 +470,9 @@ Sizing parameter
 ----------------
 
 ``RX_FIFO_DEPTH`` is the partition's only parameter and the one that moves its size most. It may be set to an even value
-from 8 to 14, because a cyclic Gray sequence exists only for an even length. It was planned at 12 and fixed at 14 after a
-trial synthesis at each allowed depth (run 001), because 14 gives the partition nearest the planned 24,000 cells.
+from 8 to 14, because a cyclic Gray sequence exists only for an even length. It is 12, the planned value, which leaves
+room in the partition's 4,850 um² outline goal for the return port's hold register. The table gives the trial synthesis
+at each allowed depth (run 001), before the hold register.
 
 .. list-table::
    :header-rows: 1

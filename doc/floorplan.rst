@@ -7,7 +7,7 @@ sit above the notch's north edge, over the array data pins, and the accept and i
 to the array command pins. The 256-bit buses run from the notch through the SRAM groups, around the inside corner and up
 the west arm to the partitions.
 
-The partition's figures come from its floorplan, pin placement and placement stages (``RX_FIFO_DEPTH`` = 14), and
+The partition's figures come from its floorplan, pin placement and placement stages (``RX_FIFO_DEPTH`` = 12), and
 the top's from its floorplan, placement, clock-tree and routing stages, which place the routed views of that partition.
 Each figure names the report it is read from. Clock arrivals are those of the clock-tree stage on estimated
 wires, track counts are taken on the routed top's track grid, and net counts are estimates. Figures of the kit and
@@ -39,10 +39,11 @@ Kit figures
 Partition outline
 -----------------
 
-The partition is sized for 58% utilization counted with scan flops. The floorplan script sizes the core from the
-synthesized area plus what the scan swap adds, keeps a margin of 1.08 um (four rows) around the core, and makes the die
-height a whole number of M6 strap pitches, so that the four stacked copies share one top grid. The width follows from
-the area.
+The partition is sized for 58% utilization counted with scan flops, within the 4,850 um² outline goal. The floorplan
+script sizes the core from the synthesized area plus what the scan swap adds, keeps a margin of 1.08 um (four rows)
+around the core, and makes the die height a whole number of M6 strap pitches, so that the four stacked copies share one
+top grid. The width follows from the area, and where 58% would take the die past the goal, the width stops at the goal
+and the utilization rises instead.
 
 The strap pitch is 5.376 um, 28 times 0.192 um, which is the least common multiple of the M4 track pitch (0.048 um) and
 the M6 track pitch (0.064 um). Every copy that the top places on the strap grid then keeps its M4 and M6 pins on the
@@ -54,35 +55,31 @@ found no access point on them.
 
    * - Item
      - Figure
-   * - Synthesized area (run 001)
-     - 2,220.9 um²
-   * - Swap of 5,551 flops from DFFHQNx1 to SDFHx1, 0.0729 um² a flop
-     - 404.7 um²
+   * - Synthesized area (run 052)
+     - 2,236.2 um²
+   * - Swap of 5,562 flops from DFFHQNx1 to SDFHx1, 0.0729 um² a flop
+     - 405.5 um²
    * - Area with scan flops
-     - 2,625.6 um²
-   * - Core at 58.0% (floorplan report)
-     - 97.956 by 46.224 um, 1,814 sites by 171 rows (4,522.6 um² of rows)
+     - 2,641.7 um²
+   * - Core (floorplan report), at the outline goal
+     - 98.064 by 46.224 um, 1,816 sites by 171 rows (4,527.6 um² of rows), 58.3%
    * - Die (floorplan report)
-     - 100.116 by 48.384 um (9 strap pitches), 2.07 to 1
+     - 100.224 by 48.384 um (9 strap pitches), 4,849.2 um², 2.07 to 1
    * - Placed, with port buffers and repair (placement report)
-     - 2,772.4 um², 60.9% of the rows without taps and 61.3% with them
+     - 2,788 um², 62% of the rows
 
-A 2:1 core of 4,527 um² would be 47.6 um high. With the margin the die height rounds to 9 strap pitches, 48.384 um,
-the core is 46.224 um high, and the width that gives 58% is 1,814 sites. The die is therefore 2.07 to 1 and not exactly
-2 to 1. The core height is not a whole number of rows, so its 171 rows fill 46.17 um of it. A 2:1 die at 48.384 um
-(96.768 um wide) would place the partition at about 60%, and one at the next lower height, 43.008 um, at about 77%. The
-height stays at 48.384 um for any area with scan flops from about 2,310 to 2,900 um².
+A 2:1 core of 4,555 um² would be 47.7 um high. With the margin the die height rounds to 9 strap pitches, 48.384 um,
+and the core is 46.224 um high. The width that gives 58% is 1,819 sites, a die of 100.386 um and 4,857.1 um², over the
+goal, so the width stops at 1,816 sites and the partition is placed at 58.3%. The die is 2.07 to 1 and not exactly 2 to
+1. The core height is not a whole number of rows, so its 171 rows fill 46.17 um of it. A 2:1 die at 48.384 um (96.768
+um wide) would place the partition at about 61%, and one at the next lower height, 43.008 um, at about 77%. The height
+stays at 48.384 um for any area with scan flops from about 2,310 to 2,900 um².
 
-Release 1.4 changes the partition's RTL for power, and its floorplan follows the new synthesized area: 2,221.8 um² of
-logic and the same 404.7 um² of scan swap give a core of 98.010 by 46.224 um (1,815 sites) at 58.0% and a die of
-100.170 by 48.384 um (4,846.6 um², within the 4,850 um² goal), one site wider than release 1.3's (floorplan report
-of run 051). The top's outline stays as below, so the corridor beside the partitions is 0.054 um narrower, 24.786 um.
-
-The swap adds 404.7 um², 8.9% of the core. An outline sized at 58% from the synthesized netlist alone would therefore be
+The swap adds 405.5 um², 9.0% of the core. An outline sized at 58% from the synthesized netlist alone would therefore be
 placed at about 69%, which is why the core is sized from the area with scan flops. Port buffers and timing repair add
-2.9 points at placement. The rest of the core is left for the clock tree and hold buffers. The placement report reads a
-worst setup slack of +174.5 ps on ``core_clk`` at the slow corner with ideal clocks, on the CRC updates of the framer
-and the assembler.
+3.3 points at placement. The rest of the core is left for the clock tree and hold buffers. The placement report reads a
+worst setup slack of +33.0 ps on ``core_clk`` at the slow corner with ideal clocks, on the return port's inputs into the
+framer's return register.
 
 The first estimate was 24,000 cells and an outline of about 105 by 52.5 um. The synthesized partition has less than
 half that count (run 001), and its planned size is corrected to 11,200 cells (Architecture chapter). Registers take about three quarters of its area, most of them in the two FIFOs and the request
@@ -186,12 +183,12 @@ The stack pitch is 59.136 um, and the stack of 225.792 um is centred in the die'
 ``u_chan0`` at y = 10.752 um and leaves 13.476 um above ``u_chan3``. Every partition's origin is then a multiple of
 0.192 um, so its pins lie on the top's M4 and M6 tracks.
 
-The width is the strip's 4.32 um, the partition's 100.116 um, the corridor's 24.84 um and the notch's 83.97 um, 213.246
+The width is the strip's 4.32 um, the partition's 100.224 um, the corridor's 24.732 um and the notch's 83.97 um, 213.246
 um in all. The partition came out narrower than the planned 105 um, so the corridor is wider than the planned 20 um.
 The strip needs 1.08 um for its wires alone and is 3.24 um wider to hold the port buffers. The die is wider by the
-same amount, to keep the corridor at 24.84 um, and therefore 3.2 um wider than the plan's 210 um.
+same amount, to keep the corridor near 24.8 um, and therefore 3.2 um wider than the plan's 210 um.
 
-The L covers 43,907 um², of which the partitions take 19,376 um² and the eight macros 2,247 um². The top's own cells
+The L covers 43,907 um², of which the partitions take 19,397 um² and the eight macros 2,247 um². The top's own cells
 take 2,771 um² placed, taps included, which is about 12% of the rest, because the outline is set by the partition stack
 and the notch and not by the top's logic. That logic is kept near the inside corner, where its buses meet. The placed
 top has 15,423 cells besides taps and macros, 2,175 of them buffers and delay cells, and 1,048 of those on the nets of
