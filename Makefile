@@ -110,7 +110,7 @@ pictures: build/mbr_chan/final.def build/mbr_top/final.def
 	QT_QPA_PLATFORM=offscreen DEF=build/mbr_top/final.def PNG=doc/images/mbr_top_routed.png \
 	  LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef build/mbr_chan_views/mbr_chan.lef" openroad -exit -no_init scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/grid_picture.py --def build/mbr_top/final.def --bumps build/mbr_top/reports/bumps.txt \
-	  --die 213.246,250.02,129.276,112.05 --macro fakeregfile_128x64=8.36,33.6 --macro mbr_chan=100.170,48.384 \
+	  --die 213.246,250.02,129.276,112.05 --macro fakeregfile_128x64=8.36,33.6 --macro mbr_chan=100.224,48.384 \
 	  --png doc/images/mbr_top_upper_grid.png
 	$(PYTHON_EXE) scripts/spare_picture.py --def build/mbr_top/final.def \
 	  $(foreach flavor,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \

@@ -284,7 +284,7 @@ ir-sweep: $(TOP_DIR)/final.def
 DRC_DRAWS_DIR ?= build/drc_draws
 DRC_SEEDS ?= 1 2 3 4 5 6
 DRC_CORES ?= 6
-DRC_OUTLINE.mbr_chan := 0,0,100.170,48.384
+DRC_OUTLINE.mbr_chan := 0,0,100.224,48.384
 DRC_OUTLINE.mbr_top := 0,0,213.246,250.02
 
 define drc_draws
