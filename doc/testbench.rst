@@ -289,6 +289,23 @@ event probe, so ``make bench-counters`` runs both (``BENCH_COUNTER_RUNS``).
        and second ``ctl_clk_out`` edges of the reset and be low after the third.
      - ctl reset, R3, R5
 
+Partition bench
+---------------
+
+``mbr_chan_tb`` drives one partition at its pins, because the top never offers a channel two returns within four core
+cycles. It drives the return port and ``tx_clk`` and keeps the receive side idle. It decodes every frame on the
+transmit pins and checks it against the Interface chapter: four consecutive flits with ``tx_sof`` on the first, the
+header's opcode, tag and status, data flits zero unless the status is OK, and the CRC-16, which the bench computes from
+its definition (checked against 0x29B1 over "123456789"). Every return taken at an edge with ``ret_valid`` and
+``ret_ready`` high must leave exactly once and in order, and an offer refused while ``ret_ready`` is low carries junk
+fields that must never appear. The runs offer returns 1, 2 and 3 cycles apart, in bursts and at random, with other
+statuses, with ``tx_clk`` at other phases, jittering, slower, faster and stopped long enough that ``ret_ready`` must
+fall. Five stretches at exactly one return every four cycles, with ``tx_clk`` 2, 500 and 998 ps after ``core_clk``, at
+a random phase and with 40 ps of jitter across the core edge, must keep ``ret_ready`` high in every cycle. ``make
+bench-chan`` runs depths 12 and 8 with seeds 1 to 3 in the simulator, and ``make bench-chan-verilator`` the same in
+Verilator (about 0.5 s a run). On release 1.4's RTL every run fails, at the design's assertion on a take into an active
+framer and, where the simulator goes on past it, with wrong data and CRC on the first of two returns one cycle apart.
+
 Power-up states
 ---------------
 
