@@ -67,3 +67,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,ho
 051,2026-12-25,d93d708,mbr_top,first release build,101.1,0.0,15.5,,,2475.7,12299,184.5,7.60,72.527,"clean clone; flat setup with coupling -4.5 ps on the RA read address and hold share 7.60% over 7%; SIGNOFF OPEN on levels; stopped in its release-bar runs"
 051,2026-12-25,5e00e38,mbr_chan,release build,128.0,0.0,10.9,,0,2901.2,11161,116.7,4.02,4.642,"clean clone; SIGNOFF OPEN with --record on the power goal alone (pending), FAIL under --release; 3.890 mW over the whole run"
 051,2026-12-25,5e00e38,mbr_top,release build,120.7,0.0,15.5,,0,2452.7,12299,158.6,6.59,72.490,"clean clone; SIGNOFF OPEN with --record on levels alone; 64.719 mW over the whole run; flat setup with coupling +9.8 ps"
+052,2026-12-25,06d0fef,mbr_top,working tree,115.7,0.0,15.3,,0,2529.6,12558,,,73.049,"repaired RTL and SRAM views; stopped: the partition's flow check failed on five unconstrained reset-synchronizer inputs (CI rehearsal); flat with coupling setup -6.4 ps and hold at FF -6.9 ps"
+052,2026-12-25,48495fa,mbr_chan,make signoff,127.7,0.0,7.1,,0,2964.4,11444,137.7,4.65,4.720,"clean clone; SIGNOFF OPEN on the power goal alone; 3.953 mW over the whole run; hold register, RX_FIFO_DEPTH 12, outline 4849.2 um2"
+052,2026-12-25,48495fa,mbr_top,make signoff,138.8,0.0,15.8,,0,2478.5,12545,132.6,5.45,72.947,"clean clone; SIGNOFF OPEN on levels alone; 65.085 mW over the whole run; flat hold at FF with coupling -0.6 ps, 11 of 12 crosstalk verdicts"
