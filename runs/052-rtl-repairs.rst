@@ -120,7 +120,9 @@ Misses and what was not run
   the top-level bench that sign-off runs never fills. A copy of the RTL with each of them fails all six runs of
   ``make bench-chan``. Coverage misses the same four lines and two branches.
 - ``make power-up-divider`` and ``make xcheck-divider`` fail, as designed (above).
-- Not run on this layout: the hand-off views and their integration check, ``signoff run --release``, DRC draws
+- ``make handoff handoff-check test-handoff-check`` ran in the same clone after the target: 130 checks passed,
+  boundary slacks within 0.88 ps of the top's own, and each damaged copy caught.
+- Not run on this layout: ``signoff run --release``, DRC draws
   beyond the sign-off runs' own (36 of 55 windows at the partition, 115 of 572 at the top), and ``make model`` after
   its commit (it ran in the working tree on the same models: 10 checks pass, 15 counterexamples stop at their error).
 
