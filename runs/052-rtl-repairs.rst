@@ -122,8 +122,10 @@ Misses and what was not run
 - ``make power-up-divider`` and ``make xcheck-divider`` fail, as designed (above).
 - ``make handoff handoff-check test-handoff-check`` ran in the same clone after the target: 130 checks passed,
   boundary slacks within 0.88 ps of the top's own, and each damaged copy caught.
-- Not run on this layout: ``signoff run --release``, DRC draws
-  beyond the sign-off runs' own (36 of 55 windows at the partition, 115 of 572 at the top), and ``make model`` after
+- ``signoff run --release`` in the same clone: the partition SIGNOFF FAIL (28 passed, failed: goals), the top
+  SIGNOFF FAIL (29 passed, failed: levels), because the partition's power goal is open.
+- ``make drc-draws-mbr_chan`` with seeds 1 and 2: at least 50 of the partition's 55 windows judged, no marker.
+- Not run on this layout: DRC draws at the top beyond its sign-off run's own (115 of 572 windows), and ``make model`` after
   its commit (it ran in the working tree on the same models: 10 checks pass, 15 counterexamples stop at their error).
 
 The flat check's hold lines of the receive clocks at FF (``build/checks/xtalk_timing.flat.FF.txt``):
