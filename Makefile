@@ -28,7 +28,7 @@ define signoff_steps
 	$(MAKE) --no-print-directory ir-sweep > build/ir_sweep.log 2>&1 & sweep=$$!; \
 	$(SIGNOFF) run signoff/mbr_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory -k check-flat check-xtalk check-clocks check-cells test-checks test-check-flat-edges || status=1; \
-	$(MAKE) --no-print-directory -k scan-mbr_chan scan-mbr_top scan-mbr_chan-final scan-mbr_top-final xcheck || status=1; \
+	$(MAKE) --no-print-directory -k scan-mbr_chan scan-mbr_top scan-mbr_chan-final scan-mbr_top-final xcheck xcheck-core-reset || status=1; \
 	$(MAKE) --no-print-directory -k worst-paths spare-cells || status=1; \
 	$(MAKE) --no-print-directory -k bench bench-chan test-bench-faults bench-mutants || status=1; \
 	$(MAKE) --no-print-directory -k power-window power-whole test-power-top || status=1;
@@ -70,7 +70,7 @@ handoff: handoff-views handoff-black-boxes
 # continuous integration: every step runs, its log in build/ci, and the target fails if any did
 CI_STEPS := signoff-mbr_chan:ci-signoff-mbr_chan signoff-mbr_top:ci-signoff-mbr_top flow-mbr_chan:ci-mbr_chan \
   early-mbr_chan:ci-early-mbr_chan early-mbr_top:ci-early-mbr_top check-floorplan:ci-check-floorplan \
-  checks-fail-once:test-checks scan-shift:scan-mbr_chan+scan-mbr_top xcheck:xcheck bench-starts:bench-starts \
+  checks-fail-once:test-checks scan-shift:scan-mbr_chan+scan-mbr_top xcheck:xcheck+xcheck-core-reset bench-starts:bench-starts \
   bench-proofs:bench-proofs bench-counters:bench-counters bench-rules:bench+bench-chan+test-bench-faults+bench-mutants \
   power-window:power-window
 

@@ -291,9 +291,10 @@ synchronizer. It is cleared once in a core reset, at the first edge at which tha
 freely through the rest of the reset. ``ctl_clk`` therefore keeps running during a core reset, and the register file can
 take its own synchronous reset at any time. A flag, ``reset_seen``, holds the reset copy of the cycle before and so
 tells the first edge of the reset from the later ones. The clear needs ``reset_seen`` low, which it is only after a
-period out of reset. No register's state is known during a reset held low from power-up, so the logic cannot tell that
-reset from a later reset of every domain, and a divider cleared from every power-up state would also stop in every later
-core reset, against the rule that ``ctl_clk`` keeps running through it. The reset held from power-up therefore does not
+period out of reset. In a reset held from power-up every synchronizer and every flop with a synchronous reset is known
+from the third edge, but no register can tell the first cycles of that reset from its later cycles, where
+``reset_seen`` holds the state it powered up in. A divider cleared from every power-up state would therefore also be
+cleared in every later cycle of a core reset and stop, against the rule that ``ctl_clk`` keeps running through it. The reset held from power-up therefore does not
 set the phase of ``ctl_clk``, and the first core reset that follows a release of ``core_rst_n`` does. The ``ctl_clk``
 root is a buffer after the divider register, where the generated clock is defined, followed by the domain's clock
 multiplexer. The same root drives ``ctl_clk_out`` through a buffer, so that the manager and the testbench launch and

@@ -47,8 +47,9 @@ levels at commit 1425f1b; run numbers are those of the runs table.
        release of ``core_rst_n``, and then runs free.
      - bench ``axil`` (AXI4-Lite outputs low in a ctl reset taken with the core reset) and ``ctl_reset_edge`` (low
        exactly from the third ``ctl_clk`` edge of a ctl reset); ``make xcheck``, no control output unknown after reset,
-       with the divider started from random two-state values; ``make xcheck-divider`` (divider unknown at power-up)
-       and ``make power-up-divider`` (``reset_seen`` set at power-up) fail, listed misses (row R32)
+       with the divider started from random two-state values; ``make xcheck-core-reset``, every register unknown at
+       power-up and a core reset after the power-up reset, no control output unknown; ``make xcheck-divider`` (no
+       such core reset) and ``make power-up-divider`` (``reset_seen`` set at power-up) fail (row R32)
    * - R4
      - major
      - A write is issued and ``core_rst_n`` falls before its data cycle, 4 cycles later. The cleared data pipeline leaves
@@ -301,10 +302,13 @@ levels at commit 1425f1b; run numbers are those of the runs table.
      - major
      - A part whose ``reset_seen`` powers up set skips the divider's clear in the reset held from power-up, so
        ``ctl_clk``'s phase against ``core_clk`` is the one it powered up in.
-     - None possible within the rules. No register's state is known in a reset held low from power-up, so that reset
-       cannot be told from a later reset of every domain, in which ``ctl_clk`` must keep running. The phase is set by
-       the first core reset that follows a release (Interface chapter, section Clocks).
-     - ``make power-up-divider`` and ``make xcheck-divider`` fail, listed in ``signoff/pending``
+     - None possible within the rules. No register can tell the first cycles of a reset held from power-up from its
+       later cycles, so a clear in that reset would also stop ``ctl_clk`` in every later cycle of a core reset, in
+       which it must keep running. The phase is set by the first core reset that follows a release (Interface
+       chapter, section Clocks).
+     - ``make xcheck-core-reset``: after a power-up followed by a core reset no control output is unknown (passes).
+       ``make xcheck-divider``, without that core reset, fails; ``make power-up-divider`` checks for a clear in the
+       reset held from power-up, which the Interface chapter does not promise, and fails
    * - R33
      - major
      - A reset that falls inside a clock cycle reaches, through its asynchronously asserted copy, the data inputs of

@@ -352,10 +352,14 @@ any order. What each does at the ports is given in the Interface chapter and in 
 resets.
 
 The reset held from power-up does not set the phase of ``ctl_clk`` and ``ctl_clk_out`` against ``core_clk``, which
-depends on the state in which the divider and its reset logic powered up. No register's state is known during a reset
-held low from power-up, so only a core reset that follows a release of ``core_rst_n`` is sure to clear the divider, at
-the third rising ``core_clk`` edge after ``core_rst_n`` falls (Interface chapter, section Clocks, and Architecture
-chapter, section Clocks and modes). That reset sets the phase, and ``ctl_clk`` keeps running through it.
+depends on the state in which the divider and its reset logic powered up. Each reset synchronizer holds its reset from
+its second edge whatever state it powered up in, and every flop with a synchronous reset is known from the third, but
+the divider is cleared only in the first cycles of a core reset, and no register can tell the first cycles of a reset
+held from power-up from its later cycles. Only a core reset that follows a release of ``core_rst_n`` is sure to clear
+the divider, at the third rising ``core_clk`` edge after ``core_rst_n`` falls (Interface chapter, section Clocks, and
+Architecture chapter, section Clocks and modes). That reset sets the phase, and ``ctl_clk`` keeps running through it.
+After a power-up followed by such a core reset no control output is unknown (Testbench chapter, section Power-up
+states).
 
 Scan
 ----

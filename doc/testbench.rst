@@ -315,10 +315,21 @@ reset at the third. The bench judges nothing until the power-up reset is release
 while their reset is low and start one cycle after it. After the power-up reset every run reads ID, BUSY_TIME and
 IRQ_ENABLE, which must hold their reset values.
 
-``make bench`` starts the ``ctl_clk`` divider (``mbr_ctl_clock``) from random two-state values. Its one clear waits for
-``reset_seen``, a register without a reset, and no register's state is known during a reset held low from power-up, so
-the divider's phase is free after it and a four-state divider stays unknown. ``make xcheck-divider`` and ``make
-power-up-divider`` (``tests/tests.mk``) show this and fail, as listed under Not checked.
+``make bench`` starts the ``ctl_clk`` divider (``mbr_ctl_clock``) from random two-state values. The divider is
+cleared only in the first cycles of a core reset, which ``reset_seen`` marks, and no register can tell the first cycles
+of a reset held from power-up from its later cycles. The reset held from power-up therefore leaves the divider's phase
+free, and in four states the divider stays unknown until the first core reset after a release of ``core_rst_n``.
+
+``make xcheck-core-reset`` (``tests/tests.mk``) runs the four-state check with every register unknown at power-up and
+no module given two-state values: every reset low for its minimum length from time 0 and then released, a core reset
+of 16 core cycles 12 core cycles later, ``ctl_rst_n`` low from the fourth core cycle of that reset until 12 core cycles
+after its end, then a write of IRQ_ENABLE and a read of ID. ``ctl_clk_out`` is known from the third ``core_clk`` edge
+of the core reset, every other control output from its end, and ``axil_rdata``, a data output, from the read. It
+passes, and fails on a copy of ``mbr_ctl_clock`` whose divider is never cleared. The run drives no traffic on the
+channels. ``make xcheck-divider`` is the same check without that core reset: ``ctl_clk_out`` and the ``ctl_clk``
+domain's outputs stay unknown to its end, and it fails. ``make power-up-divider`` starts ``reset_seen`` set and checks
+for a clear of the divider in the reset held from power-up, which the Interface chapter does not promise, and fails.
+Both are listed under Not checked.
 
 ``make bench-starts`` runs ``reset_min``, ``reset_alone``, ``tx_reset``, ``write_reset`` and ``handshake_reset`` again
 from other power-up states: the whole bridge from random values and from all ones in the simulator, and from three
@@ -514,14 +525,16 @@ These checks fail and stay listed until the design or the bench changes:
    * - Target
      - Result
    * - ``make power-up-divider``
-     - From ``reset_seen`` set, the core reset synchronizer low and every reset low from time 0, ``ctl_clk_out`` is
-       high after the third ``core_clk`` edge when the divider powers up low, because the divider is never cleared. With
-       the divider powered up high it is low there by chance. The target fails.
+     - Checks for a clear of the divider in the reset held from power-up, which the Interface chapter does not
+       promise. From ``reset_seen`` set, the core reset synchronizer low and every reset low from time 0,
+       ``ctl_clk_out`` is high after the third ``core_clk`` edge when the divider powers up low; with the divider
+       powered up high it is low there by chance. The target fails.
    * - ``make xcheck-divider``
-     - The four-state check with the divider unknown at power-up: ``ctl_clk_out``, ``axil_awready``, ``axil_wready``,
-       ``axil_bvalid``, ``axil_bresp[1]``, ``axil_arready``, ``axil_rvalid``, ``axil_rresp[1]`` and ``ctl_irq`` are
-       unknown from 0 ns to the end of the run, and ``ctl_rst_n`` is released after 16 core cycles because
-       ``ctl_clk_out`` never toggles. The target fails.
+     - The four-state check with the divider unknown at power-up and no core reset after the power-up reset:
+       ``ctl_clk_out``, ``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_bresp[1]``, ``axil_arready``,
+       ``axil_rvalid``, ``axil_rresp[1]`` and ``ctl_irq`` are unknown from 0 ns to the end of the run (80 ns), and
+       ``ctl_rst_n`` is released after 16 core cycles because ``ctl_clk_out`` never toggles. The target fails; with
+       that core reset (``make xcheck-core-reset``) no control output is unknown.
    * - ``make bench-starts``
      - 15 of the 20 Verilator runs stop at the receive FIFO's pointer assertions in the first two edges (see Power-up
        states). The 10 simulator runs pass.
@@ -538,8 +551,9 @@ gate and clock mux wrappers place, where the kit keeps them. ``make bench-starts
 power-up states, and ``make bench-proofs`` runs the proofs (about six minutes in all). ``make bench-counters`` builds
 the bench in Verilator with the event probe and runs ``saturation_long`` and ``event_timing``. ``make
 test-bench-faults`` runs the faults of the last table above, with a build of its own for each. Logs are written to
-``build/tb`` and ``build/proofs``, and those of the faults to ``build/tb/faults``. ``make xcheck-divider`` and ``make
-power-up-divider`` are rules of ``tests/tests.mk`` beside ``make xcheck``, and write to ``build/xcheck``.
+``build/tb`` and ``build/proofs``, and those of the faults to ``build/tb/faults``. ``make xcheck-core-reset``, ``make
+xcheck-divider`` and ``make power-up-divider`` are rules of ``tests/tests.mk`` beside ``make xcheck``, and write to
+``build/xcheck``.
 
 Measured with ``THREADS=4`` while other jobs shared the machine, the twelve runs of the design's list took 12.4 s
 together in Verilator and ``saturation`` 11.8 s:

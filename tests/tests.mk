@@ -150,8 +150,9 @@ xcheck: $(XCHECK_RTL) tests/xcheck/mbr_top_xcheck_tb.sv
 	grep '^XCHECK' $(XCHECK_DIR)/xcheck.log; \
 	[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
-# The same check with the ctl_clk divider unknown at power-up like every other register. Its one clear waits for
-# reset_seen, a register without a reset, so the divider stays unknown, and this target fails (a listed miss).
+# The same check with the ctl_clk divider unknown at power-up like every other register. The divider is cleared only
+# in the first cycles of a core reset after a release, and the run has none after the power-up reset, so the divider
+# stays unknown and this target fails (a listed miss).
 .PHONY: xcheck-divider
 xcheck-divider: $(XCHECK_RTL) tests/xcheck/mbr_top_xcheck_tb.sv
 	@mkdir -p $(XCHECK_DIR)
@@ -161,9 +162,22 @@ xcheck-divider: $(XCHECK_RTL) tests/xcheck/mbr_top_xcheck_tb.sv
 	grep '^XCHECK' $(XCHECK_DIR)/xcheck_divider.log; \
 	[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck_divider.log
 
-# The divider from the power-up state that skips its clear (reset_seen set, the core reset synchronizer low), with
-# the divider low and high, and every reset low from time 0. ctl_clk_out must be low after the third core_clk edge.
-# With the divider low it is high there, so this target fails (a listed miss).
+# The same four-state run, the divider unknown like every other register, with a core reset after the power-up
+# reset's release and a ctl reset within it, then a register write and read: ctl_clk_out is judged from the third
+# core_clk edge of that core reset and every control output from its end.
+.PHONY: xcheck-core-reset
+xcheck-core-reset: $(XCHECK_RTL) tests/xcheck/mbr_top_xcheck_tb.sv
+	@mkdir -p $(XCHECK_DIR)
+	@$(SIM) --timescale 1ns/1ps $(XCHECK_CELLS) $(XCHECK_RTL) tests/xcheck/mbr_top_xcheck_tb.sv --top mbr_top_xcheck_tb \
+	  +core_reset > $(XCHECK_DIR)/xcheck_core_reset.log 2>&1; \
+	status=$$?; \
+	grep '^XCHECK' $(XCHECK_DIR)/xcheck_core_reset.log; \
+	[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck_core_reset.log
+
+# A clear of the divider in the reset held from power-up, which the Interface chapter does not promise: from the
+# power-up state that skips it (reset_seen set, the core reset synchronizer low), with the divider low and high, and
+# every reset low from time 0, ctl_clk_out must be low after the third core_clk edge. With the divider low it is high
+# there, so this target fails (listed).
 .PHONY: power-up-divider
 power-up-divider: $(XCHECK_RTL) tests/xcheck/mbr_top_power_up_tb.sv
 	@mkdir -p $(XCHECK_DIR)

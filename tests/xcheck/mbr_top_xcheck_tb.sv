@@ -27,6 +27,13 @@ module mbr_top_xcheck_tb;
   logic       ctl_irq;
   logic       ctl_clk_out;
   logic [19:0] scan_out;
+  logic       axil_awvalid = 1'b0;
+  logic       axil_wvalid = 1'b0;
+  logic       axil_arvalid = 1'b0;
+  logic [11:0] axil_awaddr = '0;
+  logic [11:0] axil_araddr = '0;
+  logic [31:0] axil_wdata = '0;
+  logic [31:0] axil_rdata;
 
   logic [CONTROLS-1:0] controls;
   string names [CONTROLS];
@@ -107,22 +114,22 @@ module mbr_top_xcheck_tb;
     .arr_wdata     (),
     .arr_rvalid    (1'b0),
     .arr_rdata     ('0),
-    .axil_awvalid  (1'b0),
+    .axil_awvalid  (axil_awvalid),
     .axil_awready  (axil_awready),
-    .axil_awaddr   ('0),
-    .axil_wvalid   (1'b0),
+    .axil_awaddr   (axil_awaddr),
+    .axil_wvalid   (axil_wvalid),
     .axil_wready   (axil_wready),
-    .axil_wdata    ('0),
-    .axil_wstrb    ('0),
+    .axil_wdata    (axil_wdata),
+    .axil_wstrb    (4'hF),
     .axil_bvalid   (axil_bvalid),
     .axil_bready   (1'b1),
     .axil_bresp    (axil_bresp),
-    .axil_arvalid  (1'b0),
+    .axil_arvalid  (axil_arvalid),
     .axil_arready  (axil_arready),
-    .axil_araddr   ('0),
+    .axil_araddr   (axil_araddr),
     .axil_rvalid   (axil_rvalid),
     .axil_rready   (1'b1),
-    .axil_rdata    (),
+    .axil_rdata    (axil_rdata),
     .axil_rresp    (axil_rresp),
     .ctl_irq       (ctl_irq),
     .ctl_clk_out   (ctl_clk_out),
@@ -171,6 +178,9 @@ module mbr_top_xcheck_tb;
   // sampled every 100 ps from time 0 and judged once the last reset is released; a name is reported once, with the
   // time from which it has been unknown
   real unknown_from [CONTROLS];
+  // with +core_reset, ctl_clk_out is judged from the third core_clk edge of the later core reset
+  bit checking_ctl_clk;
+  localparam int CTL_CLK_BIT = 20;
 
   initial begin
     bit reported [CONTROLS];
@@ -182,7 +192,8 @@ module mbr_top_xcheck_tb;
         end else if (unknown_from[bit_index] < 0.0) begin
           unknown_from[bit_index] = $realtime;
         end
-        if (checking && $isunknown(controls[bit_index]) && !reported[bit_index]) begin
+        if ((checking || (checking_ctl_clk && bit_index == CTL_CLK_BIT)) && $isunknown(controls[bit_index]) &&
+            !reported[bit_index]) begin
           reported[bit_index] = 1;
           errors++;
           $display("XCHECK FAIL %s is %b at %0.1f ns, unknown from %0.1f ns", names[bit_index], controls[bit_index],
@@ -255,8 +266,14 @@ module mbr_top_xcheck_tb;
       join_none
     end
     wait fork;
-    checking = 1;
     $display("XCHECK resets released by %0.1f ns", $realtime);
+    if ($test$plusargs("core_reset")) begin
+      core_reset_after_power_up();
+      checking = 1;
+      register_accesses();
+    end else begin
+      checking = 1;
+    end
 
     repeat (CYCLES_AFTER_RESET) @(posedge core_clk);
     #0.5;
@@ -275,11 +292,104 @@ module mbr_top_xcheck_tb;
     $finish;
   end
 
-  // a clock that never starts would leave a reset low for ever
+  // +core_reset: 12 core cycles after the releases, core_rst_n is low for 16 core cycles, and ctl_rst_n from the
+  // fourth core cycle of that reset until 12 core cycles after its end; ctl_clk_out is judged from the third core_clk
+  // edge of that reset, and every control output from its end
+  task automatic core_reset_after_power_up();
+    real core_from;
+    real ctl_from;
+    repeat (12) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_from = $realtime;
+    fork
+      begin
+        repeat (3) @(posedge core_clk);
+        #0.05;
+        checking_ctl_clk = 1;
+      end
+      begin
+        repeat (3) @(posedge core_clk);
+        @(negedge core_clk);
+        ctl_rst_n = 1'b0;
+        ctl_from = $realtime;
+      end
+    join
+    while ($realtime < core_from + 16.0) begin
+      @(negedge core_clk);
+    end
+    core_rst_n = 1'b1;
+    $display("XCHECK core_rst_n low from %0.1f to %0.1f ns", core_from, $realtime);
+    fork
+      begin
+        repeat (12) @(posedge core_clk);
+        @(negedge core_clk);
+        ctl_rst_n = 1'b1;
+        $display("XCHECK ctl_rst_n low from %0.1f to %0.1f ns", ctl_from, $realtime);
+      end
+    join_none
+  endtask
+
+  // a write of IRQ_ENABLE and a read of ID once ctl_rst_n is high, on ctl_clk_out
+  task automatic register_accesses();
+    logic [31:0] data;
+    wait (ctl_rst_n === 1'b1);
+    repeat (2) @(posedge ctl_clk_out);
+    @(negedge ctl_clk_out);
+    axil_awaddr = 12'h008;
+    axil_awvalid = 1'b1;
+    axil_wdata = 32'h3;
+    axil_wvalid = 1'b1;
+    fork
+      begin
+        do @(posedge ctl_clk_out); while (axil_awready !== 1'b1);
+        @(negedge ctl_clk_out);
+        axil_awvalid = 1'b0;
+      end
+      begin
+        do @(posedge ctl_clk_out); while (axil_wready !== 1'b1);
+        @(negedge ctl_clk_out);
+        axil_wvalid = 1'b0;
+      end
+    join
+    do @(posedge ctl_clk_out); while (axil_bvalid !== 1'b1);
+    @(negedge ctl_clk_out);
+    axil_araddr = 12'h000;
+    axil_arvalid = 1'b1;
+    do @(posedge ctl_clk_out); while (axil_arready !== 1'b1);
+    @(negedge ctl_clk_out);
+    axil_arvalid = 1'b0;
+    do @(posedge ctl_clk_out); while (axil_rvalid !== 1'b1);
+    data = axil_rdata;
+    $display("XCHECK read of ID gave %h at %0.1f ns", data, $realtime);
+    if (data !== 32'h4D425202) begin
+      errors++;
+      $display("XCHECK FAIL read of ID gave %h", data);
+    end
+  endtask
+
+  // the time from which axil_rdata, a data output, has been known
+  real rdata_known_from = -1.0;
+  always @(axil_rdata) begin
+    if ($isunknown(axil_rdata)) begin
+      rdata_known_from = -1.0;
+    end else if (rdata_known_from < 0.0) begin
+      rdata_known_from = $realtime;
+    end
+  end
+  final begin
+    if (rdata_known_from >= 0.0) begin
+      $display("XCHECK axil_rdata known from %0.1f ns", rdata_known_from);
+    end else begin
+      $display("XCHECK axil_rdata unknown at the end");
+    end
+  end
+
+  // a clock that never starts would leave a reset low for ever, and a register access could wait for ever
   initial begin
     #1000;
-    $display("XCHECK FAIL resets not released within 1000 ns");
-    $error("resets not released");
+    $display("XCHECK FAIL run not finished within 1000 ns");
+    $error("run not finished");
     $finish;
   end
 
