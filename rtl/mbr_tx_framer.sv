@@ -64,7 +64,11 @@ module mbr_tx_framer (
     end
   end
 
-  // hold register
+  // Hold register. It is loaded only while it is empty, when the select below passes the return at the pins, so it
+  // takes that select's output: the select, and the hold delay that its inputs need, serve both registers.
+  (* keep *) logic [1:0]   load_status;
+  (* keep *) logic [4:0]   load_tag;
+  (* keep *) logic [255:0] load_rdata;
   logic         hold_clk;
   logic [1:0]   hold_status;
   logic [4:0]   hold_tag;
@@ -78,9 +82,9 @@ module mbr_tx_framer (
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_status <= ret_status;
-    hold_tag <= ret_tag;
-    hold_rdata <= ret_rdata;
+    hold_status <= load_status;
+    hold_tag <= load_tag;
+    hold_rdata <= load_rdata;
   end
 
   // return register; the low half takes the high half after flit 1 is written, so that both data
@@ -88,9 +92,6 @@ module mbr_tx_framer (
   logic         shift;
   logic         capture_clk;
   logic         low_clk;
-  logic [1:0]   load_status;
-  logic [4:0]   load_tag;
-  logic [255:0] load_rdata;
   logic [1:0]   status;
   logic [4:0]   tag;
   logic         word_ok;
