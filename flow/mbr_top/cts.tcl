@@ -333,6 +333,21 @@ foreach pin [get_pins u_chan*/scan_in*] {
   }
 }
 set_dont_touch $scan_delays
+
+# PHY receive inputs of the partitions
+# Flat timing with the layout tool's coupling terms reads the receive input registers' hold 40 to
+# 45 ps worse than without them (run 052: 42.1 ps to -0.6 ps on u_chan2's rx_data[117], 10.3 ps
+# on average over the channel's 128 data bits), most of it in the partition's weak input cell and
+# in the register's hold time, which the partitions' views carry no coupling for. The top on the
+# views reads at least 38.8 ps there and repair adds nothing, so each receive input of each
+# partition keeps a delay cell of its own, about 25 ps at the fast corner. Those paths keep over
+# 300 ps of setup.
+set rx_delays {}
+foreach pin [get_pins {u_chan*/rx_data[*] u_chan*/rx_valid u_chan*/rx_sof}] {
+  lappend rx_delays [insert_buffer -load_pins $pin -buffer_cell HB2xp67_ASAP7_75t_R -buffer_name rx_hold \
+    -net_name rx_hold]
+}
+set_dont_touch $rx_delays
 set hold_area [expr {[cell_area] - $area_before_hold}]
 detailed_placement
 check_placement
