@@ -557,7 +557,7 @@ with coupling takes up to 45 ps more of the top's paths into the SRAMs and 80 to
 than the top on its partitions' views: hold repair, which takes no setup slack below zero, had put a 64 ps delay cell
 on the RA read address (record 051). The rx
 inputs of the partition are padded by the partition's own hold repair, because its PHY budgets count from the clock at the pin.
-Each of them (``rx_data``, ``rx_valid`` and ``rx_sof`` of every copy, 520 pins) also gets one HB2xp67 delay cell at
+Each of them (``rx_data``, ``rx_valid`` and ``rx_sof`` of every copy, 520 pins) also gets one HB1xp67 delay cell at
 the top after the clock tree: flat timing with the layout tool's coupling terms reads the receive input registers' hold
 40 to 45 ps worse than without them, in the partition's input cell and in the register's hold time, which the
 partition's views carry no coupling for, so the top on the views sees nothing to repair there (record 053).

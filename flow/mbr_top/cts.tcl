@@ -70,7 +70,10 @@ estimate_parasitics -placement
 # The trees are levelled by hand below, so no tree is made to wait for another. A slew aim of
 # 60 ps at the slow corner, in place of the libraries' 37.5, takes two levels off the core tree
 # (391 against 436 ps of insertion there) and keeps the typical corner's clock slew under 60 ps.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+# The tree is built of BUFx8 and BUFx12 alone: with BUFx4 among them, one placement got BUFx4
+# repeaters on the trunk's 100 um runs to the north registers, 107 ps a stage, and the top's
+# registers came out at 480 to 498 ps against 366 to 405 ps without them.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -max_skew 40 -max_slew 60 -no_tree_balance
 
 # a gated clock of a few registers gets a buffer, so that sign-off sees a built tree
@@ -340,11 +343,12 @@ set_dont_touch $scan_delays
 # on average over the channel's 128 data bits), most of it in the partition's weak input cell and
 # in the register's hold time, which the partitions' views carry no coupling for. The top on the
 # views reads at least 38.8 ps there and repair adds nothing, so each receive input of each
-# partition keeps a delay cell of its own, about 25 ps at the fast corner. Those paths keep over
-# 300 ps of setup.
+# partition keeps a delay cell of its own. Those paths keep over 300 ps of setup. The cell is the
+# smallest delay cell, an HB1xp67 (30.3 um2 for the 520): with HB2xp67 (37.9 um2) the top's hold
+# share read 7.17% against its 7% bar.
 set rx_delays {}
 foreach pin [get_pins {u_chan*/rx_data[*] u_chan*/rx_valid u_chan*/rx_sof}] {
-  lappend rx_delays [insert_buffer -load_pins $pin -buffer_cell HB2xp67_ASAP7_75t_R -buffer_name rx_hold \
+  lappend rx_delays [insert_buffer -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_R -buffer_name rx_hold \
     -net_name rx_hold]
 }
 set_dont_touch $rx_delays
