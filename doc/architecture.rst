@@ -454,11 +454,11 @@ inverts its data at each flop.
    * - Partition
      - 4
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 1,391, 1,391, 1,391 and 1,389, one lockup latch on each (stitching report, run 052)
+     - 1,391, 1,391, 1,391 and 1,389, one lockup latch on each (stitching report, run 053)
    * - Top
      - 4 of its own, 16 through the partitions
      - ``scan_in[19:0]``, ``scan_out[19:0]``, chains 4\ *i* + 4 to 4\ *i* + 7 through ``u_chan``\ *i*
-     - 789, 789, 789 and 788 in its own chains, one lockup latch on the last (stitching report, run 052)
+     - 789, 789, 789 and 788 in its own chains, one lockup latch on the last (stitching report, run 053)
 
 A lockup latch (DLLx1) is inserted wherever a chain passes from one clock tree to another, and no chain ends on the
 first stage of a synchronizer. Every functional flop is a scan flop, the reset synchronizers' included, and their

@@ -55,22 +55,22 @@ found no access point on them.
 
    * - Item
      - Figure
-   * - Synthesized area (run 052)
-     - 2,236.2 um²
+   * - Synthesized area (run 053)
+     - 2,244.3 um²
    * - Swap of 5,562 flops from DFFHQNx1 to SDFHx1, 0.0729 um² a flop
      - 405.5 um²
    * - Area with scan flops
-     - 2,641.7 um²
+     - 2,649.8 um²
    * - Core (floorplan report), at the outline goal
-     - 98.064 by 46.224 um, 1,816 sites by 171 rows (4,527.6 um² of rows), 58.3%
+     - 98.064 by 46.224 um, 1,816 sites by 171 rows (4,527.6 um² of rows), 58.5%
    * - Die (floorplan report)
      - 100.224 by 48.384 um (9 strap pitches), 4,849.2 um², 2.07 to 1
    * - Placed, with port buffers and repair (placement report)
      - 2,788 um², 62% of the rows
 
 A 2:1 core of 4,555 um² would be 47.7 um high. With the margin the die height rounds to 9 strap pitches, 48.384 um,
-and the core is 46.224 um high. The width that gives 58% is 1,819 sites, a die of 100.386 um and 4,857.1 um², over the
-goal, so the width stops at 1,816 sites and the partition is placed at 58.3%. The die is 2.07 to 1 and not exactly 2 to
+and the core is 46.224 um high. The width that gives 58% is 1,831 sites, a die of 101.034 um and 4,888.4 um², over the
+goal, so the width stops at 1,816 sites and the partition is placed at 58.5%. The die is 2.07 to 1 and not exactly 2 to
 1. The core height is not a whole number of rows, so its 171 rows fill 46.17 um of it. A 2:1 die at 48.384 um (96.768
 um wide) would place the partition at about 61%, and one at the next lower height, 43.008 um, at about 77%. The height
 stays at 48.384 um for any area with scan flops from about 2,310 to 2,900 um².
