@@ -128,7 +128,9 @@ core-side pins on the east edge, and the transmit path runs back along the other
 The transmit FIFO needs at least 14 flits to cover one frame being sent, one being written, and the pointer round trip
 of about 7 cycles, so ``ret_ready`` never falls at one return every four cycles. At that rate each return finds the
 framer free, so the hold register stays empty. A return that comes sooner waits in the hold register, because a return
-register loaded while the framer still sends from it would corrupt the frame. Because the ``tx_clk`` side waits for a
+register loaded while the framer still sends from it would corrupt the frame. The hold register loads only while it is
+empty, when the return register's select passes the return at the pins, so it takes that select's output: one select,
+and one set of hold cells on the return port, serve both registers. Because the ``tx_clk`` side waits for a
 whole frame, a pointer sample that resolves one cycle late delays the frame but never opens a gap inside it.
 
 The event outputs ``evt_crc_error``, ``evt_frame_error`` and ``evt_overflow`` come from registers and pulse for one core

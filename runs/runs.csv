@@ -70,3 +70,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,ho
 052,2026-12-25,06d0fef,mbr_top,working tree,115.7,0.0,15.3,,0,2529.6,12558,,,73.049,"repaired RTL and SRAM views; stopped: the partition's flow check failed on five unconstrained reset-synchronizer inputs (CI rehearsal); flat with coupling setup -6.4 ps and hold at FF -6.9 ps"
 052,2026-12-25,48495fa,mbr_chan,make signoff,127.7,0.0,7.1,,0,2964.4,11444,137.7,4.65,4.720,"clean clone; SIGNOFF OPEN on the power goal alone; 3.953 mW over the whole run; hold register, RX_FIFO_DEPTH 12, outline 4849.2 um2"
 052,2026-12-25,48495fa,mbr_top,make signoff,138.8,0.0,15.8,,0,2478.5,12545,132.6,5.45,72.947,"clean clone; SIGNOFF OPEN on levels alone; 65.085 mW over the whole run; flat hold at FF with coupling -0.6 ps, 11 of 12 crosstalk verdicts"
+053,2026-12-26,c7fe77a,mbr_top,make signoff,89.5,0.0,14.9,,0,2674.1,13059,301.1,11.46,73.135,"clean clone, stopped after its project checks; SIGNOFF FAIL on clock slew (63.6 ps at the ctl_clk divider); ctl_clk insertion 493.7 ps, hold share 11.46%, flat with coupling setup -66.4 ps and hold -22.6 ps at SS: BUFx4 repeaters on the core_clk trunk; its partition is run 053's"
+053,2026-12-26,3bf8bbc,mbr_chan,make signoff,114.2,0.0,11.8,,0,2918.6,11545,99.9,3.42,4.650,"clean clone; SIGNOFF OPEN on the power goal alone; 3.910 mW over the whole run; the hold register loads from the return register's select"
+053,2026-12-26,3bf8bbc,mbr_top,make signoff,161.4,0.0,15.2,,0,2549.1,13059,174.3,6.96,72.705,"clean clone; SIGNOFF OPEN on levels alone; 64.935 mW over the whole run; tree of BUFx8 and BUFx12, an HB1 on each of the 520 receive inputs; flat hold at FF with coupling -2.7 ps inside the partition (word_low), 11 of 12 crosstalk verdicts"
