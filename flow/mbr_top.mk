@@ -120,7 +120,7 @@ $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(TOP_DIR)/3_place.inputs
 
 # clock trees, balanced to the partitions' registers behind their pins, with timing repair
 $(TOP_DIR)/4_cts.inputs: $(TOP_DIR)/3_place.odb $(CHAN_LATENCY_FILES) FORCE
-	$(call top_inputs,$< $(CHAN_LATENCY_FILES) $(TOP_FLOW) flow/mbr_top/cts.tcl,$(PNR))
+	$(call top_inputs,$< $(CHAN_LATENCY_FILES) $(TOP_FLOW) flow/mbr_top/cts.tcl flow/mbr_top/hold_buffers.tcl,$(PNR))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.inputs
 	$(call top_run,$(TOP_PNR) flow/mbr_top/cts.tcl,$(TOP_DIR)/logs/4_cts.log)
@@ -135,7 +135,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.inputs
 # repair on extracted wires, the changed nets routed again, fill, and the routed DEF ahead of any
 # extraction
 $(TOP_DIR)/6_eco.inputs: $(TOP_DIR)/5_route.odb FORCE
-	$(call top_inputs,$< $(TOP_FLOW) flow/mbr_top/eco.tcl flow/mbr_top/hold_pads.txt,$(PNR))
+	$(call top_inputs,$< $(TOP_FLOW) flow/mbr_top/eco.tcl flow/mbr_top/hold_buffers.tcl flow/mbr_top/hold_pads.txt,$(PNR))
 
 $(TOP_DIR)/6_eco.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/6_eco.inputs
 	$(call top_run,$(TOP_PNR) flow/mbr_top/eco.tcl,$(TOP_DIR)/logs/6_eco.log)

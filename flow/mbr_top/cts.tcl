@@ -321,7 +321,10 @@ foreach corner $corners {
 close $out
 # RVT delay cells serve hold at about half the area of buffer chains
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+source flow/mbr_top/hold_buffers.tcl
+set fixed_buffers [hold_buffers_fix]
 repair_timing -hold -hold_margin 5 {*}$repair_hold_options
+hold_buffers_free $fixed_buffers
 
 # scan inputs of the partitions
 # Flat timing in shift mode read these up to 93 ps short of hold at the slow corner, because the

@@ -106,17 +106,11 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_A
 # delay cells that earlier stages added and extracted wires no longer need go.
 set_mode func
 set_clock_uncertainty -hold 15 $sram_clock_pins
+source flow/mbr_top/hold_buffers.tcl
+set fixed_buffers [hold_buffers_fix]
 repair_timing -hold -hold_margin 15 {*}$repair_hold_options
-# a port buffer that hold repair made a delay cell stays, because every port needs its buffer
-set port_delay_cells [get_cells -quiet -filter "ref_name =~ HB*" \
-  -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports *]]]]
-if {[llength $port_delay_cells]} {
-  set_dont_touch $port_delay_cells
-}
+hold_buffers_free $fixed_buffers
 recover_hold_cells 17
-if {[llength $port_delay_cells]} {
-  unset_dont_touch $port_delay_cells
-}
 # Scan inputs that the hierarchy timed flat with coupling reads within 3 ps of hold, though the
 # top on its partitions' views keeps 20 ps and more there, each get a delay cell of their own.
 # The list comes from the flat check on the layout before this step.
