@@ -130,7 +130,10 @@ of about 7 cycles, so ``ret_ready`` never falls at one return every four cycles.
 framer free, so the hold register stays empty. A return that comes sooner waits in the hold register, because a return
 register loaded while the framer still sends from it would corrupt the frame. The hold register loads only while it is
 empty, when the return register's select passes the return at the pins, so it takes that select's output: one select,
-and one set of hold cells on the return port, serve both registers. Because the ``tx_clk`` side waits for a
+and one set of hold cells on the return port, serve both registers. Each register's data inputs carry that output only
+in a cycle that may load it, the hold register's while a return is offered to a busy framer and the return register's
+while it loads, and are low otherwise, so that neither follows the return port from cycle to cycle; at the full rate
+the hold register's inputs stay low. Because the ``tx_clk`` side waits for a
 whole frame, a pointer sample that resolves one cycle late delays the frame but never opens a gap inside it.
 
 The event outputs ``evt_crc_error``, ``evt_frame_error`` and ``evt_overflow`` come from registers and pulse for one core

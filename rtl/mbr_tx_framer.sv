@@ -81,10 +81,17 @@ module mbr_tx_framer (
     .gated_clk   (hold_clk)
   );
 
+  // The register's inputs pass the select's output only while a return is offered to a busy framer, the one case
+  // in which the register loads, and are low otherwise: at one return every four cycles the framer takes each
+  // return itself, and the register's 263 data inputs then stay still while the return port changes.
+  logic hold_open;
+
+  assign hold_open = ret_valid && !framer_free;
+
   always_ff @(posedge hold_clk) begin
-    hold_status <= load_status;
-    hold_tag <= load_tag;
-    hold_rdata <= load_rdata;
+    hold_status <= load_status & {2{hold_open}};
+    hold_tag <= load_tag & {5{hold_open}};
+    hold_rdata <= load_rdata & {256{hold_open}};
   end
 
   // return register; the low half takes the high half after flit 1 is written, so that both data
@@ -116,18 +123,21 @@ module mbr_tx_framer (
     .gated_clk   (low_clk)
   );
 
+  // The data halves' inputs carry the select's output only in a cycle that loads them, and are low otherwise (the
+  // low half takes the high half in its shift cycle), so that these 256 inputs change once for each return and do
+  // not follow the return port while the framer sends.
   always_ff @(posedge capture_clk) begin
     status <= load_status;
     tag <= load_tag;
     word_ok <= load_status == STATUS_OK;
-    word_high <= load_rdata[255:128];
+    word_high <= load_rdata[255:128] & {128{load}};
   end
 
   always_ff @(posedge low_clk) begin
     if (shift) begin
       word_low <= word_high;
     end else begin
-      word_low <= load_rdata[127:0];
+      word_low <= load_rdata[127:0] & {128{load}};
     end
   end
 
