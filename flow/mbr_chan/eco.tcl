@@ -20,6 +20,60 @@ repair_design {*}$repair_design_options
 repair_timing -setup
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5 {*}$repair_hold_options
+
+# The framer's low half takes the high half through the shift path, from the capture gate's
+# branch of the tree into the low gate's, which the tree may put tens of picoseconds later (39 ps
+# in run 053). Flat timing at the top with the layout tool's coupling terms read that path up to
+# 13 ps worse than the partition alone (the register asks about 18 ps more hold there; -2.7 ps on
+# u_chan2 in run 053), so each input of the low half's select that the high half reaches, one or
+# two a bit, gets a delay cell of its own. The select's inputs from the return port, and so the
+# partition's views, are left as they are.
+proc shift_source {pin} {
+  # the word_high register behind a select input, through buffers and inverters, or ""
+  for {set step 0} {$step < 4} {incr step} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match u_framer.word_high* [get_full_name $cell]]} {
+      return $cell
+    }
+    if {![regexp {^(INV|BUF|HB)} [get_property $cell ref_name]]} {
+      return ""
+    }
+    set pin [get_pins [get_full_name $cell]/A]
+  }
+  return ""
+}
+set shift_delays {}
+proc select_of {register} {
+  # the first cell ahead of a register's D pin that is not a buffer or a delay cell
+  set pin [get_pins [get_full_name $register]/D]
+  for {set step 0} {$step < 8} {incr step} {
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+      return $cell
+    }
+    set pin [get_pins [get_full_name $cell]/A]
+  }
+  error "[get_full_name $register]: no select within 8 cells"
+}
+foreach low [get_cells u_framer.word_low*] {
+  set found 0
+  foreach input [get_pins -of_objects [select_of $low] -filter "direction == input"] {
+    if {[shift_source $input] ne ""} {
+      lappend shift_delays [insert_buffer -load_pins $input -buffer_cell HB1xp67_ASAP7_75t_R \
+        -buffer_name shift_hold -net_name shift_hold]
+      incr found
+    }
+  }
+  if {$found < 1} {
+    error "[get_full_name $low]: no input of its select comes from the high half"
+  }
+}
+set_dont_touch $shift_delays
+puts "shift path delay cells: [llength $shift_delays]"
 set eco_area [expr {[cell_area] - $area_before}]
 detailed_placement
 global_route -end_incremental
