@@ -340,21 +340,62 @@ foreach pin [get_pins u_chan*/scan_in*] {
 }
 set_dont_touch $scan_delays
 
+# A delay cell on a partition's input stands just outside the partition's halo, in front of its
+# pin, so that the weak cell drives a short wire.
+proc beside_pin {pin} {
+  global block dbu
+  set name [get_full_name $pin]
+  set slash [string first / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  set pin_box [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getBBox]
+  set inst_box [$inst getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  # the halo is 2.16 um wide, and the cell stands 0.6 um beyond it
+  if {$x < ([$inst_box xMin] + [$inst_box xMax]) / 2.0 / $dbu} {
+    set x [expr {[$inst_box xMin] / double($dbu) - 2.76}]
+  } else {
+    set x [expr {[$inst_box xMax] / double($dbu) + 2.76}]
+  }
+  return [list $x $y]
+}
+
 # PHY receive inputs of the partitions
 # Flat timing with the layout tool's coupling terms reads the receive input registers' hold 40 to
 # 45 ps worse than without them (run 052: 42.1 ps to -0.6 ps on u_chan2's rx_data[117], 10.3 ps
 # on average over the channel's 128 data bits), most of it in the partition's weak input cell and
 # in the register's hold time, which the partitions' views carry no coupling for. The top on the
-# views reads at least 38.8 ps there and repair adds nothing, so each receive input of each
-# partition keeps a delay cell of its own. Those paths keep over 300 ps of setup. The cell is the
-# smallest delay cell, an HB1xp67 (30.3 um2 for the 520): with HB2xp67 (37.9 um2) the top's hold
-# share read 7.17% against its 7% bar.
+# views reads at least 38.8 ps there and repair adds nothing, so each receive input keeps a delay
+# cell of its own. The cell is the smallest delay cell, an HB1xp67 (30.3 um2 for the 520): with
+# HB2xp67 (37.9 um2) the top's hold share read 7.17% against its 7% bar. It stands ahead of the
+# port's buffer, beside it: the strip west of the partitions has no rows, so the port buffers
+# stand in the channels between the partitions, up to 25 um from their pins, and the wire from
+# there to the pin is the port buffer's to drive. Driven by the delay cell instead, that wire lost
+# up to 78 ps at SS to coupling, and flat setup with coupling read -50.3 ps on the receive input
+# registers (record 054).
 set rx_delays {}
-foreach pin [get_pins {u_chan*/rx_data[*] u_chan*/rx_valid u_chan*/rx_sof}] {
-  lappend rx_delays [insert_buffer -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_R -buffer_name rx_hold \
+foreach port [get_ports {rx_data* rx_valid* rx_sof*}] {
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {[llength $loads] != 1 || ![string match input* [get_full_name [get_cells -of_objects $loads]]]} {
+    error "port [get_full_name $port] does not drive one port buffer"
+  }
+  lappend rx_delays [insert_buffer -load_pins $loads -buffer_cell HB1xp67_ASAP7_75t_R -buffer_name rx_hold \
     -net_name rx_hold]
 }
 set_dont_touch $rx_delays
+
+# return valid inputs of the partitions
+# ret_valid reaches the partition's ret_ready register and the framer's loads in a few gates.
+# Flat at FF with the layout tool's coupling terms it read -5.5 and -2.2 ps of hold on two
+# channels and +26.1 and +45.6 ps on the others (38.6 to 84.5 ps without coupling), where the top
+# on the views sees 40 ps and more; its paths keep over 200 ps of setup with coupling at SS. Each
+# partition's ret_valid keeps an HB2xp67 of its own (record 054).
+set ret_delays {}
+foreach pin [get_pins u_chan*/ret_valid] {
+  lappend ret_delays [insert_buffer -load_pins $pin -buffer_cell HB2xp67_ASAP7_75t_R -location [beside_pin $pin] \
+    -buffer_name ret_hold -net_name ret_hold]
+}
+set_dont_touch $ret_delays
 set hold_area [expr {[cell_area] - $area_before_hold}]
 detailed_placement
 check_placement
