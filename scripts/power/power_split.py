@@ -13,7 +13,7 @@ KINDS = [
     ("clock gate", lambda name, cell: cell.startswith("ICG")),
     ("register", lambda name, cell: re.match(r"(SDF|DFF|ASYNC|DHL|DLL)", cell) is not None),
     ("clock buffer", lambda name, cell: re.match(r"(clkbuf|clock_|sram_clock|chan_clock)", name) is not None),
-    ("hold buffer", lambda name, cell: re.match(r"(hold|sram_hold|scan_hold|xtalk_hold|rx_hold)", name) is not None),
+    ("hold buffer", lambda name, cell: re.match(r"(hold|sram_hold|scan_hold|xtalk_hold|rx_hold|ret_hold|shift_hold)", name) is not None),
     ("repair buffer", lambda name, cell: re.match(r"(rebuffer|load_slew|split|wire|remap|max_cap|max_length)", name)
      is not None),
     ("port buffer", lambda name, cell: re.match(r"(input|output)\d", name) is not None),
