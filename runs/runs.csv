@@ -73,3 +73,11 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,ho
 053,2026-12-26,c7fe77a,mbr_top,make signoff,89.5,0.0,14.9,,0,2674.1,13059,301.1,11.46,73.135,"clean clone, stopped after its project checks; SIGNOFF FAIL on clock slew (63.6 ps at the ctl_clk divider); ctl_clk insertion 493.7 ps, hold share 11.46%, flat with coupling setup -66.4 ps and hold -22.6 ps at SS: BUFx4 repeaters on the core_clk trunk; its partition is run 053's"
 053,2026-12-26,3bf8bbc,mbr_chan,make signoff,114.2,0.0,11.8,,0,2918.6,11545,99.9,3.42,4.650,"clean clone; SIGNOFF OPEN on the power goal alone; 3.910 mW over the whole run; the hold register loads from the return register's select"
 053,2026-12-26,3bf8bbc,mbr_top,make signoff,161.4,0.0,15.2,,0,2549.1,13059,174.3,6.96,72.705,"clean clone; SIGNOFF OPEN on levels alone; 64.935 mW over the whole run; tree of BUFx8 and BUFx12, an HB1 on each of the 520 receive inputs; flat hold at FF with coupling -2.7 ps inside the partition (word_low), 11 of 12 crosstalk verdicts"
+054,2026-12-26,3bf8bbc with record 053's shift-path patch,mbr_chan,partition power,,,,,,,,107.4,3.67,4.657,"working tree; the shift-path ECO alone moves the window from 4.650 to 4.657 mW; hold_rdata's flops 29.4 uW with no clock"
+054,2026-12-26,3bf8bbc with the shift-path patch and the buffers held,mbr_top,trial,,,,,,,,198.4,7.89,,"working tree, from the clock-tree stage on record 053's placement that read 10.77%: no port buffer becomes a delay cell; 1,855 hold cells inserted"
+054,2026-12-26,working tree (hold register ANDed),mbr_chan,partition power,,,,,,,11826,122.8,4.14,4.604,"working tree; hold_rdata's flops 0.1 uW and 263 AND gates 0.8 uW; clock buffers 0.629 mW"
+054,2026-12-26,working tree (hold register ANDed),mbr_top,trial,,,,,,,,194.0,7.79,,"working tree on that partition's views with the buffers held"
+054,2026-12-26,3a6024b,mbr_chan,make signoff (stopped),105.0,0.0,8.0,,0,2961.9,11962,117.0,3.95,4.523,"clean clone, stopped during the top's sign-off; SIGNOFF PASS; both registers' inputs ANDed; 59.3% at the floorplan"
+054,2026-12-26,working tree of 3a6024b,mbr_top,trial,125.2,0.0,15.3,,,2475.8,12575,135.5,5.58,72.063,"working tree on run 054's partition: flat with coupling setup -50.3 ps at SS on the receive input registers and hold -5.5 ps at FF on u_chan2/u_framer.ret_ready; the other 10 crosstalk verdicts pass"
+054,2026-12-26,696c0b8,mbr_chan,make signoff,105.0,0.0,8.0,,0,2961.9,11962,117.0,3.95,4.523,"clean clone; SIGNOFF PASS with --record (28 passed) and with --release (29 passed); 3.794 mW over the whole run; both framer registers' data inputs ANDed with their load condition"
+054,2026-12-26,696c0b8,mbr_top,make signoff,155.1,0.0,15.2,,0,2486.3,12575,137.0,5.62,72.054,"clean clone; SIGNOFF PASS with --record (29 passed) and with --release (30 passed); 64.354 mW over the whole run; all 12 crosstalk verdicts pass (flat hold at FF +3.5 ps, setup at SS +37.3 ps); buffers held fixed in hold repair"
