@@ -55,31 +55,31 @@ found no access point on them.
 
    * - Item
      - Figure
-   * - Synthesized area (run 053)
-     - 2,244.3 um²
+   * - Synthesized area (run 054)
+     - 2,280.5 um²
    * - Swap of 5,562 flops from DFFHQNx1 to SDFHx1, 0.0729 um² a flop
      - 405.5 um²
    * - Area with scan flops
-     - 2,649.8 um²
+     - 2,686.0 um²
    * - Core (floorplan report), at the outline goal
-     - 98.064 by 46.224 um, 1,816 sites by 171 rows (4,527.6 um² of rows), 58.5%
+     - 98.064 by 46.224 um, 1,816 sites by 171 rows (4,527.6 um² of rows), 59.3%
    * - Die (floorplan report)
      - 100.224 by 48.384 um (9 strap pitches), 4,849.2 um², 2.07 to 1
    * - Placed, with port buffers and repair (placement report)
-     - 2,788 um², 62% of the rows
+     - 2,828 um², 62% of the rows
 
 A 2:1 core of 4,555 um² would be 47.7 um high. With the margin the die height rounds to 9 strap pitches, 48.384 um,
-and the core is 46.224 um high. The width that gives 58% is 1,831 sites, a die of 101.034 um and 4,888.4 um², over the
-goal, so the width stops at 1,816 sites and the partition is placed at 58.5%. The die is 2.07 to 1 and not exactly 2 to
+and the core is 46.224 um high. The width that gives 58% is 1,856 sites, a die of 102.384 um and 4,953.7 um², over the
+goal, so the width stops at 1,816 sites and the partition is placed at 59.3%. The die is 2.07 to 1 and not exactly 2 to
 1. The core height is not a whole number of rows, so its 171 rows fill 46.17 um of it. A 2:1 die at 48.384 um (96.768
-um wide) would place the partition at about 61%, and one at the next lower height, 43.008 um, at about 77%. The height
+um wide) would place the partition at about 62%, and one at the next lower height, 43.008 um, at about 78%. The height
 stays at 48.384 um for any area with scan flops from about 2,310 to 2,900 um².
 
 The swap adds 405.5 um², 9.0% of the core. An outline sized at 58% from the synthesized netlist alone would therefore be
 placed at about 69%, which is why the core is sized from the area with scan flops. Port buffers and timing repair add
-3.3 points at placement. The rest of the core is left for the clock tree and hold buffers. The placement report reads a
-worst setup slack of +33.0 ps on ``core_clk`` at the slow corner with ideal clocks, on the return port's inputs into the
-framer's return register.
+3.2 points at placement. The rest of the core is left for the clock tree and hold buffers. The placement report reads a
+worst setup slack of +43.8 ps on ``core_clk`` at the slow corner with ideal clocks, from ``word_low`` through the CRC
+tree into the framer's CRC register (run 054).
 
 The first estimate was 24,000 cells and an outline of about 105 by 52.5 um. The synthesized partition has less than
 half that count (run 001), and its planned size is corrected to 11,200 cells (Architecture chapter). Registers take about three quarters of its area, most of them in the two FIFOs and the request
@@ -153,10 +153,11 @@ rectangle with the notch taken out of the rows and covered by placement and rout
 sign-off reads the die as a rectangle and sees the L only through them. The rows stop 1.08 um short of the notch.
 
 Sign-off asks for a buffer or a pad at every port that switches. The block's PHY pins are placed on the die edge level
-with the partition pins that they drive or are driven by, and each PHY port has a buffer between the two in the west
-strip. The strip is part of the core. The partitions' halo of 2.16 um leaves the strip's western 2.16 um (40 sites) as
-rows beside each partition, and the tap step keeps row pieces of that width and drops narrower ones. The strip also
-carries each
+with the partition pins that they drive or are driven by, and each PHY port has a buffer between the two. The strip
+is part of the core, and the partitions' halo of 2.16 um leaves its western 2.16 um (40 sites) beside each partition,
+but the tap step keeps no row there: the strip has rows only in the channels between the partitions and beyond the
+stack's ends. The PHY port buffers therefore stand in the channels, up to 25 um from the pins they serve, and each
+drives the long wire to its pin (record 054). The strip also carries each
 ``tx_rst_n``\ *i* from its pin past the partition to the top's synchronizer. It holds a pair of M7 straps of its own
 (section Power grid and IR drop), because without one the power grid takes a narrow strip of rows for a channel to
 repair and draws M7 pieces across the partitions' west edges, whose vias break the cut spacing.
@@ -185,8 +186,9 @@ The stack pitch is 59.136 um, and the stack of 225.792 um is centred in the die'
 
 The width is the strip's 4.32 um, the partition's 100.224 um, the corridor's 24.732 um and the notch's 83.97 um, 213.246
 um in all. The partition came out narrower than the planned 105 um, so the corridor is wider than the planned 20 um.
-The strip needs 1.08 um for its wires alone and is 3.24 um wider to hold the port buffers. The die is wider by the
-same amount, to keep the corridor near 24.8 um, and therefore 3.2 um wider than the plan's 210 um.
+The strip needs 1.08 um for its wires alone and was made 3.24 um wider to hold the port buffers, which the rows left
+out beside the partitions do not give. The die is wider by the same amount, to keep the corridor near 24.8 um, and
+therefore 3.2 um wider than the plan's 210 um.
 
 The L covers 43,907 um², of which the partitions take 19,397 um² and the eight macros 2,247 um². The top's own cells
 take 2,771 um² placed, taps included, which is about 12% of the rest, because the outline is set by the partition stack
@@ -557,10 +559,19 @@ with coupling takes up to 45 ps more of the top's paths into the SRAMs and 80 to
 than the top on its partitions' views: hold repair, which takes no setup slack below zero, had put a 64 ps delay cell
 on the RA read address (record 051). The rx
 inputs of the partition are padded by the partition's own hold repair, because its PHY budgets count from the clock at the pin.
-Each of them (``rx_data``, ``rx_valid`` and ``rx_sof`` of every copy, 520 pins) also gets one HB1xp67 delay cell at
-the top after the clock tree: flat timing with the layout tool's coupling terms reads the receive input registers' hold
-40 to 45 ps worse than without them, in the partition's input cell and in the register's hold time, which the
-partition's views carry no coupling for, so the top on the views sees nothing to repair there (record 053).
+Each receive port (``rx_data``, ``rx_valid`` and ``rx_sof`` of every channel, 520 ports) also gets one HB1xp67 delay
+cell at the top after the clock tree, ahead of its port buffer: flat timing with the layout tool's coupling terms reads
+the receive input registers' hold 40 to 45 ps worse than without them, in the partition's input cell and in the
+register's hold time, which the partition's views carry no coupling for, so the top on the views sees nothing to repair
+there (record 053). Ahead of the port buffer the weak cell drives a short wire; between the port buffer and the pin it
+drove the long wire from the channel, which lost up to 78 ps of setup to coupling (record 054). Each partition's
+``ret_valid`` gets an HB2xp67 beside its pin for the same reason on hold: a few gates inside the partition take it to the
+``ret_ready`` register, and flat hold at FF with coupling read -5.5 ps on one channel without it (record 054).
+
+Both hold repairs at the top run with every buffer that stands before them held fixed. When the repair's cells move
+others, it mends setup in the same command and sizes every cell for area as well; unless they are held, buffers with slack
+to spare, the port buffers above all, became HB1xp67, the smallest cell with a buffer's function, and counted as hold
+buffers (1,159 of them, 10.77% on one placement; 7.89% with the buffers held, record 054).
 
 At the top every scan input of a partition gets three HB4xp67 delay cells after the clock tree. Flat timing in shift
 mode read these inputs up to 93 ps short of hold at the slow corner, because the partitions' flops take ``scan_clk``
