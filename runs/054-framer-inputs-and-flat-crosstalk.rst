@@ -210,10 +210,12 @@ bench (6 runs), the bench's deliberate faults and the 12 hand mutants, the power
 
 In the same clone afterwards: ``signoff run --release`` at both levels (above), ``make handoff handoff-check
 test-handoff-check`` (130 checks passed, boundary slacks within 1.43 ps of the top's own, each damaged copy caught) and
-``make pictures``. Not run on this layout: ``make drc-draws-mbr_chan`` and further draws at the top (the sign-off runs
-judged 36 of the partition's 55 windows and 115 of the top's 572, with no marker), and ``make model`` (the models did
-not change). A rehearsal of ``.ci/run`` on a clean clone of commit d756031 (run 054's commit with the
+``make pictures``, then further draws of sign-off's DRC windows: the partition's seeds 1 to 3 (``make
+drc-draws-mbr_chan``) judged at least 54 of its 55 windows with its sign-off run's draw, and the top's seeds 1 to 6 at
+least 255 of its 572 (release 1.2's bar is 329), each with no marker. Not run on this layout: ``make model`` (the
+models did not change). A rehearsal of ``.ci/run`` on a clean clone of commit d756031 (run 054's commit with the
 sign-off figures table) with an empty HOME passed its 14 steps in 26 minutes of step time.
 
 Excerpts: ``054-mbr_chan-signoff.txt``, ``054-mbr_top-signoff.txt``, ``054-project_checks.txt``,
-``054-power_split.mbr_chan.txt``, ``054-power_split.mbr_top.txt``, ``054-ir_sweep.txt``, ``054-handoff_check.txt``, ``054-release.txt``.
+``054-power_split.mbr_chan.txt``, ``054-power_split.mbr_top.txt``, ``054-ir_sweep.txt``, ``054-handoff_check.txt``,
+``054-release.txt``, ``054-drc_windows.mbr_chan.txt``, ``054-drc_windows.mbr_top.txt``.
